@@ -1,0 +1,32 @@
+# Gibbsite-L2C build
+
+SHELL := /bin/bash
+THREADS ?= 8
+BANKS ?= 8
+
+.PHONY: all ci bench model lock early signoff-function clean-signoff
+
+all: ci
+
+# Run the checks of every landing
+ci:
+	tests/run_ci.sh
+
+# Build and run every bench run outside signoff
+bench:
+	tests/cases/run_bench.sh
+
+# Run both protocol models (outside CI)
+model:
+	$(MAKE) -C model/murphi all THREADS=4
+
+# Compare the locked limits
+lock:
+	signoff lock
+
+# Judge the function group at both levels
+signoff-function:
+	signoff run signoff/l2c_tile.toml --only lock,design,bench,mutants --out build/signoff-function/l2c_tile
+	signoff run signoff/l2c_cluster.toml --only lock,design,bench,mutants --out build/signoff-function/l2c_cluster
+
+-include flow/flow.mk

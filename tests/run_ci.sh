@@ -1,0 +1,53 @@
+#!/bin/bash
+# Checks of every landing
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "ci: $name: $*"
+  local start=$SECONDS
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of build/ci/$name.log:"
+    tail -n 25 "build/ci/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# Start from an empty build folder of its own
+rm -rf build/ci
+mkdir -p build/ci
+
+# Compare the locked limits
+step lock signoff lock
+
+# Judge the sources, the bench and the mutants at both levels
+step function-tile signoff run signoff/l2c_tile.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/signoff-tile
+step function-cluster signoff run signoff/l2c_cluster.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/signoff-cluster
+
+# Build the tile through global placement
+step tile-place make tile-place THREADS="$jobs"
+
+# Hold the placed tile to the floorplan and scan targets
+step check-floorplan make check-floorplan LEVEL=l2c_tile
+step check-floorplan-bad make check-floorplan-bad
+
+# Judge the constraints before routing
+step early-tile signoff run signoff/l2c_tile.toml --early build/l2c_tile/3_place.odb -j "$jobs" --out build/ci/early-tile
+step cluster-synth make cluster-synth THREADS="$jobs"
+step early-cluster signoff run signoff/l2c_cluster.toml --early build/l2c_cluster/1_synth.v -j "$jobs" --out build/ci/early-cluster
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
