@@ -644,6 +644,14 @@ done when the ``WBACK`` for it arrives. The victim is the way that the tile
 named in its acknowledge of the previous slot, so the hub knows its tag. The tile
 reports one completion a slot and queues the rest.
 
-The tile's receive side has four buffers shared by both virtual channels, and
-its transmit credit counter starts at five after reset, the depth of the mesh
-stop's buffer for the tile.
+The tile's receive side has four buffers shared by both virtual channels. The
+mesh stop's credit counter for each tile starts at four after reset and the
+tile returns a credit for each flit it has taken. The tile's transmit credit
+counter starts at five after reset, the depth of the mesh stop's buffer for the
+tile.
+
+Because the tile has no identity, it sends 0 in the bank field (bits
+``[34:32]``) of the ``FREQ`` and ``WB`` headers, and the column slice writes
+the tile's bank number there on the way out. A ``MIGRATE`` packet carries the
+destination bank in ``[134:132]`` of its head flit, and the link end turns it
+back to that bank.
