@@ -1,0 +1,497 @@
+// Bank tile smoke test
+
+`timescale 1ns / 1ps
+
+module tile_smoke_tb;
+
+  logic clk_l2 = 1'b0;
+  logic rst_l2_n = 1'b0;
+
+  always #0.588 clk_l2 = ~clk_l2;
+
+  logic bcast_slot = 1'b0;
+  logic bcast_valid = 1'b0;
+  logic [1:0] bcast_op = '0;
+  logic [30:0] bcast_line = '0;
+  logic [4:0] bcast_core = '0;
+  logic [9:0] bcast_tag = '0;
+  logic [2:0] bcast_cmd = '0;
+  logic [2:0] bcast_cmd_index = '0;
+  logic bcast_cmd_epoch = 1'b0;
+  logic [2:0] bcast_cmd_vindex = '0;
+  logic bcast_cmd_vepoch = 1'b0;
+  logic [2:0] bcast_cmd_bank = '0;
+  logic bcast_cmd_dirty = 1'b0;
+  logic [31:0] bcast_cmd_sharers = '0;
+  logic ack_valid;
+  logic ack_hit;
+  logic ack_dirty;
+  logic [31:0] ack_sharers;
+  logic ack_error;
+  logic ack_hold;
+  logic ack_fill_free;
+  logic ack_victim_free;
+  logic ack_victim_dirty;
+  logic [24:0] ack_victim_tag;
+  logic ack_done_valid;
+  logic [2:0] ack_done_index;
+  logic flit_tx_valid;
+  logic flit_tx_vc;
+  logic [143:0] flit_tx_flit;
+  logic flit_tx_credit = 1'b0;
+  logic flit_rx_valid = 1'b0;
+  logic flit_rx_vc = 1'b0;
+  logic [143:0] flit_rx_flit = '0;
+  logic flit_rx_credit;
+  logic [1:0] cfg_inject = '0;
+  logic evt_inject;
+  logic evt_ce;
+  logic evt_ue;
+  logic evt_tag;
+  logic evt_drop;
+  logic [3:0] scan_out;
+
+  l2c_tile dut (
+    .clk_l2(clk_l2),
+    .rst_l2_n(rst_l2_n),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(4'b0000),
+    .scan_out(scan_out),
+    .*
+  );
+
+  localparam logic [2:0] NONE = 3'd0;
+  localparam logic [2:0] STREAM = 3'd1;
+  localparam logic [2:0] MIGRATE = 3'd2;
+  localparam logic [2:0] INSTALL = 3'd3;
+  localparam logic [2:0] FILL = 3'd4;
+  localparam logic [2:0] INVAL = 3'd5;
+  localparam logic [2:0] MARK = 3'd6;
+  localparam logic [2:0] SCRUB = 3'd7;
+
+  int errors = 0;
+
+  task automatic check(input bit condition, input string what);
+    if (!condition) begin
+      errors++;
+      $display("  FAIL %s", what);
+    end
+  endtask
+
+  // Record every flit and return its credit two cycles later, or hold the
+  // credits back while the link is stalled
+  logic [143:0] sent [$];
+  logic sent_vc [$];
+  logic [1:0] credit_delay = '0;
+  bit stalled = 1'b0;
+  int withheld = 0;
+
+  always @(posedge clk_l2) begin
+    if (flit_tx_valid) begin
+      sent.push_back(flit_tx_flit);
+      sent_vc.push_back(flit_tx_vc);
+    end
+    credit_delay <= {credit_delay[0], flit_tx_valid};
+    flit_tx_credit <= 1'b0;
+    if (stalled) begin
+      withheld += int'(credit_delay[1]);
+    end else if (credit_delay[1]) begin
+      flit_tx_credit <= 1'b1;
+    end else if (withheld > 0) begin
+      flit_tx_credit <= 1'b1;
+      withheld--;
+    end
+  end
+
+  // Count events
+  int ce_events = 0;
+  int ue_events = 0;
+  int tag_events = 0;
+  int drop_events = 0;
+  int inject_events = 0;
+  bit [7:0] done_seen = '0;
+
+  always @(posedge clk_l2) begin
+    ce_events += int'(evt_ce);
+    ue_events += int'(evt_ue);
+    tag_events += int'(evt_tag);
+    drop_events += int'(evt_drop);
+    inject_events += int'(evt_inject);
+    if (ack_valid && ack_done_valid) begin
+      done_seen[ack_done_index] = 1'b1;
+    end
+  end
+
+  // Track receive credits of the tile
+  int rx_credits = 4;
+
+  always @(posedge clk_l2) begin
+    if (flit_rx_credit) begin
+      rx_credits++;
+    end
+  end
+
+  // Run one slot and keep its acknowledge
+  logic [31:0] ack_sharers_seen;
+  logic ack_hit_seen;
+  logic ack_dirty_seen;
+  logic ack_error_seen;
+  logic ack_hold_seen;
+  logic ack_fill_free_seen;
+  logic ack_victim_free_seen;
+  logic ack_victim_dirty_seen;
+  logic [24:0] ack_victim_tag_seen;
+
+  task automatic slot(input logic valid, input logic [1:0] op, input logic [30:0] line,
+                      input logic [4:0] core, input logic [9:0] rtag, input logic [2:0] cmd,
+                      input logic [2:0] index = 3'd0, input logic epoch = 1'b0,
+                      input logic [2:0] vindex = 3'd0, input logic vepoch = 1'b0,
+                      input logic [2:0] bank = 3'd0, input logic dirty = 1'b0,
+                      input logic [31:0] sharers = 32'd0);
+    bit seen;
+    @(negedge clk_l2);
+    bcast_slot = 1'b1;
+    bcast_valid = valid;
+    bcast_op = op;
+    bcast_line = line;
+    bcast_core = core;
+    bcast_tag = rtag;
+    bcast_cmd = cmd;
+    bcast_cmd_index = index;
+    bcast_cmd_epoch = epoch;
+    bcast_cmd_vindex = vindex;
+    bcast_cmd_vepoch = vepoch;
+    bcast_cmd_bank = bank;
+    bcast_cmd_dirty = dirty;
+    bcast_cmd_sharers = sharers;
+    seen = 1'b0;
+    for (int cycle = 0; cycle < 6; cycle++) begin
+      @(negedge clk_l2);
+      bcast_slot = 1'b0;
+      bcast_cmd = NONE;
+      if (ack_valid) begin
+        check(cycle == 2, "acknowledge three cycles after the slot");
+        check((^{ack_hit, ack_dirty, ack_sharers, ack_error, ack_hold, ack_fill_free, ack_victim_free,
+                 ack_victim_dirty, ack_victim_tag, ack_done_valid, ack_done_index}) !== 1'bx, "acknowledge known");
+        seen = 1'b1;
+        ack_hit_seen = ack_hit;
+        ack_dirty_seen = ack_dirty;
+        ack_sharers_seen = ack_sharers;
+        ack_error_seen = ack_error;
+        ack_hold_seen = ack_hold;
+        ack_fill_free_seen = ack_fill_free;
+        ack_victim_free_seen = ack_victim_free;
+        ack_victim_dirty_seen = ack_victim_dirty;
+        ack_victim_tag_seen = ack_victim_tag;
+      end
+    end
+    check(seen, "slot acknowledged");
+  endtask
+
+  task automatic idle(input int slots);
+    for (int i = 0; i < slots; i++) begin
+      slot(1'b0, 2'd0, 31'd0, 5'd0, 10'd0, NONE);
+    end
+  endtask
+
+  // Send a packet into the tile, one flit a cycle as credits allow
+  function automatic logic [127:0] pattern(input logic [30:0] line, input int flit);
+    return {1'b0, line, 32'(flit), 32'hC0DE_0000 | 32'(line[15:0]), 32'(line) * 32'd3 + 32'(flit)};
+  endfunction
+
+  task automatic send(input logic [2:0] kind, input logic [3:0] aux, input logic [30:0] line,
+                      input int flits, input logic [3:0] poison = 4'b0000);
+    for (int f = 0; f < flits; f++) begin
+      @(negedge clk_l2);
+      while (rx_credits == 0) begin
+        flit_rx_valid = 1'b0;
+        @(negedge clk_l2);
+      end
+      rx_credits--;
+      flit_rx_valid = 1'b1;
+      flit_rx_vc = 1'b1;
+      flit_rx_flit = '0;
+      flit_rx_flit[143] = poison[f];
+      flit_rx_flit[142:140] = kind;
+      flit_rx_flit[139] = f == 0;
+      flit_rx_flit[138] = f == flits - 1;
+      if (f == 0) begin
+        flit_rx_flit[131:128] = aux;
+      end
+      flit_rx_flit[127:0] = pattern(line, f);
+    end
+    @(negedge clk_l2);
+    flit_rx_valid = 1'b0;
+  endtask
+
+  // Take the next packet that left the tile and check its head
+  logic [143:0] packet [8];
+
+  task automatic expect_packet(input logic [2:0] kind, input int flits, input logic vc,
+                               input logic [5:0] node, input logic [3:0] aux, input string what);
+    int waited;
+    waited = 0;
+    while (sent.size() < flits && waited < 400) begin
+      @(negedge clk_l2);
+      waited++;
+    end
+    if (sent.size() < flits) begin
+      check(1'b0, {what, ": packet arrived"});
+      return;
+    end
+    for (int f = 0; f < flits; f++) begin
+      packet[f] = sent.pop_front();
+      check(sent_vc.pop_front() == vc, {what, ": virtual channel"});
+      check(packet[f][142:140] == kind, {what, ": kind"});
+      check(packet[f][139] == (f == 0), {what, ": head bit"});
+      check(packet[f][138] == (f == flits - 1), {what, ": tail bit"});
+    end
+    check(packet[0][137:132] == node, {what, ": node"});
+    check(packet[0][131:128] == aux, {what, ": aux"});
+  endtask
+
+  task automatic expect_line(input logic [30:0] line, input int first, input string what);
+    for (int f = 0; f < 4; f++) begin
+      check(packet[first + f][127:0] == pattern(line, f), $sformatf("%s: payload of flit %0d", what, f));
+    end
+  endtask
+
+  task automatic wait_done(input int index, input string what);
+    int slots;
+    slots = 0;
+    while (!done_seen[index] && slots < 40) begin
+      idle(1);
+      slots++;
+    end
+    check(done_seen[index], {what, ": index reported done"});
+    done_seen[index] = 1'b0;
+  endtask
+
+  // Miss on a line, fill it from the home and forward it to the core
+  task automatic miss_and_fill(input logic [30:0] line, input logic [4:0] core, input logic [9:0] rtag,
+                               input logic own, input logic [2:0] index, input string what);
+    slot(1'b1, {1'b0, own}, line, core, rtag, NONE);
+    check(!ack_hit_seen && ack_fill_free_seen && ack_victim_free_seen, {what, ": miss with buffers free"});
+    slot(1'b0, 2'd0, 31'd0, 5'd0, 10'd0, FILL, index, 1'b0);
+    expect_packet(3'd4, 1, 1'b0, 6'd63, {1'b0, index}, {what, ": FREQ"});
+    check(packet[0][30:0] == line && packet[0][40] == own, {what, ": FREQ payload"});
+    send(3'd1, {1'b0, index}, line, 4);
+    expect_packet(3'd0, 4, 1'b1, {1'b0, core}, 4'd0, {what, ": forwarded DATA"});
+    check(packet[1][137:128] == rtag, {what, ": request tag"});
+    wait_done(index, what);
+  endtask
+
+  logic [30:0] line_a = {25'h012_3456, 6'd5};
+  logic [30:0] line_b = {25'h00A_BCDE, 6'd9};
+  logic [30:0] line_c = {25'h011_1111, 6'd17};
+  logic [30:0] line_d = {25'h002_2222, 6'd21};
+  logic [30:0] line_e = {25'h003_3333, 6'd22};
+  logic [30:0] line_f = {25'h004_4444, 6'd23};
+
+  initial begin
+    $display("tile smoke: reset and tag walk");
+    repeat (4) @(negedge clk_l2);
+    rst_l2_n = 1'b1;
+    repeat (66) @(negedge clk_l2);
+    // Reduce with XOR, because Icarus misreports $isunknown on wide concatenations
+    check((^{ack_valid, ack_hit, ack_error, ack_hold, ack_done_valid, flit_tx_valid, flit_tx_vc,
+             flit_rx_credit, evt_inject, evt_ce, evt_ue, evt_tag, evt_drop, scan_out}) !== 1'bx, "control outputs known after reset");
+
+    $display("tile smoke: miss, FILL and forwarded DATA");
+    miss_and_fill(line_a, 5'd3, 10'h011, 1'b0, 3'd2, "fill");
+
+    $display("tile smoke: STREAM hit");
+    slot(1'b1, 2'd0, line_a, 5'd5, 10'h022, NONE);
+    check(ack_hit_seen && !ack_dirty_seen && ack_sharers_seen == 32'h0000_0008, "read hit with core 3 sharing");
+    slot(1'b0, 2'd0, 31'd0, 5'd0, 10'd0, STREAM);
+    expect_packet(3'd0, 4, 1'b1, 6'd5, 4'd0, "stream");
+    expect_line(line_a, 0, "stream");
+    check(packet[1][137:128] == 10'h022, "stream: request tag");
+    slot(1'b1, 2'd0, line_a, 5'd6, 10'h023, NONE);
+    check(ack_hit_seen && ack_sharers_seen == 32'h0000_0028, "sharers after the stream");
+
+    $display("tile smoke: MIGRATE source");
+    slot(1'b1, 2'd1, line_a, 5'd7, 10'h033, NONE);
+    check(ack_hit_seen, "migrating read hits");
+    slot(1'b0, 2'd0, 31'd0, 5'd0, 10'd0, MIGRATE, 3'd4, 1'b1, 3'd0, 1'b0, 3'd6);
+    expect_packet(3'd0, 4, 1'b1, 6'd7, 4'd0, "migrate DATA");
+    expect_line(line_a, 0, "migrate DATA");
+    expect_packet(3'd2, 4, 1'b1, 6'd6, 4'b1100, "MIGRATE");
+    expect_line(line_a, 0, "MIGRATE");
+    wait_done(4, "migrate");
+    slot(1'b1, 2'd0, line_a, 5'd7, 10'h034, NONE);
+    check(!ack_hit_seen, "source copy invalid after the migration");
+
+    $display("tile smoke: INSTALL of a migrating line");
+    slot(1'b1, 2'd1, line_b, 5'd9, 10'h044, NONE);
+    check(!ack_hit_seen && ack_fill_free_seen, "destination misses with a buffer free");
+    slot(1'b0, 2'd0, 31'd0, 5'd0, 10'd0, INSTALL, 3'd5, 1'b0, 3'd0, 1'b0, 3'd0, 1'b1, 32'h0000_0200);
+    send(3'd2, 4'd5, line_b, 4);
+    wait_done(5, "install");
+    slot(1'b1, 2'd0, line_b, 5'd10, 10'h045, NONE);
+    check(ack_hit_seen && ack_dirty_seen && ack_sharers_seen == 32'h0000_0200, "installed line dirty with its sharers");
+
+    $display("tile smoke: INVAL of a dirty line");
+    slot(1'b1, 2'd2, line_b, 5'd0, 10'h055, NONE);
+    check(ack_hit_seen && ack_dirty_seen, "invalidation hits a dirty line");
+    slot(1'b0, 2'd0, 31'd0, 5'd0, 10'd0, INVAL);
+    expect_packet(3'd3, 5, 1'b0, 6'd63, 4'd0, "WB");
+    check(packet[0][30:0] == line_b && packet[0][40] == 1'b0, "WB: header without WBACK wanted");
+    expect_line(line_b, 1, "WB");
+    slot(1'b1, 2'd0, line_b, 5'd0, 10'h056, NONE);
+    check(!ack_hit_seen, "line gone after the invalidation");
+
+    $display("tile smoke: MARK of a pending fill");
+    slot(1'b1, 2'd0, line_c, 5'd2, 10'h066, NONE);
+    slot(1'b0, 2'd0, 31'd0, 5'd0, 10'd0, FILL, 3'd1, 1'b1);
+    expect_packet(3'd4, 1, 1'b0, 6'd63, 4'b1001, "marked FREQ");
+    slot(1'b1, 2'd2, line_c, 5'd0, 10'h067, NONE);
+    check(!ack_hit_seen, "invalidation misses the pending fill");
+    slot(1'b0, 2'd0, 31'd0, 5'd0, 10'd0, MARK, 3'd1, 1'b1);
+    send(3'd1, 4'b1001, line_c, 4);
+    expect_packet(3'd0, 4, 1'b1, 6'd2, 4'd0, "marked DATA");
+    wait_done(1, "marked fill");
+    slot(1'b1, 2'd0, line_c, 5'd2, 10'h068, NONE);
+    check(!ack_hit_seen, "marked line installed invalid");
+
+    $display("tile smoke: single-bit error by injection");
+    cfg_inject = 2'd1;
+    miss_and_fill(line_d, 5'd1, 10'h071, 1'b0, 3'd3, "single");
+    check(inject_events == 1, "injection reported");
+    cfg_inject = 2'd0;
+    slot(1'b1, 2'd0, line_d, 5'd4, 10'h072, NONE);
+    slot(1'b0, 2'd0, 31'd0, 5'd0, 10'd0, STREAM);
+    expect_packet(3'd0, 4, 1'b1, 6'd4, 4'd0, "corrected stream");
+    expect_line(line_d, 0, "corrected stream");
+    check(packet[0][143] == 1'b0, "corrected line not poisoned");
+    check(ce_events == 1 && ue_events == 0, "one corrected error counted");
+
+    $display("tile smoke: double-bit error by injection");
+    cfg_inject = 2'd2;
+    miss_and_fill(line_e, 5'd1, 10'h081, 1'b0, 3'd6, "double");
+    check(inject_events == 2, "second injection reported");
+    cfg_inject = 2'd0;
+    slot(1'b1, 2'd0, line_e, 5'd4, 10'h082, NONE);
+    slot(1'b0, 2'd0, 31'd0, 5'd0, 10'd0, STREAM);
+    expect_packet(3'd0, 4, 1'b1, 6'd4, 4'd0, "poisoned stream");
+    check(packet[0][143] == 1'b1 && packet[1][143] == 1'b0, "first flit poisoned only");
+    check(ue_events == 1, "one uncorrectable error counted");
+
+    $display("tile smoke: tag parity error by injection and scrub");
+    cfg_inject = 2'd3;
+    miss_and_fill(line_f, 5'd1, 10'h091, 1'b1, 3'd7, "parity");
+    check(inject_events == 3, "third injection reported");
+    cfg_inject = 2'd0;
+    slot(1'b1, 2'd0, line_f, 5'd4, 10'h092, NONE);
+    check(ack_error_seen && tag_events == 1, "parity error acknowledged and counted");
+    slot(1'b0, 2'd0, 31'd0, 5'd0, 10'd0, SCRUB);
+    slot(1'b1, 2'd0, line_f, 5'd4, 10'h093, NONE);
+    check(!ack_error_seen && !ack_hit_seen, "scrubbed set clean");
+
+    $display("tile smoke: dirty victim, WB and WBACK");
+    for (int way = 0; way < 8; way++) begin
+      logic [30:0] line;
+      line = {25'(32'h100 + way), 6'd40};
+      slot(1'b1, 2'd1, line, 5'd1, 10'd0, NONE);
+      slot(1'b0, 2'd0, 31'd0, 5'd0, 10'd0, INSTALL, 3'd0, way[0], 3'd0, 1'b0, 3'd0, 1'b1, 32'h1);
+      send(3'd2, {way[0], 3'd0}, line, 4);
+      wait_done(0, "filling the set");
+    end
+    slot(1'b1, 2'd0, {25'h200, 6'd40}, 5'd8, 10'h0A1, NONE);
+    check(!ack_hit_seen && ack_victim_dirty_seen && ack_victim_tag_seen == 25'h100, "dirty victim named");
+    slot(1'b0, 2'd0, 31'd0, 5'd0, 10'd0, FILL, 3'd2, 1'b1, 3'd6, 1'b1);
+    expect_packet(3'd3, 5, 1'b0, 6'd63, 4'b1110, "eviction WB");
+    check(packet[0][30:0] == {25'h100, 6'd40} && packet[0][40] == 1'b1, "eviction WB wants WBACK");
+    expect_line({25'h100, 6'd40}, 1, "eviction WB");
+    expect_packet(3'd4, 1, 1'b0, 6'd63, 4'b1010, "eviction FREQ");
+    send(3'd5, 4'b1110, 31'd0, 1);
+    wait_done(6, "WBACK");
+    send(3'd1, 4'b1010, {25'h200, 6'd40}, 4);
+    expect_packet(3'd0, 4, 1'b1, 6'd8, 4'd0, "eviction DATA");
+    wait_done(2, "eviction fill");
+
+    $display("tile smoke: MARK after the fill was installed");
+    miss_and_fill({25'h005_5555, 6'd30}, 5'd2, 10'h0B1, 1'b0, 3'd3, "late mark");
+    slot(1'b1, 2'd2, {25'h005_5555, 6'd30}, 5'd0, 10'h0B2, NONE);
+    slot(1'b0, 2'd0, 31'd0, 5'd0, 10'd0, MARK, 3'd3, 1'b0);
+    slot(1'b1, 2'd0, {25'h005_5555, 6'd30}, 5'd2, 10'h0B3, NONE);
+    check(!ack_hit_seen, "late mark invalidates the installed line");
+    check(sent.size() == 0, "late mark sends nothing");
+
+    $display("tile smoke: hold while the link is stalled");
+    begin
+      int granted;
+      int held;
+      bit hold;
+      logic [2:0] pending;
+      granted = 0;
+      held = 0;
+      hold = 1'b0;
+      pending = NONE;
+      stalled = 1'b1;
+      for (int i = 0; i < 30 && granted < 10; i++) begin
+        if (!hold) begin
+          slot(1'b1, 2'd0, line_d, 5'(granted), 10'(granted), pending);
+          pending = STREAM;
+          granted++;
+        end else begin
+          slot(1'b0, 2'd0, 31'd0, 5'd0, 10'd0, pending);
+          pending = NONE;
+        end
+        hold = ack_hold_seen;
+        held += int'(hold);
+        if (held == 4) begin
+          stalled = 1'b0;
+        end
+      end
+      slot(1'b0, 2'd0, 31'd0, 5'd0, 10'd0, pending);
+      stalled = 1'b0;
+      check(held > 0, "hold asserted while the link is stalled");
+      for (int i = 0; i < granted; i++) begin
+        expect_packet(3'd0, 4, 1'b1, 6'(i), 4'd0, $sformatf("held stream %0d", i));
+        expect_line(line_d, 0, "held stream");
+      end
+    end
+
+    $display("tile smoke: reset in mid-traffic");
+    slot(1'b1, 2'd0, line_d, 5'd9, 10'h0C1, NONE);
+    slot(1'b0, 2'd0, 31'd0, 5'd0, 10'd0, STREAM);
+    repeat (3) @(negedge clk_l2);
+    rst_l2_n = 1'b0;
+    repeat (3) @(negedge clk_l2);
+    sent.delete();
+    sent_vc.delete();
+    credit_delay = '0;
+    withheld = 0;
+    rx_credits = 4;
+    done_seen = '0;
+    rst_l2_n = 1'b1;
+    repeat (64) @(negedge clk_l2);
+    slot(1'b1, 2'd0, line_d, 5'd9, 10'h0C2, NONE);
+    check(!ack_hit_seen && ack_fill_free_seen && ack_victim_free_seen && !ack_hold_seen, "tags empty right after the walk");
+    miss_and_fill(line_d, 5'd9, 10'h0C3, 1'b1, 3'd5, "after reset");
+
+    $display("tile smoke: unmatched packet dropped");
+    send(3'd1, 4'b0111, 31'd0, 4);
+    idle(2);
+    check(drop_events == 1, "unmatched FILL dropped once");
+    check(rx_credits == 4, "every receive credit returned");
+
+    $display("tile smoke: %0d flits left over, %0d ce, %0d ue, %0d tag, %0d drop, %0d inject events, %0t", sent.size(), ce_events, ue_events, tag_events, drop_events, inject_events, $time);
+    check(sent.size() == 0, "no flit left over");
+    if (errors == 0) begin
+      $display("tile smoke: PASS");
+    end else begin
+      $display("tile smoke: FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #20000;
+    $display("tile smoke: FAIL (time-out)");
+    $finish;
+  end
+
+endmodule
