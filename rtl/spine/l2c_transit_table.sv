@@ -1,0 +1,152 @@
+// Transit table
+
+module l2c_transit_table
+  import l2c_pkg::*;
+#(
+  parameter int BANKS = 8,
+  parameter int PORTS = 5
+) (
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  scan_en,
+
+  // lookups
+  input  logic [LINE_BITS-1:0]                  slot_line,
+  input  logic [PORTS-1:0][LINE_BITS-1:0]       head_line,
+  output logic [PORTS-1:0]                      head_match_any,
+  output logic [PORTS-1:0]                      head_match_migration,
+  output logic [ENTRIES-1:0]                    slot_match_fill,
+  output logic [ENTRIES-1:0]                    slot_match_victim,
+
+  // entry state
+  output logic [ENTRIES-1:0]                    free,
+  output logic [ENTRIES-1:0]                    epoch,
+  output logic [ENTRIES-1:0][2:0]               bank,
+
+  // allocation
+  input  logic [ENTRIES-1:0]                    primary_select,
+  input  logic                                  primary_migration,
+  input  logic [2:0]                            primary_bank,
+  input  logic [2:0]                            primary_source,
+  input  logic [ENTRIES-1:0]                    victim_select,
+  input  logic [LINE_BITS-1:0]                  victim_line,
+
+  // completions
+  input  logic                                  done_apply,
+  input  logic [BANKS-1:0]                      done_valid,
+  input  logic [BANKS-1:0][INDEX_BITS-1:0]      done_index
+);
+
+  logic [ENTRIES-1:0]                 destination_pending;
+  logic [ENTRIES-1:0]                 source_pending;
+  logic [ENTRIES-1:0]                 migration;
+  logic [ENTRIES-1:0]                 victim;
+  logic [ENTRIES-1:0][2:0]            source;
+  logic [ENTRIES-1:0][LINE_BITS-1:0]  line;
+  logic [ENTRIES-1:0]                 live;
+  logic [ENTRIES-1:0]                 done_destination;
+  logic [ENTRIES-1:0]                 done_source;
+
+  assign live = destination_pending | source_pending;
+  assign free = ~live;
+
+  // Match completions to entries by index and bank
+  always_comb begin
+    done_destination = '0;
+    done_source = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      for (int unit = 0; unit < BANKS; unit++) begin
+        if (done_apply && done_valid[unit] && done_index[unit] == INDEX_BITS'(entry)) begin
+          if (bank[entry] == 3'(unit)) begin
+            done_destination[entry] = 1'b1;
+          end
+          if (source[entry] == 3'(unit)) begin
+            done_source[entry] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Update entry state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      destination_pending <= '0;
+      source_pending <= '0;
+      migration <= '0;
+      victim <= '0;
+      epoch <= '0;
+      bank <= '0;
+      source <= '0;
+    end else begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (primary_select[entry]) begin
+          destination_pending[entry] <= 1'b1;
+          source_pending[entry] <= primary_migration;
+          migration[entry] <= primary_migration;
+          victim[entry] <= 1'b0;
+          epoch[entry] <= ~epoch[entry];
+          bank[entry] <= primary_bank;
+          source[entry] <= primary_source;
+        end else if (victim_select[entry]) begin
+          destination_pending[entry] <= 1'b1;
+          source_pending[entry] <= 1'b0;
+          migration[entry] <= 1'b0;
+          victim[entry] <= 1'b1;
+          epoch[entry] <= ~epoch[entry];
+          bank[entry] <= primary_bank;
+        end else begin
+          if (done_destination[entry]) begin
+            destination_pending[entry] <= 1'b0;
+          end
+          if (done_source[entry] && migration[entry]) begin
+            source_pending[entry] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Write each line address on its own gated clock
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_line
+    logic line_clk;
+
+    l2c_clock_gate u_gate (
+      .clk(clk),
+      .enable(primary_select[entry] || victim_select[entry]),
+      .test_enable(scan_en),
+      .gated_clk(line_clk)
+    );
+
+    logic [LINE_BITS-1:0] stored;
+
+    always_ff @(posedge line_clk) begin
+      stored <= primary_select[entry] ? slot_line : victim_line;
+    end
+
+    assign line[entry] = stored;
+  end
+
+  // Compare the next request of every port
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      head_match_any[port] = 1'b0;
+      head_match_migration[port] = 1'b0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (live[entry] && line[entry] == head_line[port]) begin
+          head_match_any[port] = 1'b1;
+          head_match_migration[port] = head_match_migration[port] || migration[entry];
+        end
+      end
+    end
+  end
+
+  // Register the comparison with the slot in flight
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      slot_match_fill[entry] <= live[entry] && !migration[entry] && !victim[entry] && line[entry] == slot_line;
+      slot_match_victim[entry] <= live[entry] && victim[entry] && line[entry] == slot_line;
+    end
+  end
+
+endmodule
