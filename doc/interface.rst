@@ -44,7 +44,12 @@ grant the response leaves on the requesting port's response bus:
   the line's sharer vector as it was before the request. The line follows as
   one ``DATA`` packet on the mesh, addressed to the requesting core and
   tagged with the request's tag.
-* A miss names the bank that has reserved room for the line. That bank asks
+* A miss names the bank that has reserved room for the line. The hub picks
+  a bank with a free fill buffer and a free victim buffer into which no
+  transit entry is still waiting to deliver a packet: the south bank of the
+  near column first, then its north bank, then the lowest-numbered other
+  bank. Only when every such bank is waiting for a packet does it take one
+  that is, in the same order. That bank asks
   the home for the line, installs it, and forwards it to the core as one
   ``DATA`` packet with the request's tag.
 * An error response means that the line's tags failed their parity check.
@@ -222,7 +227,8 @@ Migration
 When migration is enabled (register ``CTRL.MIGRATE``) and a ``READ`` or
 ``READ_OWN`` hits in a bank outside the requester's near column, the line moves
 into a bank of the near column that has a free fill buffer and a free victim
-buffer, the south one first. The response then names the destination bank. The
+buffer and into which no transit entry is still waiting to deliver a packet,
+the south one first. The response then names the destination bank. The
 source streams the ``DATA`` packet to the core and a ``MIGRATE`` packet to the
 destination, then invalidates its copy. A hit in the near column, or with no
 destination free, streams the line without moving it.
@@ -265,8 +271,9 @@ request can go. A port's request can't go while any of these is true:
 * a bank asserts hold in the last acknowledge,
 * its set index equals that of the slot being combined,
 * a core request's line matches a live transit entry,
-* a core request finds fewer than two free transit entries, or fewer than two
-  banks with both a free fill buffer and a free victim buffer,
+* a core request finds fewer than two free transit entries, counted after the
+  completions and the allocation of the slot being combined, or fewer than
+  two banks with both a free fill buffer and a free victim buffer,
 * an ``INVAL`` matches a migration entry.
 
 A blocked port does not stop the others. An ``INVAL`` that matches a fill or

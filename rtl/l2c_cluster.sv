@@ -163,6 +163,14 @@ module l2c_cluster
   logic [BANKS-1:0]                     evt_tag;
   logic [BANKS-1:0]                     evt_drop;
 
+  // register block side of the column retiming
+  logic [BANKS-1:0][1:0]                register_cfg_inject;
+  logic [BANKS-1:0]                     register_evt_inject;
+  logic [BANKS-1:0]                     register_evt_ce;
+  logic [BANKS-1:0]                     register_evt_ue;
+  logic [BANKS-1:0]                     register_evt_tag;
+  logic [BANKS-1:0]                     register_evt_drop;
+
   // link port registers
   logic [LINKS-1:0]                     tx_valid_next;
   logic [LINKS-1:0]                     tx_vc_next;
@@ -426,6 +434,18 @@ module l2c_cluster
     .flit_rx_vc(flit_rx_vc),
     .flit_rx_flit(flit_rx_flit),
     .flit_rx_credit(flit_rx_credit),
+    .cfg_inject(cfg_inject),
+    .evt_inject(evt_inject),
+    .evt_ce(evt_ce),
+    .evt_ue(evt_ue),
+    .evt_tag(evt_tag),
+    .evt_drop(evt_drop),
+    .register_cfg_inject(register_cfg_inject),
+    .register_evt_inject(register_evt_inject),
+    .register_evt_ce(register_evt_ce),
+    .register_evt_ue(register_evt_ue),
+    .register_evt_tag(register_evt_tag),
+    .register_evt_drop(register_evt_drop),
     .tx_valid_next(tx_valid_next),
     .tx_vc_next(tx_vc_next),
     .tx_flit_next(tx_flit_next),
@@ -461,12 +481,12 @@ module l2c_cluster
     .walk_done(walk_done),
     .synced(synced),
     .migrate_enable(migrate_enable),
-    .cfg_inject(cfg_inject),
-    .evt_inject(evt_inject),
-    .evt_ce(evt_ce),
-    .evt_ue(evt_ue),
-    .evt_tag(evt_tag),
-    .evt_drop(evt_drop),
+    .cfg_inject(register_cfg_inject),
+    .evt_inject(register_evt_inject),
+    .evt_ce(register_evt_ce),
+    .evt_ue(register_evt_ue),
+    .evt_tag(register_evt_tag),
+    .evt_drop(register_evt_drop),
     .link_drop(link_drop),
     .error_event(error_event)
   );

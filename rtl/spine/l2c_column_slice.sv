@@ -72,7 +72,21 @@ module l2c_column_slice
   input  logic [BUSES-1:0]                     in_valid,
   input  logic [BUSES-1:0]                     in_vc,
   input  logic [BUSES-1:0][FLIT_BITS-1:0]      in_flit,
-  input  logic [BUSES-1:0][BANKS-1:0]          in_bank
+  input  logic [BUSES-1:0][BANKS-1:0]          in_bank,
+
+  // configuration to the pair and events from it
+  input  logic [1:0][1:0]                      register_cfg_inject,
+  output logic [1:0][1:0]                      cfg_inject,
+  input  logic [1:0]                           evt_inject,
+  input  logic [1:0]                           evt_ce,
+  input  logic [1:0]                           evt_ue,
+  input  logic [1:0]                           evt_tag,
+  input  logic [1:0]                           evt_drop,
+  output logic [1:0]                           register_evt_inject,
+  output logic [1:0]                           register_evt_ce,
+  output logic [1:0]                           register_evt_ue,
+  output logic [1:0]                           register_evt_tag,
+  output logic [1:0]                           register_evt_drop
 );
 
   localparam logic [1:0] OUTPUT_LOCAL = 2'd2;
@@ -113,6 +127,17 @@ module l2c_column_slice
     bcast_cmd_bank <= hub_cmd_bank;
     bcast_cmd_dirty <= hub_cmd_dirty;
     bcast_cmd_sharers <= hub_cmd_sharers;
+  end
+
+  // Retime the configuration and events beside the pair, because the
+  // register block is up to 800 um away
+  always_ff @(posedge clk) begin
+    cfg_inject <= register_cfg_inject;
+    register_evt_inject <= evt_inject;
+    register_evt_ce <= evt_ce;
+    register_evt_ue <= evt_ue;
+    register_evt_tag <= evt_tag;
+    register_evt_drop <= evt_drop;
   end
 
   // Buffer each tile's flits

@@ -55,6 +55,20 @@ module l2c_mesh_stop
   output logic [BANKS-1:0]                      flit_rx_vc,
   output logic [BANKS-1:0][FLIT_BITS-1:0]       flit_rx_flit,
   input  logic [BANKS-1:0]                      flit_rx_credit,
+  output logic [BANKS-1:0][1:0]                 cfg_inject,
+  input  logic [BANKS-1:0]                      evt_inject,
+  input  logic [BANKS-1:0]                      evt_ce,
+  input  logic [BANKS-1:0]                      evt_ue,
+  input  logic [BANKS-1:0]                      evt_tag,
+  input  logic [BANKS-1:0]                      evt_drop,
+
+  // register block
+  input  logic [BANKS-1:0][1:0]                 register_cfg_inject,
+  output logic [BANKS-1:0]                      register_evt_inject,
+  output logic [BANKS-1:0]                      register_evt_ce,
+  output logic [BANKS-1:0]                      register_evt_ue,
+  output logic [BANKS-1:0]                      register_evt_tag,
+  output logic [BANKS-1:0]                      register_evt_drop,
 
   // link port registers
   output logic [LINKS-1:0]                      tx_valid_next,
@@ -106,6 +120,12 @@ module l2c_mesh_stop
     logic [1:0]              rx_valid;
     logic [1:0]              rx_vc;
     logic [1:0][FLIT_BITS-1:0] rx_flit;
+    logic [1:0][1:0]         pair_cfg_inject;
+    logic [1:0]              pair_evt_inject;
+    logic [1:0]              pair_evt_ce;
+    logic [1:0]              pair_evt_ue;
+    logic [1:0]              pair_evt_tag;
+    logic [1:0]              pair_evt_drop;
 
     l2c_column_slice #(
       .BANKS(BANKS),
@@ -163,7 +183,19 @@ module l2c_mesh_stop
       .in_valid(in_valid),
       .in_vc(in_vc),
       .in_flit(in_flit),
-      .in_bank(in_bank)
+      .in_bank(in_bank),
+      .register_cfg_inject({register_cfg_inject[NORTH], register_cfg_inject[SOUTH]}),
+      .cfg_inject(pair_cfg_inject),
+      .evt_inject({evt_inject[NORTH], evt_inject[SOUTH]}),
+      .evt_ce({evt_ce[NORTH], evt_ce[SOUTH]}),
+      .evt_ue({evt_ue[NORTH], evt_ue[SOUTH]}),
+      .evt_tag({evt_tag[NORTH], evt_tag[SOUTH]}),
+      .evt_drop({evt_drop[NORTH], evt_drop[SOUTH]}),
+      .register_evt_inject(pair_evt_inject),
+      .register_evt_ce(pair_evt_ce),
+      .register_evt_ue(pair_evt_ue),
+      .register_evt_tag(pair_evt_tag),
+      .register_evt_drop(pair_evt_drop)
     );
 
     // Hand the pair's shared broadcast to both tiles
@@ -203,6 +235,18 @@ module l2c_mesh_stop
     assign flit_rx_vc[NORTH] = rx_vc[1];
     assign flit_rx_flit[SOUTH] = rx_flit[0];
     assign flit_rx_flit[NORTH] = rx_flit[1];
+    assign cfg_inject[SOUTH] = pair_cfg_inject[0];
+    assign cfg_inject[NORTH] = pair_cfg_inject[1];
+    assign register_evt_inject[SOUTH] = pair_evt_inject[0];
+    assign register_evt_inject[NORTH] = pair_evt_inject[1];
+    assign register_evt_ce[SOUTH] = pair_evt_ce[0];
+    assign register_evt_ce[NORTH] = pair_evt_ce[1];
+    assign register_evt_ue[SOUTH] = pair_evt_ue[0];
+    assign register_evt_ue[NORTH] = pair_evt_ue[1];
+    assign register_evt_tag[SOUTH] = pair_evt_tag[0];
+    assign register_evt_tag[NORTH] = pair_evt_tag[1];
+    assign register_evt_drop[SOUTH] = pair_evt_drop[0];
+    assign register_evt_drop[NORTH] = pair_evt_drop[1];
   end
 
   l2c_link_end #(

@@ -102,8 +102,10 @@ module l2c_search_hub
 
   // transit table
   logic [ENTRIES-1:0]                 entry_free;
+  logic [ENTRIES-1:0]                 entry_free_after_done;
   logic [ENTRIES-1:0]                 entry_epoch;
   logic [ENTRIES-1:0][2:0]            entry_bank;
+  logic [BANKS-1:0]                   bank_busy;
   logic [ENTRIES-1:0]                 slot_match_fill;
   logic [ENTRIES-1:0]                 slot_match_victim;
   logic [ENTRIES-1:0]                 primary_select;
@@ -123,8 +125,8 @@ module l2c_search_hub
   logic [BANKS-1:0]                   near_south;
   logic [BANKS-1:0]                   near_north;
   logic [BANKS-1:0]                   both_free;
-  logic [BANKS-1:0]                   south_free;
-  logic [BANKS-1:0]                   north_free;
+  logic [BANKS-1:0]                   idle_free;
+  logic [BANKS-1:0]                   idle_near;
   logic [BANKS-1:0]                   destination;
   logic [BANKS-1:0]                   fill_bank;
   logic [BANKS-1:0]                   reserve_bank;
@@ -278,8 +280,10 @@ module l2c_search_hub
     .slot_match_fill(slot_match_fill),
     .slot_match_victim(slot_match_victim),
     .free(entry_free),
+    .free_after_done(entry_free_after_done),
     .epoch(entry_epoch),
     .bank(entry_bank),
+    .bank_busy(bank_busy),
     .primary_select(primary_select),
     .primary_migration(migrate),
     .primary_bank(reserve_index),
@@ -324,14 +328,19 @@ module l2c_search_hub
     end
   end
 
-  // Choose the migration destination and the fill bank
+  // Choose the migration destination and the fill bank, keeping both away
+  // from banks that still wait for an incoming packet. The link receive
+  // buffers just cover their credit loop, so a packet that has to wait for
+  // its tile costs the link a cycle.
   always_comb begin
     both_free = cap_valid & cap_fill_free & cap_victim_free;
-    south_free = near_south & both_free;
-    north_free = near_north & both_free;
-    destination = (south_free != '0) ? south_free : north_free;
+    idle_free = both_free & ~bank_busy;
+    idle_near = (near_south | near_north) & idle_free;
+    destination = idle_near & (~idle_near + 1'b1);
     if (destination != '0) begin
       fill_bank = destination;
+    end else if (idle_free != '0) begin
+      fill_bank = idle_free & (~idle_free + 1'b1);
     end else begin
       fill_bank = both_free & (~both_free + 1'b1);
     end
@@ -452,12 +461,12 @@ module l2c_search_hub
     end
   end
 
-  // Count free entries after this slot's allocation
+  // Count free entries after this slot's completions and allocation
   always_comb begin
     int free_count;
     free_count = 0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      free_count = free_count + int'(entry_free[entry]);
+      free_count = free_count + int'(entry_free_after_done[entry]);
     end
     free_two = free_count >= 2;
     free_three = free_count >= 3;

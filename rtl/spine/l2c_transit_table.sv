@@ -20,8 +20,10 @@ module l2c_transit_table
 
   // entry state
   output logic [ENTRIES-1:0]                    free,
+  output logic [ENTRIES-1:0]                    free_after_done,
   output logic [ENTRIES-1:0]                    epoch,
   output logic [ENTRIES-1:0][2:0]               bank,
+  output logic [BANKS-1:0]                      bank_busy,
 
   // allocation
   input  logic [ENTRIES-1:0]                    primary_select,
@@ -68,6 +70,10 @@ module l2c_transit_table
     end
   end
 
+  // Count entries that this slot's completions free
+  assign free_after_done = ~((destination_pending & ~done_destination)
+    | (source_pending & ~(done_source & migration)));
+
   // Update entry state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -101,6 +107,22 @@ module l2c_transit_table
           end
           if (done_source[entry] && migration[entry]) begin
             source_pending[entry] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Mark the banks that still wait for an incoming packet
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_busy <= '0;
+    end else begin
+      for (int unit = 0; unit < BANKS; unit++) begin
+        bank_busy[unit] <= 1'b0;
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+          if (destination_pending[entry] && bank[entry] == 3'(unit)) begin
+            bank_busy[unit] <= 1'b1;
           end
         end
       end
