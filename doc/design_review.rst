@@ -116,8 +116,9 @@ Findings of the second review
      - A dirty victim on its way to the home is invisible to searches, so a
        re-read fetches the old memory copy before the write-back arrives.
      - serious
-     - A victim entry for each dirty victim until the home's ``WBACK``; core
-       requests for it wait, invalidations get ``wb`` = 1.
+     - A victim entry for each victim that is dirty or has a sharer until the
+       home's ``WBACK``; core requests and invalidations for it wait (see M4
+       for why an invalidation no longer gets ``wb`` = 1).
      - ``+test=dirty_evict``; message model (order)
    * - S3
      - An uncorrectable data error is found after the acknowledge, so a
@@ -152,3 +153,81 @@ Findings of the second review
        latency, and the chip balances its neighbouring registers to it.
      - sign-off timing of both levels after clock tree synthesis (not yet
        run)
+
+Findings of the protocol models
+-------------------------------
+
+The two Murphi models (see "Protocol models") found the cases below in the
+interface specification as it then stood. Each fix is in the specification
+now, and each model carries it as a constant that can be switched off to show
+the counterexample again (``make -C model/murphi counterexamples``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - An invalidation answered from a fill entry reports no sharers although
+       the fill reaches the requester's L1.
+     - serious
+     - The fill entry keeps the requesting core, and its bit is returned in
+       ``hdir_rsp_sharers``.
+     - message model (``cex_fill_requester``); ``+test=inval_race``
+   * - M2
+     - The line of a marked fill stays in the requester's L1 unknown to the
+       home.
+     - serious
+     - ``aux[0]`` of the ``DATA`` head marks the line for one use
+       (integration rule for the L1).
+     - message model (``cex_marked_data``); ``+test=inval_race``
+   * - M3
+     - A clean victim is evicted silently, and a dirty victim's ``WB`` has no
+       sharers, so the home loses track of L1 copies.
+     - serious
+     - A victim with a sharer is written back like a dirty one, and the
+       ``WB`` head carries the sharer vector.
+     - message model (``cex_victim_sharers``); ``+test=dirty_evict``
+   * - M4
+     - An invalidation answered ``wb`` = 1 from a victim entry can come after
+       the ``WB`` has reached the home, which then waits forever.
+     - serious
+     - An invalidation that meets a victim entry waits until the entry is
+       freed, then searches; ``wb`` is set only for a dirty hit.
+     - message model (``cex_victim_wait``); ``+test=dirty_evict``
+   * - M5
+     - A ``clk_l2`` reset loses a queued invalidation, and the home holds the
+       line's next fill request behind it.
+     - serious
+     - Integration rule: on the cluster's ``SYNC`` the home ends its open
+       invalidations of the cluster and drops its held fill requests.
+     - message model (``cex_sync``); ``+test=reset_l2``
+   * - M6
+     - A fill request from one bank overtakes another bank's write-back of
+       an invalidated dirty line.
+     - serious
+     - Integration rule: after ``wb`` = 1 the home holds fill requests of
+       the line until the ``WB`` arrives.
+     - message model (``cex_home_holds``, ``cex_order``); ``+test=dirty_evict``
+   * - M7
+     - The grant ignores the entries that the slot being combined takes, so
+       a miss with a dirty victim finds no entry for the victim.
+     - serious
+     - Free entries are counted after the completions and allocation of the
+       slot being combined.
+     - message model (``cex_entry_margin``); ``+test=workload``
+   * - M8
+     - An eviction queued behind a fill install clears the installed way.
+     - serious
+     - A slot's command takes the first read-modify-write after the lookup.
+     - tag-pipeline model (``cex_command_first``); ``+test=migrate``
+   * - M9
+     - The source way of a migration whose invalidation is still queued is
+       chosen as a victim.
+     - serious
+     - A way named by a queued tag write is in use for victim choice.
+     - tag-pipeline model (``cex_pending_write``); ``+test=migrate``

@@ -119,8 +119,9 @@ port                  dir   width  description
 ``hdir_rsp_valid``    out   1      response valid
 ``hdir_rsp_hit``      out   1      the line was found and is now invalid
 ``hdir_rsp_error``    out   1      error response
-``hdir_rsp_wb``       out   1      the line's data is on its way to the home in
-                                   a write-back packet
+``hdir_rsp_wb``       out   1      the invalidated line was dirty, and its data
+                                   is on its way to the home in a write-back
+                                   packet
 ``hdir_rsp_bank``     out   3      bank that held the line
 ``hdir_rsp_sharers``  out   32     the line's sharer vector
 ``hdir_rsp_tag``      out   10     request tag
@@ -213,9 +214,8 @@ field       meaning
             for the home: the bank that held the line, else 0
 ``sharers`` the sharer vector before the request
 ``tag``     the request's tag
-``wb``      home port only: the line's data travels to the home as a ``WB``
-            packet, either because the invalidated line was dirty or because
-            it was being evicted
+``wb``      home port only: the invalidated line was dirty, and its data
+            travels to the home as a ``WB`` packet
 =========== ====================================================================
 
 A response is valid for one cycle. The response ports have no back-pressure:
@@ -274,10 +274,10 @@ request can go. A port's request can't go while any of these is true:
 * a core request finds fewer than two free transit entries, counted after the
   completions and the allocation of the slot being combined, or fewer than
   two banks with both a free fill buffer and a free victim buffer,
-* an ``INVAL`` matches a migration entry.
+* an ``INVAL`` matches a migration or victim entry.
 
-A blocked port does not stop the others. An ``INVAL`` that matches a fill or
-victim entry goes on, and is answered from the entry (see Transit table).
+A blocked port does not stop the others. An ``INVAL`` that matches a fill
+entry goes on, and is answered from the entry (see Transit table).
 
 Transit table
 -------------
@@ -291,13 +291,14 @@ counted in ``DROP_COUNT``.
 ========== ================================== =================================
 kind       allocated                          freed
 ========== ================================== =================================
-fill       at a miss, for the fill bank       when the fill bank reports the
-                                              line installed
+fill       at a miss, for the fill bank,      when the fill bank reports the
+           with the requesting core           line installed
 migration  at a migrating hit                 when both the source reports its
                                               copy invalid and the destination
                                               reports the line installed
 victim     when the chosen victim of a fill   when the bank reports the home's
-           or migration is dirty              ``WBACK`` for it
+           or migration is dirty or has       ``WBACK`` for it
+           a sharer
 ========== ================================== =================================
 
 An ``INVAL`` that meets an entry is answered as follows:
@@ -305,9 +306,10 @@ An ``INVAL`` that meets an entry is answered as follows:
 =========== ===================================================================
 entry       answer
 =========== ===================================================================
-fill        miss, and the entry is marked, so that the arriving line goes to
-            its requester but is installed invalid
-victim      miss with ``wb`` = 1; the write-back is already on its way
+fill        miss with the requesting core's bit in ``sharers``, and the entry
+            is marked, so that the arriving line goes to its requester but
+            is installed invalid
+victim      the ``INVAL`` waits until the entry is freed, then searches
 migration   the ``INVAL`` waits until the entry is freed, then searches
 =========== ===================================================================
 
@@ -324,12 +326,16 @@ two requests for one line in consecutive slots the second waits one slot (same
                                                set index rule)
 a core request for a line with a fill,         it waits in its queue until the
 migration or write-back in flight              entry is freed; other ports go on
-``INVAL`` against a pending fill               answered miss at once; the line
-                                               reaches its requester and is
+``INVAL`` against a pending fill               answered miss at once, naming
+                                               the requester as a sharer; the
+                                               line reaches its requester
+                                               marked for one use and is
                                                installed invalid
 ``INVAL`` against a migration                  waits for the migration to end,
                                                then invalidates the single copy
-``INVAL`` against an eviction in flight        miss with ``wb`` = 1
+``INVAL`` against an eviction in flight        waits until the bank has
+                                               taken the home's ``WBACK``,
+                                               then searches and misses
 a fill into a set with an update in flight     the fill bank never chooses a
                                                way that a fill buffer or a
                                                queued packet still uses; a
@@ -414,6 +420,9 @@ bits      field
 [39]      epoch
 [40]      ``FREQ``: the line is wanted for ownership. ``WB``: a ``WBACK``
           is wanted (an eviction); 0 for the write-back of an invalidation
+[41]      ``WB``: the line is dirty; 0 when an eviction sends a clean line
+          only to return its sharers
+[73:42]   ``WB``: the line's sharer vector
 others    0
 ========= ====================================================================
 
@@ -425,7 +434,9 @@ buffer was reserved before the line was asked for, so a response never waits
 for a request credit.
 
 The ``DATA`` packet's ``head`` flit also holds the first 16 bytes of the line,
-so a line takes exactly four flits. The ``poison`` bit is set on a ``DATA``
+so a line takes exactly four flits. Its ``aux[0]`` is 1 when the line comes
+from a fill that a home invalidation has marked: the requester must use the
+line for the miss that asked for it and must not keep it. The ``poison`` bit is set on a ``DATA``
 or ``MIGRATE`` flit whose 64-bit words hold an uncorrectable error.
 
 Link protocol
@@ -539,6 +550,20 @@ Integration rules
   any packet it was delivering to the cluster.
 * The home must always accept ``WB`` packets, and must answer ``SYNC`` as
   stated above.
+* When the cluster's ``SYNC`` arrives, the home must end every ``INVAL`` of
+  that cluster that is still unanswered, or that waits for its ``WB``, as a
+  miss with no sharers, and drop every ``FREQ`` of the cluster that it
+  holds, before it answers with its own ``SYNC``. The reset has cleared the
+  cluster's queues, so no answer to them will come.
+* After an ``INVAL`` answered with ``wb`` = 1, the home must hold every
+  ``FREQ`` of that line until the ``WB`` has arrived, because a ``FREQ`` from
+  another bank may overtake it.
+* An L1 that receives ``DATA`` with ``aux[0]`` set uses the line for the
+  request that asked for it and does not keep it.
+* At a ``clk_l2`` reset the cores drop every request that they have
+  outstanding and every line that they took from the cluster, ask again
+  after the ``SYNC`` exchange, and discard ``DATA`` of a dropped request by
+  its tag.
 * The routers must provide at least five buffers per virtual channel, so a
   five-flit ``WB`` can leave in consecutive cycles.
 * Response ports have no back-pressure.
@@ -574,7 +599,8 @@ port                   dir   width  description
 ``bcast_cmd_index``    in    3      transit index for the command
 ``bcast_cmd_epoch``    in    1      epoch for the command
 ``bcast_cmd_vindex``   in    3      ``FILL``, ``INSTALL``: the victim entry's
-                                    index, when the victim is dirty
+                                    index, when the victim must be written
+                                    back
 ``bcast_cmd_vepoch``   in    1      its epoch
 ``bcast_cmd_bank``     in    3      ``MIGRATE``: the destination bank
 ``bcast_cmd_dirty``    in    1      ``INSTALL``: the line's dirty state
@@ -589,7 +615,9 @@ port                   dir   width  description
 ``ack_fill_free``      out   1      a fill buffer is free and the set has a
                                     way to replace
 ``ack_victim_free``    out   1      a victim buffer is free
-``ack_victim_dirty``   out   1      the way to replace holds a dirty line
+``ack_victim_dirty``   out   1      the way to replace holds a line that must
+                                    be written back: it is dirty or has a
+                                    sharer
 ``ack_victim_tag``     out   25     that line's tag
 ``ack_done_valid``     out   1      a transit entry's work in this bank ended
 ``ack_done_index``     out   3      its index
@@ -618,7 +646,14 @@ Bank commands
 ~~~~~~~~~~~~~
 
 A command refers to the search of the previous slot, whose line, operation,
-core and tag the tile keeps until the next ``bcast_slot``.
+core and tag the tile keeps until the next ``bcast_slot``. The command of a
+slot takes the tile's first tag and directory read-modify-write after the
+lookup, ahead of installs and migration invalidations, so that an eviction
+can never follow the install that replaces it. A way stays out of victim
+choice while a fill buffer, a queued packet or a queued tag write still
+names it. An acknowledge reports the free buffers after the command that
+came with the same broadcast. The ``INSTALL`` command carries the dirty state
+and sharer vector after the request's own operation.
 
 ===== ============ ============================================================
 code  command      action
@@ -645,7 +680,8 @@ code  command      action
                    parity fails
 ===== ============ ============================================================
 
-A dirty victim is sent as ``WB`` with the victim entry's index and epoch from
+A victim that is dirty or has a sharer is sent as ``WB``, with its sharer
+vector, and with the victim entry's index and epoch from
 ``bcast_cmd_vindex`` and ``bcast_cmd_vepoch``, and that index is reported
 done when the ``WBACK`` for it arrives. The victim is the way that the tile
 named in its acknowledge of the previous slot, so the hub knows its tag. The tile
