@@ -164,6 +164,11 @@ module l2c_tile
   logic [1:0] fill_busy;
   logic [7:0] slice_write;
   logic [7:0] fill_poison;
+  logic [1:0] fill_marked;
+  logic [7:0] way_shared;
+  logic [24:0] row_tag;
+  logic row_dirty;
+  logic [31:0] row_sharers;
   logic [1023:0] fill_lines;
   logic [127:0] fill_checks;
   logic write_go;
@@ -233,7 +238,9 @@ module l2c_tile
     .victim_valid(victim_valid),
     .hit_dirty(ack_dirty),
     .victim_dirty(ack_victim_dirty),
-    .victim_tag(ack_victim_tag),
+    .row_tag(row_tag),
+    .row_dirty(row_dirty),
+    .row_sharers(row_sharers),
     .push(push),
     .push_entry(push_entry),
     .queue_count(queue_count),
@@ -244,6 +251,7 @@ module l2c_tile
     .fill_busy(fill_busy),
     .slice_write(slice_write),
     .fill_poison(fill_poison),
+    .fill_marked(fill_marked),
     .write_go(write_go),
     .write_way(write_way),
     .write_set(write_set),
@@ -287,6 +295,7 @@ module l2c_tile
     .search_valid(search_valid),
     .search_tag(search_tag),
     .exclude(exclude),
+    .way_shared(way_shared),
     .match(match),
     .has_victim(has_victim),
     .hit_way(hit_way),
@@ -297,7 +306,9 @@ module l2c_tile
     .ack_error(ack_error),
     .ack_victim_dirty(ack_victim_dirty),
     .ack_victim_tag(ack_victim_tag),
-    .evt_tag(evt_tag)
+    .evt_tag(evt_tag),
+    .row_tag(row_tag),
+    .row_dirty(row_dirty)
   );
 
   // Directory
@@ -316,7 +327,9 @@ module l2c_tile
     .mod_sharers(mod_sharers),
     .lookup(lookup),
     .match(match),
-    .ack_sharers(ack_sharers)
+    .way_shared(way_shared),
+    .ack_sharers(ack_sharers),
+    .row_sharers(row_sharers)
   );
 
   // Stream queue
@@ -384,6 +397,7 @@ module l2c_tile
     .line_release(line_release),
     .fill_lines(fill_lines),
     .fill_poison(fill_poison),
+    .fill_marked(fill_marked),
     .credit(in_credit),
     .tx_valid(flit_tx_valid),
     .tx_vc(flit_tx_vc),

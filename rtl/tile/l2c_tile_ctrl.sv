@@ -63,7 +63,11 @@ module l2c_tile_ctrl
   input  logic victim_valid,
   input  logic hit_dirty,
   input  logic victim_dirty,
-  input  logic [24:0] victim_tag,
+
+  // target way of the command's row read
+  input  logic [24:0] row_tag,
+  input  logic row_dirty,
+  input  logic [31:0] row_sharers,
 
   // stream queue
   output logic push,
@@ -78,6 +82,7 @@ module l2c_tile_ctrl
   // fill buffers and data arrays
   output logic [7:0] slice_write,
   output logic [7:0] fill_poison,
+  output logic [1:0] fill_marked,
   output logic write_go,
   output logic [2:0] write_way,
   output logic [5:0] write_set,
@@ -170,7 +175,6 @@ module l2c_tile_ctrl
   logic [1:0] fill_tag_parity;
   logic [1:0] fill_dirty;
   logic [31:0] fill_sharers [2];
-  logic [1:0] fill_marked;
   logic [1:0] fill_complete;
   logic [1:0] fill_installed;
   logic [1:0] fill_queued;
@@ -188,6 +192,7 @@ module l2c_tile_ctrl
   logic allocate;
   logic allocate_record;
   logic [1:0] mark_match;
+  logic [1:0] mark_hit;
   logic own;
 
   assign own = search_op == OP_READ_OWN;
@@ -196,8 +201,11 @@ module l2c_tile_ctrl
   assign allocate = reserve & victim_dirty;
   assign allocate_record = victim_live[0];
 
+  // Mark a fill that is still to be forwarded even once it is installed,
+  // because its DATA must then carry the mark
   for (genvar b = 0; b < 2; b++) begin : g_mark
-    assign mark_match[b] = fill_live[b] & ~fill_installed[b] & fill_index[b] == cmd_index & fill_epoch[b] == cmd_epoch;
+    assign mark_hit[b] = fill_live[b] & fill_index[b] == cmd_index & fill_epoch[b] == cmd_epoch;
+    assign mark_match[b] = mark_hit[b] & ~fill_installed[b];
   end
 
   // Register what the command still has to do in the next cycles
@@ -299,8 +307,8 @@ module l2c_tile_ctrl
     end
   end
 
-  // Queue the first packet in phase 1, while the victim tag is still in the
-  // lookup register, and a fill request in phase 2
+  // Queue the first packet in phase 2, when the command's rows are at the
+  // array outputs, and a fill request in phase 3
   logic push_first;
   logic push_second;
   logic [1:0] forward_ready;
@@ -310,8 +318,8 @@ module l2c_tile_ctrl
   entry_t second_entry;
   entry_t forward_entry;
 
-  assign push_first = phase1 & command_first;
-  assign push_second = phase2 & command_second;
+  assign push_first = phase2 & command_first;
+  assign push_second = phase3 & command_second;
 
   always_comb begin
     first_entry = '0;
@@ -328,8 +336,10 @@ module l2c_tile_ctrl
     // Write back an evicted victim with a WBACK wanted, or an invalidated
     // dirty line without a transit entry
     if (command_first_kind == ENTRY_WB) begin
+      first_entry.tag = row_tag;
+      first_entry.dirty = row_dirty;
+      first_entry.sharers = row_sharers;
       if (command_evict) begin
-        first_entry.tag = victim_tag;
         first_entry.index = command_vindex;
         first_entry.epoch = command_vepoch;
         first_entry.flag = 1'b1;
@@ -360,7 +370,7 @@ module l2c_tile_ctrl
   end
 
   assign forward_pick = ~forward_ready[0];
-  assign forward_push = (|forward_ready) & ~phase1 & ~phase2 & (queue_count <= 4'd3);
+  assign forward_push = (|forward_ready) & ~phase1 & ~phase2 & ~phase3 & (queue_count <= 4'd3);
 
   assign push = push_first | push_second | forward_push;
   assign push_entry = push_first ? first_entry : (push_second ? second_entry : forward_entry);
@@ -432,11 +442,13 @@ module l2c_tile_ctrl
   logic command_write;
   logic install_read;
   logic dir_used;
+  logic dir_read;
 
   assign command_read = phase1 & command_rmw;
   assign command_write = phase2 & command_rmw;
   assign install_read = phase3 & (|install_ready);
   assign dir_used = command_mod == MOD_UPDATE;
+  assign dir_read = command_read & command_first & command_first_kind == ENTRY_WB;
 
   always_comb begin
     array_row = search_in_line[5:0];
@@ -457,7 +469,7 @@ module l2c_tile_ctrl
       array_row = command_line[5:0];
       tag_ce = 1'b1;
       tag_we = command_write;
-      dir_ce = dir_used;
+      dir_ce = dir_used | dir_read;
       dir_we = dir_used & command_write;
     end else if (install_read) begin
       array_row = fill_set[install_pick];
@@ -667,7 +679,7 @@ module l2c_tile_ctrl
         if (release_here) begin
           fill_live[b] <= 1'b0;
         end
-        if (slot && cmd == CMD_MARK && mark_match[b]) begin
+        if (slot && cmd == CMD_MARK && mark_hit[b]) begin
           fill_marked[b] <= 1'b1;
         end
         if ((head_fill || body_keep) && write_buffer_select == 1'(b)) begin

@@ -19,7 +19,11 @@ module l2c_tile_dir (
   // lookup
   input  logic lookup,
   input  logic [7:0] match,
-  output logic [31:0] ack_sharers
+  output logic [7:0] way_shared,
+  output logic [31:0] ack_sharers,
+
+  // vector of the way that the row change targets
+  output logic [31:0] row_sharers
 );
 
   logic [255:0] rd_row;
@@ -34,13 +38,16 @@ module l2c_tile_dir (
     .ce_in(ce)
   );
 
-  // Select the hit way's vector
+  // Select the hit way's vector, and flag the ways with any sharer
   logic [31:0] selected;
 
   always_comb begin
     selected = '0;
+    row_sharers = '0;
     for (int w = 0; w < 8; w++) begin
       selected = selected | (rd_row[32*w +: 32] & {32{match[w]}});
+      row_sharers = row_sharers | (rd_row[32*w +: 32] & {32{mod_target[w]}});
+      way_shared[w] = |rd_row[32*w +: 32];
     end
   end
 

@@ -19,9 +19,15 @@ package l2c_tile_pkg;
     logic [2:0] index;
     logic epoch;
     logic flag;
+    logic dirty;
+    logic [31:0] sharers;
     logic [24:0] tag;
     logic buffer;
   } entry_t;
+
+  // write-back header fields beside those of l2c_pkg
+  localparam int HDR_DIRTY = 41;
+  localparam int HDR_SHARERS_LSB = 42;
 
   // row modifications of the tag and directory arrays
   localparam logic [2:0] MOD_ZERO = 3'd0;

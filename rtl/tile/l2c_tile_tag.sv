@@ -27,6 +27,7 @@ module l2c_tile_tag (
   input  logic search_valid,
   input  logic [24:0] search_tag,
   input  logic [7:0] exclude,
+  input  logic [7:0] way_shared,
   output logic [7:0] match,
   output logic has_victim,
   output logic [2:0] hit_way,
@@ -39,7 +40,11 @@ module l2c_tile_tag (
   output logic ack_error,
   output logic ack_victim_dirty,
   output logic [24:0] ack_victim_tag,
-  output logic evt_tag
+  output logic evt_tag,
+
+  // tag and state of the way that the row change targets
+  output logic [24:0] row_tag,
+  output logic row_dirty
 );
 
   logic [255:0] rd_row;
@@ -138,12 +143,24 @@ module l2c_tile_tag (
       evt_tag <= lookup & (|parity_error);
       if (lookup) begin
         ack_dirty <= |(match & way_dirty);
-        ack_victim_dirty <= search_valid & (|(victim_onehot & way_valid & way_dirty));
+        // A clean victim with sharers must also be written back, so that
+        // the home learns of its L1 copies
+        ack_victim_dirty <= search_valid & (|(victim_onehot & way_valid & (way_dirty | way_shared)));
         ack_victim_tag <= way_tag[victim_index];
         hit_way <= match_index;
         victim_way <= victim_index;
         victim_valid <= search_valid & (|(victim_onehot & way_valid));
       end
+    end
+  end
+
+  // Select the target way for a write-back header
+  always_comb begin
+    row_tag = '0;
+    row_dirty = 1'b0;
+    for (int w = 0; w < 8; w++) begin
+      row_tag = row_tag | (way_tag[w] & {25{mod_target[w]}});
+      row_dirty = row_dirty | (way_dirty[w] & mod_target[w]);
     end
   end
 

@@ -18,6 +18,7 @@ module l2c_tile_tx
   // fill buffers for forwarded lines
   input  logic [1023:0] fill_lines,
   input  logic [7:0] fill_poison,
+  input  logic [1:0] fill_marked,
 
   // mesh stop
   input  logic credit,
@@ -115,6 +116,8 @@ module l2c_tile_tx
       payload[HDR_INDEX_LSB +: 3] = line_entry.index;
       payload[HDR_EPOCH] = line_entry.epoch;
       payload[HDR_FLAG] = line_entry.flag;
+      payload[HDR_DIRTY] = line_entry.dirty;
+      payload[HDR_SHARERS_LSB +: 32] = line_entry.sharers;
     end
   end
 
@@ -149,6 +152,9 @@ module l2c_tile_tx
         flit[FLIT_AUX_LSB +: 4] = {line_entry.epoch, line_entry.index};
       end else begin
         flit[FLIT_NODE_LSB +: 6] = {1'b0, line_entry.core};
+        // Read the mark as the head leaves, so that a MARK taken while the
+        // DATA waits in the queue still reaches the requester
+        flit[FLIT_AUX_LSB] = is_forward & fill_marked[line_entry.buffer];
       end
     end
     if (position == 3'd1 && kind == KIND_DATA) begin

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/tile/smoke
+build=${TILE_SMOKE_BUILD:-$root/build/tile/smoke}
 mkdir -p "$build"
 
 for tool in verilator iverilog vvp; do

@@ -225,6 +225,21 @@ module tile_smoke_tb;
     flit_rx_valid = 1'b0;
   endtask
 
+  // Send a line from a second process, so that it overlaps the next slot
+  bit overlap_done = 1'b0;
+
+  task automatic send_overlapped(input logic [2:0] kind, input logic [3:0] aux, input logic [30:0] line,
+                                 input int delay);
+    overlap_done = 1'b0;
+    fork
+      begin
+        repeat (delay) @(negedge clk_l2);
+        send(kind, aux, line, 4);
+        overlap_done = 1'b1;
+      end
+    join_none
+  endtask
+
   // Take the next packet that left the tile and check its head
   logic [143:0] packet [8];
 
@@ -255,6 +270,18 @@ module tile_smoke_tb;
     for (int f = 0; f < 4; f++) begin
       check(packet[first + f][127:0] == pattern(line, f), $sformatf("%s: payload of flit %0d", what, f));
     end
+  endtask
+
+  // Take a WB packet and check its header
+  task automatic expect_wb(input logic [30:0] line, input logic [3:0] aux, input logic wanted,
+                           input logic dirty, input logic [31:0] sharers, input string what);
+    expect_packet(3'd3, 5, 1'b0, 6'd63, aux, what);
+    check(packet[0][30:0] == line, {what, ": line"});
+    check(packet[0][40] == wanted, {what, ": WBACK wanted"});
+    check(packet[0][41] == dirty, {what, ": dirty"});
+    check(packet[0][73:42] == sharers, $sformatf("%s: sharers %h", what, packet[0][73:42]));
+    check(packet[0][127:74] == '0 && packet[0][35] == 1'b0 && packet[0][34:32] == 3'd0, {what, ": other header bits"});
+    expect_line(line, 1, what);
   endtask
 
   task automatic wait_done(input int index, input string what);
@@ -289,6 +316,151 @@ module tile_smoke_tb;
   logic [30:0] line_e = {25'h003_3333, 6'd22};
   logic [30:0] line_f = {25'h004_4444, 6'd23};
 
+  task automatic run_shared_sets();
+    $display("tile smoke: INSTALL takes the state and sharers of the command");
+    for (int set = 41; set <= 42; set++) begin
+      for (int way = 0; way < 8; way++) begin
+        logic [30:0] line;
+        line = {25'(32'h300 + 16 * (set - 41) + way), 6'(set)};
+        slot(1'b1, 2'd0, line, 5'd1, 10'd0, NONE);
+        slot(1'b0, 2'd0, 31'd0, 5'd0, 10'd0, INSTALL, 3'd0, way[0], 3'd0, 1'b0, 3'd0, 1'b0, 32'd3 << way);
+        send(3'd2, {way[0], 3'd0}, line, 4);
+        wait_done(0, "filling the shared sets");
+      end
+    end
+    slot(1'b1, 2'd0, {25'h303, 6'd41}, 5'd1, 10'h0D0, NONE);
+    check(ack_hit_seen && !ack_dirty_seen && ack_sharers_seen == 32'h18, "installed clean with the commanded sharers");
+  endtask
+
+  task automatic run_clean_victims();
+    logic [24:0] victim_first;
+    logic [24:0] victim_second;
+
+    $display("tile smoke: clean victims with sharers, and free buffers after the command");
+    slot(1'b1, 2'd0, {25'h380, 6'd41}, 5'd2, 10'h0D1, NONE);
+    check(!ack_hit_seen && ack_fill_free_seen && ack_victim_free_seen, "first miss with buffers free");
+    check(ack_victim_dirty_seen, "clean victim with sharers must be written back");
+    victim_first = ack_victim_tag_seen;
+    slot(1'b1, 2'd0, {25'h390, 6'd42}, 5'd2, 10'h0D2, FILL, 3'd1, 1'b0, 3'd3, 1'b1);
+    check(!ack_hit_seen && ack_victim_dirty_seen, "second clean victim must be written back");
+    check(ack_fill_free_seen && ack_victim_free_seen, "one fill and one victim buffer left after the first FILL");
+    victim_second = ack_victim_tag_seen;
+    slot(1'b1, 2'd0, {25'h3A0, 6'd43}, 5'd2, 10'h0D3, FILL, 3'd2, 1'b0, 3'd4, 1'b1);
+    check(!ack_fill_free_seen, "no fill buffer left after the second FILL");
+    check(!ack_victim_free_seen, "no victim buffer left after the second FILL");
+    check(victim_first[24:3] == 22'h60 && victim_second[24:4] == 21'h31, "victims come from the full sets");
+    expect_wb({victim_first, 6'd41}, 4'b1011, 1'b1, 1'b0, 32'd3 << victim_first[2:0], "clean eviction WB");
+    expect_packet(3'd4, 1, 1'b0, 6'd63, 4'b0001, "first FREQ");
+    expect_wb({victim_second, 6'd42}, 4'b1100, 1'b1, 1'b0, 32'd3 << victim_second[3:0], "second clean eviction WB");
+    expect_packet(3'd4, 1, 1'b0, 6'd63, 4'b0010, "second FREQ");
+    send(3'd5, 4'b1011, 31'd0, 1);
+    wait_done(3, "first WBACK");
+    send(3'd5, 4'b1100, 31'd0, 1);
+    wait_done(4, "second WBACK");
+    slot(1'b1, 2'd0, 31'd0, 5'd0, 10'd0, NONE);
+    check(ack_victim_free_seen, "victim buffers free after the WBACKs");
+    send(3'd1, 4'b0001, {25'h380, 6'd41}, 4);
+    expect_packet(3'd0, 4, 1'b1, 6'd2, 4'd0, "first clean eviction DATA");
+    wait_done(1, "first clean eviction fill");
+    send(3'd1, 4'b0010, {25'h390, 6'd42}, 4);
+    expect_packet(3'd0, 4, 1'b1, 6'd2, 4'd0, "second clean eviction DATA");
+    wait_done(2, "second clean eviction fill");
+    slot(1'b1, 2'd0, {victim_first, 6'd41}, 5'd2, 10'h0D4, NONE);
+    check(!ack_hit_seen, "first victim gone");
+    slot(1'b1, 2'd0, {25'h390, 6'd42}, 5'd2, 10'h0D5, NONE);
+    check(ack_hit_seen && ack_sharers_seen == 32'h4, "second fill installed");
+  endtask
+
+  task automatic run_early_install();
+    logic [24:0] victim;
+
+    $display("tile smoke: INSTALL with its MIGRATE close behind the command");
+    slot(1'b1, 2'd1, {25'h3B0, 6'd41}, 5'd4, 10'h0E1, NONE);
+    check(!ack_hit_seen && ack_victim_dirty_seen && ack_fill_free_seen && ack_victim_free_seen, "migration destination misses");
+    victim = ack_victim_tag_seen;
+    send_overlapped(3'd2, 4'b1101, {25'h3B0, 6'd41}, 1);
+    slot(1'b0, 2'd0, 31'd0, 5'd0, 10'd0, INSTALL, 3'd5, 1'b1, 3'd6, 1'b0, 3'd0, 1'b1, 32'h10);
+    wait (overlap_done);
+    expect_wb({victim, 6'd41}, 4'b0110, 1'b1, 1'b0, 32'd3 << victim[2:0], "early install WB");
+    wait_done(5, "early install");
+    send(3'd5, 4'b0110, 31'd0, 1);
+    wait_done(6, "early install WBACK");
+    slot(1'b1, 2'd0, {victim, 6'd41}, 5'd4, 10'h0E2, NONE);
+    check(!ack_hit_seen, "evicted line gone");
+    slot(1'b1, 2'd0, {25'h3B0, 6'd41}, 5'd4, 10'h0E3, NONE);
+    check(ack_hit_seen && ack_dirty_seen && ack_sharers_seen == 32'h10, "early install kept");
+    slot(1'b0, 2'd0, 31'd0, 5'd0, 10'd0, STREAM);
+    expect_packet(3'd0, 4, 1'b1, 6'd4, 4'd0, "early install stream");
+    expect_line({25'h3B0, 6'd41}, 0, "early install stream");
+  endtask
+
+  task automatic run_queued_migration();
+    logic [30:0] line_g;
+    logic [30:0] line_h;
+
+    $display("tile smoke: queued migration keeps its way out of victim choice");
+    line_g = {25'h3B0, 6'd41};
+    line_h = {25'h3E0, 6'd51};
+    slot(1'b1, 2'd0, line_h, 5'd5, 10'h0F0, NONE);
+    slot(1'b1, 2'd0, line_d, 5'd1, 10'h0F1, FILL, 3'd2, 1'b1);
+    expect_packet(3'd4, 1, 1'b0, 6'd63, 4'b1010, "FREQ beside the migration");
+    stalled = 1'b1;
+    slot(1'b1, 2'd0, {25'h311, 6'd42}, 5'd1, 10'h0F2, STREAM);
+    slot(1'b1, 2'd0, line_d, 5'd1, 10'h0F3, STREAM);
+    slot(1'b1, 2'd0, line_g, 5'd1, 10'h0F4, STREAM);
+    check(ack_hit_seen, "migrating line hits");
+    slot(1'b0, 2'd0, 31'd0, 5'd0, 10'd0, MIGRATE, 3'd7, 1'b0, 3'd0, 1'b0, 3'd6);
+    idle(1);
+    send_overlapped(3'd1, 4'b1010, line_h, 0);
+    slot(1'b1, 2'd0, {25'h3C0, 6'd41}, 5'd3, 10'h0F6, NONE);
+    wait (overlap_done);
+    check(!ack_hit_seen && ack_victim_dirty_seen && ack_victim_tag_seen != line_g[30:6], "victim is not the migrating way");
+    stalled = 1'b0;
+    expect_packet(3'd0, 4, 1'b1, 6'd1, 4'd0, "queued stream 1");
+    expect_line(line_d, 0, "queued stream 1");
+    expect_packet(3'd0, 4, 1'b1, 6'd1, 4'd0, "queued stream 2");
+    expect_line({25'h311, 6'd42}, 0, "queued stream 2");
+    expect_packet(3'd0, 4, 1'b1, 6'd1, 4'd0, "queued stream 3");
+    expect_line(line_d, 0, "queued stream 3");
+    expect_packet(3'd0, 4, 1'b1, 6'd1, 4'd0, "queued migration DATA");
+    expect_line(line_g, 0, "queued migration DATA");
+    expect_packet(3'd2, 4, 1'b1, 6'd6, 4'b0111, "queued MIGRATE");
+    expect_line(line_g, 0, "queued MIGRATE");
+    expect_packet(3'd0, 4, 1'b1, 6'd5, 4'd0, "fill beside the migration");
+    expect_line(line_h, 0, "fill beside the migration");
+    wait_done(7, "queued migration");
+    wait_done(2, "fill beside the migration");
+    slot(1'b1, 2'd0, line_g, 5'd1, 10'h0F7, NONE);
+    check(!ack_hit_seen, "migrated line gone");
+  endtask
+
+  task automatic run_late_mark();
+    logic [30:0] line_m;
+
+    $display("tile smoke: MARK while the forwarded DATA waits");
+    line_m = {25'h3D0, 6'd50};
+    slot(1'b1, 2'd0, line_m, 5'd6, 10'h101, NONE);
+    check(!ack_hit_seen && ack_fill_free_seen, "miss before the mark");
+    stalled = 1'b1;
+    slot(1'b1, 2'd0, line_d, 5'd1, 10'h102, FILL, 3'd3, 1'b1);
+    expect_packet(3'd4, 1, 1'b0, 6'd63, 4'b1011, "FREQ before the mark");
+    // Land the FILL between the invalidation's lookup and its MARK
+    send_overlapped(3'd1, 4'b1011, line_m, 0);
+    @(negedge clk_l2);
+    slot(1'b1, 2'd2, line_m, 5'd0, 10'h103, STREAM);
+    wait (overlap_done);
+    check(!ack_hit_seen, "invalidation searches before the install");
+    slot(1'b0, 2'd0, 31'd0, 5'd0, 10'd0, MARK, 3'd3, 1'b1);
+    stalled = 1'b0;
+    expect_packet(3'd0, 4, 1'b1, 6'd1, 4'd0, "stream ahead of the marked DATA");
+    expect_line(line_d, 0, "stream ahead of the marked DATA");
+    expect_packet(3'd0, 4, 1'b1, 6'd6, 4'b0001, "DATA marked after the install");
+    expect_line(line_m, 0, "DATA marked after the install");
+    check(packet[1][137:128] == 10'h101, "DATA marked after the install: request tag");
+    wait_done(3, "fill marked after the install");
+    slot(1'b1, 2'd0, line_m, 5'd6, 10'h104, NONE);
+    check(!ack_hit_seen, "line marked after the install is invalid");
+  endtask
   initial begin
     $display("tile smoke: reset and tag walk");
     repeat (4) @(negedge clk_l2);
@@ -336,9 +508,7 @@ module tile_smoke_tb;
     slot(1'b1, 2'd2, line_b, 5'd0, 10'h055, NONE);
     check(ack_hit_seen && ack_dirty_seen, "invalidation hits a dirty line");
     slot(1'b0, 2'd0, 31'd0, 5'd0, 10'd0, INVAL);
-    expect_packet(3'd3, 5, 1'b0, 6'd63, 4'd0, "WB");
-    check(packet[0][30:0] == line_b && packet[0][40] == 1'b0, "WB: header without WBACK wanted");
-    expect_line(line_b, 1, "WB");
+    expect_wb(line_b, 4'd0, 1'b0, 1'b1, 32'h0000_0200, "invalidation WB");
     slot(1'b1, 2'd0, line_b, 5'd0, 10'h056, NONE);
     check(!ack_hit_seen, "line gone after the invalidation");
 
@@ -350,7 +520,8 @@ module tile_smoke_tb;
     check(!ack_hit_seen, "invalidation misses the pending fill");
     slot(1'b0, 2'd0, 31'd0, 5'd0, 10'd0, MARK, 3'd1, 1'b1);
     send(3'd1, 4'b1001, line_c, 4);
-    expect_packet(3'd0, 4, 1'b1, 6'd2, 4'd0, "marked DATA");
+    expect_packet(3'd0, 4, 1'b1, 6'd2, 4'b0001, "marked DATA");
+    expect_line(line_c, 0, "marked DATA");
     wait_done(1, "marked fill");
     slot(1'b1, 2'd0, line_c, 5'd2, 10'h068, NONE);
     check(!ack_hit_seen, "marked line installed invalid");
@@ -401,9 +572,7 @@ module tile_smoke_tb;
     slot(1'b1, 2'd0, {25'h200, 6'd40}, 5'd8, 10'h0A1, NONE);
     check(!ack_hit_seen && ack_victim_dirty_seen && ack_victim_tag_seen == 25'h100, "dirty victim named");
     slot(1'b0, 2'd0, 31'd0, 5'd0, 10'd0, FILL, 3'd2, 1'b1, 3'd6, 1'b1);
-    expect_packet(3'd3, 5, 1'b0, 6'd63, 4'b1110, "eviction WB");
-    check(packet[0][30:0] == {25'h100, 6'd40} && packet[0][40] == 1'b1, "eviction WB wants WBACK");
-    expect_line({25'h100, 6'd40}, 1, "eviction WB");
+    expect_wb({25'h100, 6'd40}, 4'b1110, 1'b1, 1'b1, 32'h1, "dirty eviction WB");
     expect_packet(3'd4, 1, 1'b0, 6'd63, 4'b1010, "eviction FREQ");
     send(3'd5, 4'b1110, 31'd0, 1);
     wait_done(6, "WBACK");
@@ -477,6 +646,16 @@ module tile_smoke_tb;
     idle(2);
     check(drop_events == 1, "unmatched FILL dropped once");
     check(rx_credits == 4, "every receive credit returned");
+
+    run_shared_sets();
+
+    run_clean_victims();
+
+    run_early_install();
+
+    run_queued_migration();
+
+    run_late_mark();
 
     $display("tile smoke: %0d flits left over, %0d ce, %0d ue, %0d tag, %0d drop, %0d inject events, %0t", sent.size(), ce_events, ue_events, tag_events, drop_events, inject_events, $time);
     check(sent.size() == 0, "no flit left over");
