@@ -80,7 +80,7 @@ module l2c_search_hub
   logic [PORTS-1:0][SET_BITS-1:0]     next_set;
   logic [PORTS-1:0]                   eligible;
   logic [PORTS-1:0]                   head_match_any;
-  logic [PORTS-1:0]                   head_match_migration;
+  logic [PORTS-1:0]                   head_match_wait;
 
   // slot in flight
   logic                               slot_granted;
@@ -105,9 +105,9 @@ module l2c_search_hub
   logic [ENTRIES-1:0]                 entry_free_after_done;
   logic [ENTRIES-1:0]                 entry_epoch;
   logic [ENTRIES-1:0][2:0]            entry_bank;
+  logic [ENTRIES-1:0][CORE_BITS-1:0]  entry_core;
   logic [BANKS-1:0]                   bank_busy;
   logic [ENTRIES-1:0]                 slot_match_fill;
-  logic [ENTRIES-1:0]                 slot_match_victim;
   logic [ENTRIES-1:0]                 primary_select;
   logic [ENTRIES-1:0]                 victim_select;
 
@@ -148,7 +148,8 @@ module l2c_search_hub
   logic [INDEX_BITS-1:0]              mark_index;
   logic                               mark_epoch;
   logic [2:0]                         mark_bank;
-  logic [2:0]                         victim_bank;
+  logic [CORE_BITS-1:0]               mark_core;
+  logic [SHARER_BITS-1:0]             mark_sharers;
   logic [SHARER_BITS-1:0]             core_bit;
   logic [BANKS-1:0][2:0]              command;
 
@@ -244,7 +245,7 @@ module l2c_search_hub
       for (int port = 0; port < PORTS; port++) begin
         eligible[port] <= next_valid[port]
           && !(slot_granted && next_set[port] == bcast_line[SET_BITS-1:0])
-          && !((port == HOME) ? head_match_migration[port] : head_match_any[port]);
+          && !((port == HOME) ? head_match_wait[port] : head_match_any[port]);
       end
     end
   end
@@ -274,15 +275,16 @@ module l2c_search_hub
     .rst_n(rst_n),
     .scan_en(scan_en),
     .slot_line(bcast_line),
+    .slot_core(bcast_core),
     .head_line(next_line),
     .head_match_any(head_match_any),
-    .head_match_migration(head_match_migration),
+    .head_match_wait(head_match_wait),
     .slot_match_fill(slot_match_fill),
-    .slot_match_victim(slot_match_victim),
     .free(entry_free),
     .free_after_done(entry_free_after_done),
     .epoch(entry_epoch),
     .bank(entry_bank),
+    .core(entry_core),
     .bank_busy(bank_busy),
     .primary_select(primary_select),
     .primary_migration(migrate),
@@ -384,7 +386,7 @@ module l2c_search_hub
     mark_index = '0;
     mark_epoch = 1'b0;
     mark_bank = '0;
-    victim_bank = '0;
+    mark_core = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (first_free[entry]) begin
         first_index = first_index | INDEX_BITS'(entry);
@@ -396,9 +398,7 @@ module l2c_search_hub
         mark_index = mark_index | INDEX_BITS'(entry);
         mark_epoch = mark_epoch | entry_epoch[entry];
         mark_bank = mark_bank | entry_bank[entry];
-      end
-      if (slot_match_victim[entry]) begin
-        victim_bank = victim_bank | entry_bank[entry];
+        mark_core = mark_core | entry_core[entry];
       end
     end
   end
@@ -434,12 +434,18 @@ module l2c_search_hub
     core_bit[bcast_core] = 1'b1;
   end
 
+  // Name the fill's requester when an INVAL marks its entry
+  always_comb begin
+    mark_sharers = '0;
+    mark_sharers[mark_core] = 1'b1;
+  end
+
   // Drive the response registers of the slot's port
   assign rsp_valid_next = (slot_edge && slot_granted) ? slot_port : '0;
   assign rsp_error_next = error_response;
   assign rsp_hit_next = !error_response && any_hit;
-  assign rsp_sharers_next = (!error_response && any_hit) ? hit_sharers : '0;
-  assign rsp_wb_next = !error_response && from_home && (any_hit ? hit_dirty : slot_match_victim != '0);
+  assign rsp_sharers_next = (!error_response && any_hit) ? hit_sharers : (inval_mark ? mark_sharers : '0);
+  assign rsp_wb_next = !error_response && from_home && hit_dirty;
   assign rsp_tag_next = bcast_tag;
 
   always_comb begin
@@ -455,8 +461,6 @@ module l2c_search_hub
         end
       end else if (any_hit) begin
         rsp_bank_next = hit_bank;
-      end else if (slot_match_victim != '0) begin
-        rsp_bank_next = victim_bank;
       end
     end
   end

@@ -12,17 +12,18 @@ module l2c_transit_table
 
   // lookups
   input  logic [LINE_BITS-1:0]                  slot_line,
+  input  logic [CORE_BITS-1:0]                  slot_core,
   input  logic [PORTS-1:0][LINE_BITS-1:0]       head_line,
   output logic [PORTS-1:0]                      head_match_any,
-  output logic [PORTS-1:0]                      head_match_migration,
+  output logic [PORTS-1:0]                      head_match_wait,
   output logic [ENTRIES-1:0]                    slot_match_fill,
-  output logic [ENTRIES-1:0]                    slot_match_victim,
 
   // entry state
   output logic [ENTRIES-1:0]                    free,
   output logic [ENTRIES-1:0]                    free_after_done,
   output logic [ENTRIES-1:0]                    epoch,
   output logic [ENTRIES-1:0][2:0]               bank,
+  output logic [ENTRIES-1:0][CORE_BITS-1:0]     core,
   output logic [BANKS-1:0]                      bank_busy,
 
   // allocation
@@ -129,7 +130,7 @@ module l2c_transit_table
     end
   end
 
-  // Write each line address on its own gated clock
+  // Write each line address and requesting core on its own gated clock
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_line
     logic line_clk;
 
@@ -141,33 +142,38 @@ module l2c_transit_table
     );
 
     logic [LINE_BITS-1:0] stored;
+    logic [CORE_BITS-1:0] stored_core;
 
     always_ff @(posedge line_clk) begin
       stored <= primary_select[entry] ? slot_line : victim_line;
+      stored_core <= slot_core;
     end
 
     assign line[entry] = stored;
+    assign core[entry] = stored_core;
   end
 
   // Compare the next request of every port
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       head_match_any[port] = 1'b0;
-      head_match_migration[port] = 1'b0;
+      head_match_wait[port] = 1'b0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (live[entry] && line[entry] == head_line[port]) begin
           head_match_any[port] = 1'b1;
-          head_match_migration[port] = head_match_migration[port] || migration[entry];
+          head_match_wait[port] = head_match_wait[port] || migration[entry] || victim[entry];
         end
       end
     end
   end
 
-  // Register the comparison with the slot in flight
+  // Register the comparison with the slot in flight. An INVAL is granted
+  // only while no migration or victim entry holds its line, and the set rule
+  // keeps new entries of its set out until it is combined, so every live
+  // entry that it meets is a fill.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      slot_match_fill[entry] <= live[entry] && !migration[entry] && !victim[entry] && line[entry] == slot_line;
-      slot_match_victim[entry] <= live[entry] && victim[entry] && line[entry] == slot_line;
+      slot_match_fill[entry] <= live[entry] && line[entry] == slot_line;
     end
   end
 

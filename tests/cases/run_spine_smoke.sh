@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=$root/build/spine/smoke
+work=${BUILD:-$root/build}/spine/smoke
 mkdir -p "$work"
 
 # Model the kit's clock gate for simulation

@@ -216,6 +216,17 @@ module spine_smoke_tb;
     end
   end
 
+  // Note the victim entries still live when an INVAL is launched
+  int inval_launches = 0;
+  logic [7:0] victims_at_inval = '0;
+
+  always @(negedge clk_l2) begin
+    if (dut.u_search_hub.bcast_slot && dut.u_search_hub.bcast_valid && dut.u_search_hub.bcast_op == OP_INVAL) begin
+      inval_launches++;
+      victims_at_inval = dut.u_search_hub.u_transit_table.live & dut.u_search_hub.u_transit_table.victim;
+    end
+  end
+
   // Drive one request through a core port's valid/ready handshake
   task automatic core_request(input int port, input logic [1:0] op, input logic [4:0] core,
                               input logic [9:0] tag, input logic [30:0] line);
@@ -371,6 +382,7 @@ module spine_smoke_tb;
 
   initial begin
     response_t    response;
+    realtime      response_time;
     logic [31:0]  data;
     logic         fault;
 
@@ -540,7 +552,7 @@ module spine_smoke_tb;
       @(negedge clk_l2);
     end
     check(home_responses.size() == 1 && !home_responses[0].hit && !home_responses[0].error
-      && !home_wb[0], "INVAL against the fill answered as a miss");
+      && !home_wb[0] && home_responses[0].sharers == 32'h8, "INVAL against the fill answered miss naming core 3");
     repeat (20) @(negedge clk_l2);
     check(dut.g_tile[1].u_tile.commands[CMD_MARK] == 1, "fill bank got MARK");
     for (int beat = 0; beat < 4; beat++) begin
@@ -550,6 +562,58 @@ module spine_smoke_tb;
     end
     repeat (40) @(negedge clk_l2);
     check(dut.u_search_hub.u_transit_table.live == '0, "marked fill entry freed");
+
+    // FILL lands between the INVAL's search and its combine
+    $display("spine smoke: fill arriving under an invalidation");
+    core_request(1, OP_READ, 5'd3, 10'h068, 31'h0000_6286);
+    wait_response(1, response);
+    check(!response.hit && response.bank == 3'd1, "second miss reserves bank 1");
+    home_responses.delete();
+    home_wb.delete();
+
+    // Send the INVAL at slot phase 0 and start the FILL four cycles later, so
+    // that its tail reaches bank 1 two cycles after the INVAL's lookup and
+    // just before the combine. A lead of 3 to 5 cycles lands in that window.
+    while (dut.u_search_hub.phase != 3'd0) begin
+      @(negedge clk_l2);
+    end
+    fork
+      home_request(OP_INVAL, 10'h069, 31'h0000_6286);
+      begin
+        repeat (4) @(negedge clk_l2);
+        for (int beat = 0; beat < 4; beat++) begin
+          rx_valid[0] = 1'b1;
+          rx_vc[0] = VC_RESPONSE;
+          rx_flit[0] = {1'b0, KIND_FILL, beat == 0, beat == 3, (beat == 0) ? {3'd0, 3'd1} : 6'd0,
+            (beat == 0) ? {dut.g_tile[1].u_tile.fill_epoch, dut.g_tile[1].u_tile.fill_index} : 4'd0, 128'(beat)};
+          @(negedge clk_l2);
+        end
+        rx_valid[0] = 1'b0;
+      end
+    join
+    for (int step = 0; step < 100 && home_responses.size() == 0; step++) begin
+      @(negedge clk_l2);
+    end
+    response_time = $realtime;
+    check(dut.g_tile[1].u_tile.search_time < dut.g_tile[1].u_tile.fill_time
+      && dut.g_tile[1].u_tile.fill_time < response_time, "FILL reached bank 1 between the INVAL's search and its response");
+    check(home_responses.size() == 1 && !home_responses[0].hit && !home_responses[0].error && !home_wb[0]
+      && home_responses[0].sharers == 32'h8 && home_responses[0].bank == 3'd0,
+      "INVAL answered miss naming the fill's requester, core 3");
+    repeat (20) @(negedge clk_l2);
+    check(dut.g_tile[1].u_tile.commands[CMD_MARK] == 2 && dut.g_tile[1].u_tile.marked_index == dut.g_tile[1].u_tile.fill_index
+      && dut.g_tile[1].u_tile.marked_epoch == dut.g_tile[1].u_tile.fill_epoch, "MARK names the fill entry");
+    check(dut.u_search_hub.u_transit_table.live == '0, "fill entry freed by its completion");
+    core_request(1, OP_READ, 5'd3, 10'h06A, 31'h0000_6286);
+    wait_response(1, response);
+    check(!response.hit && response.bank == 3'd1, "next read of the line misses");
+    for (int beat = 0; beat < 4; beat++) begin
+      receive_flit(0, VC_RESPONSE, {1'b0, KIND_FILL, beat == 0, beat == 3,
+        (beat == 0) ? {3'd0, 3'd1} : 6'd0, (beat == 0) ? {dut.g_tile[1].u_tile.fill_epoch, dut.g_tile[1].u_tile.fill_index} : 4'd0,
+        128'(beat)});
+    end
+    repeat (40) @(negedge clk_l2);
+    check(dut.u_search_hub.u_transit_table.live == '0, "transit table empty after the refill");
 
     // Dirty victim in the north bank when the south bank is full
     $display("spine smoke: dirty victim");
@@ -562,34 +626,49 @@ module spine_smoke_tb;
     check(dut.u_search_hub.u_transit_table.live == 8'b0000_0011, "fill and victim entries allocated");
     dut.g_tile[1].u_tile.buffers_free = 1'b1;
     dut.g_tile[5].u_tile.victim_dirty = 1'b0;
+
+    // Port 0 follows the home port in round-robin order after port 1's grant,
+    // so the INVAL below searches ahead of this request
+    core_responses[0].delete();
+    core_request(0, OP_READ, 5'd4, 10'h072, {25'h12345, 6'h06});
+    repeat (30) @(negedge clk_l2);
+    check(core_responses[0].size() == 0, "core request for the victim line waits for the write-back");
+
+    // The home sends its INVAL of the victim line one cycle after the WBACK
+    $display("spine smoke: invalidation against an eviction in flight");
     home_responses.delete();
     home_wb.delete();
-    home_request(OP_INVAL, 10'h071, {25'h12345, 6'h06});
+    inval_launches = 0;
+    fork
+      receive_flit(1, VC_RESPONSE, {1'b0, KIND_WBACK, 1'b1, 1'b1, {3'd0, 3'd5},
+        {1'b1, dut.g_tile[5].u_tile.victim_index}, 128'd0});
+      begin
+        @(negedge clk_l2);
+        home_request(OP_INVAL, 10'h071, {25'h12345, 6'h06});
+      end
+    join
     for (int step = 0; step < 100 && home_responses.size() == 0; step++) begin
       @(negedge clk_l2);
     end
-    check(home_responses.size() == 1 && !home_responses[0].hit && home_wb[0] && home_responses[0].bank == 3'd5,
-      "INVAL of the victim line answered miss with wb from bank 5");
-    core_request(2, OP_READ, 5'd4, 10'h072, {25'h12345, 6'h06});
-    repeat (30) @(negedge clk_l2);
-    check(core_responses[2].size() == 0, "core request for the victim line waits for the write-back");
-    receive_flit(1, VC_RESPONSE, {1'b0, KIND_WBACK, 1'b1, 1'b1, {3'd0, 3'd5},
-      {1'b1, dut.g_tile[5].u_tile.victim_index}, 128'd0});
+    check(inval_launches == 1 && victims_at_inval == '0, "INVAL searched only after the WBACK freed the victim entry");
+    check(home_responses.size() == 1 && !home_responses[0].hit && !home_responses[0].error && !home_wb[0]
+      && home_responses[0].bank == 3'd0 && home_responses[0].sharers == '0,
+      "INVAL of the victim line answered miss without wb");
     for (int beat = 0; beat < 4; beat++) begin
       receive_flit(0, VC_RESPONSE, {1'b0, KIND_FILL, beat == 0, beat == 3,
         (beat == 0) ? {3'd0, 3'd5} : 6'd0, (beat == 0) ? {dut.g_tile[5].u_tile.fill_epoch, dut.g_tile[5].u_tile.fill_index} : 4'd0,
         128'(beat)});
     end
-    for (int step = 0; step < 100 && core_responses[2].size() == 0; step++) begin
+    for (int step = 0; step < 100 && core_responses[0].size() == 0; step++) begin
       @(negedge clk_l2);
     end
-    check(core_responses[2].size() == 1, "core request for the victim line goes once the WBACK completed");
-    core_responses[2].delete();
+    check(core_responses[0].size() == 1, "core request for the victim line goes once the WBACK completed");
+    core_responses[0].delete();
     repeat (30) @(negedge clk_l2);
     check($countones(dut.u_search_hub.u_transit_table.live) == 1, "only the new fill entry left");
     for (int beat = 0; beat < 4; beat++) begin
       receive_flit(0, VC_RESPONSE, {1'b0, KIND_FILL, beat == 0, beat == 3,
-        (beat == 0) ? {3'd0, 3'd2} : 6'd0, (beat == 0) ? {dut.g_tile[2].u_tile.fill_epoch, dut.g_tile[2].u_tile.fill_index} : 4'd0,
+        (beat == 0) ? {3'd0, 3'd0} : 6'd0, (beat == 0) ? {dut.g_tile[0].u_tile.fill_epoch, dut.g_tile[0].u_tile.fill_index} : 4'd0,
         128'(beat)});
     end
     repeat (40) @(negedge clk_l2);
@@ -759,6 +838,10 @@ module l2c_tile (
   logic [2:0]  fill_index = '0;
   logic        fill_epoch = 1'b0;
   logic [31:0] installed_sharers = '0;
+  logic [2:0]  marked_index = '0;
+  logic        marked_epoch = 1'b0;
+  realtime     search_time = 0;
+  realtime     fill_time = 0;
 
   logic        stage1_slot;
   logic        stage1_valid;
@@ -830,6 +913,9 @@ module l2c_tile (
       ack_victim_dirty <= victim_dirty;
       ack_victim_tag <= 25'h12345;
       ack_done_valid <= stage2_slot && done_queue.size() != 0;
+      if (stage2_slot && stage2_valid) begin
+        search_time = $realtime;
+      end
       if (stage2_slot && done_queue.size() != 0) begin
         ack_done_index <= done_queue.pop_front();
       end
@@ -869,6 +955,10 @@ module l2c_tile (
         end
         CMD_INVAL: begin
           owned <= 1'b0;
+        end
+        CMD_MARK: begin
+          marked_index <= bcast_cmd_index;
+          marked_epoch <= bcast_cmd_epoch;
         end
         CMD_SCRUB: begin
           parity_error <= 1'b0;
@@ -920,6 +1010,7 @@ module l2c_tile (
         if (flit_rx_flit[FLIT_TAIL]) begin
           if (flit_rx_flit[142:140] == KIND_FILL) begin
             done_queue.push_back(fill_index);
+            fill_time = $realtime;
           end
           if (flit_rx_flit[142:140] == KIND_MIGRATE) begin
             done_queue.push_back(install_index);
