@@ -88,7 +88,8 @@
    "+test=inval_race",
    "+test=same_set",
    "+test=migrate",
-   "+test=ahb"
+   "+test=ahb",
+   "+test=workload +seed=2"
   ]
  },
  "spec": "doc/interface.rst",

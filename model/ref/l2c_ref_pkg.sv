@@ -1,0 +1,597 @@
+// Cluster reference model
+
+package l2c_ref_pkg;
+
+  // sizes
+  localparam int BANKS = 8;
+  localparam int SETS = 64;
+  localparam int WAYS = 8;
+  localparam int TAGS = 1024;
+
+  // operations
+  localparam int OP_READ = 0;
+  localparam int OP_READ_OWN = 1;
+  localparam int OP_INVAL = 2;
+
+  // packet kinds
+  localparam int KIND_DATA = 0;
+  localparam int KIND_FILL = 1;
+  localparam int KIND_MIGRATE = 2;
+  localparam int KIND_WB = 3;
+  localparam int KIND_FREQ = 4;
+  localparam int KIND_WBACK = 5;
+  localparam int KIND_SYNC = 6;
+
+  // injection kinds
+  localparam int INJECT_NONE = 0;
+  localparam int INJECT_ONE_BIT = 1;
+  localparam int INJECT_TWO_BITS = 2;
+  localparam int INJECT_PARITY = 3;
+
+  // counters in register order
+  localparam int COUNT_CE = 0;
+  localparam int COUNT_UE = 1;
+  localparam int COUNT_TAG = 2;
+  localparam int COUNT_DROP = 3;
+  localparam int COUNT_ERR = 4;
+  localparam int COUNTERS = 5;
+
+  // Allow this many cycles between a fill's DATA leaving the cluster, or a
+  // WBACK reaching it, and the bank's report that frees the transit entry.
+  // An INVAL in that window may still be answered from the entry.
+  localparam int REPORT_WINDOW = 160;
+
+  // address fields
+  function automatic int set_of(int line);
+    return line % SETS;
+  endfunction
+
+  function automatic int column_of(int bank);
+    return bank % (BANKS / 2);
+  endfunction
+
+  function automatic int near_column(int port);
+    return (port * BANKS / 2) / 4;
+  endfunction
+
+  function automatic int make_line(int tag, int set);
+    return ((tag & 32'h01FF_FFFF) << 6) | (set % SETS);
+  endfunction
+
+  // Mix line address, version and word index so that every word of every
+  // version differs, and a stale or duplicated copy shows up as wrong data.
+  function automatic logic [63:0] line_word(int line, int version, int word);
+    logic [63:0] mixed;
+    mixed = {1'b0, line[30:0], version[23:0], word[7:0]};
+    mixed = mixed ^ (mixed >> 29);
+    mixed = mixed * 64'hBF58_476D_1CE4_E5B9;
+    mixed = mixed ^ (mixed >> 32);
+    mixed = mixed * 64'h94D0_49BB_1331_11EB;
+    mixed = mixed ^ (mixed >> 29);
+    return mixed;
+  endfunction
+
+  function automatic logic [511:0] line_data(int line, int version);
+    logic [511:0] data;
+    for (int word = 0; word < 8; word++) begin
+      data[64*word +: 64] = line_word(line, version, word);
+    end
+    return data;
+  endfunction
+
+  // State of one line
+  class l2c_line;
+    int line;
+    bit present;
+    int bank;
+    logic [31:0] sharers;
+    bit dirty;
+    int version;
+    int corrupt;
+
+    // fill requested and the FILL not yet at the cluster
+    bit fill_wait;
+
+    // FILL in the cluster and its DATA not yet out, or out at fill_done_at
+    bit fill_forwarding;
+    int fill_done_at = -1000000;
+
+    // dirty victim whose WB arrived and whose WBACK is still owed
+    bit evicting;
+    int wb_seen_at = -1000000;
+    int wback_seen_at = -1000000;
+
+    // write-backs of invalidated dirty copies that must still come
+    int inval_banks[$];
+    int inval_versions[$];
+
+    // a victim that an INVAL met before its WB left
+    bit victim_expected;
+    int victim_version;
+
+    // bank of the last eviction
+    int evict_bank;
+
+    function new(int line);
+      this.line = line;
+    endfunction
+  endclass
+
+  // Fill requested by a miss
+  class l2c_fill;
+    int line;
+    int bank;
+    bit own;
+    int core;
+    int tag;
+    bit marked;
+    bit requested;
+    int index;
+    int epoch;
+  endclass
+
+  // Expected DATA packet
+  class l2c_data_expect;
+    int core;
+    int tag;
+    int line;
+    int version;
+    bit version_known;
+    bit from_fill;
+    logic [3:0] poison;
+  endclass
+
+  class l2c_ref;
+    l2c_line lines[int];
+    l2c_fill fills[int];
+    int budget[BANKS][SETS];
+    bit parity_bad[BANKS][SETS];
+    bit migrate_enabled = 1;
+    int armed_bank = -1;
+    int armed_kind = INJECT_NONE;
+    longint count_low[COUNTERS];
+    longint count_high[COUNTERS];
+
+    // activity
+    int hits;
+    int misses;
+    int migrations;
+    int evictions;
+    int clean_victims;
+    int write_backs;
+    int inval_hits;
+    int inval_victims;
+    int errors;
+
+    function l2c_line get(int line);
+      if (!lines.exists(line)) lines[line] = new(line);
+      return lines[line];
+    endfunction
+
+    // Clear every bit of cluster state, as rst_l2_n does
+    function void reset();
+      lines.delete();
+      fills.delete();
+      foreach (budget[bank, set]) begin
+        budget[bank][set] = 0;
+        parity_bad[bank][set] = 0;
+      end
+      migrate_enabled = 1;
+      armed_bank = -1;
+      armed_kind = INJECT_NONE;
+      foreach (count_low[index]) begin
+        count_low[index] = 0;
+        count_high[index] = 0;
+      end
+    endfunction
+
+    function new();
+      reset();
+    endfunction
+
+    function void count(int counter, int low, int high);
+      count_low[counter] += low;
+      count_high[counter] += high;
+    endfunction
+
+    function void clear_count(int counter);
+      count_low[counter] = 0;
+      count_high[counter] = 0;
+    endfunction
+
+    // Compare a counter read over AHB with the predicted range, then follow the value read
+    function string check_count(int counter, longint value);
+      string problem = "";
+      if (value < count_low[counter] || value > count_high[counter]) begin
+        problem = $sformatf("reads %0d, expected %0d to %0d", value, count_low[counter], count_high[counter]);
+      end
+      count_low[counter] = value;
+      count_high[counter] = value;
+      return problem;
+    endfunction
+
+    function void arm(int bank, int kind);
+      armed_bank = bank;
+      armed_kind = kind;
+    endfunction
+
+    // Apply an armed injection to a line that the bank has just installed
+    function void installed(l2c_line state, int bank);
+      if (armed_kind == INJECT_NONE || armed_bank != bank) return;
+      state.corrupt = armed_kind;
+      if (armed_kind == INJECT_PARITY) parity_bad[bank][set_of(state.line)] = 1;
+      armed_kind = INJECT_NONE;
+      armed_bank = -1;
+    endfunction
+
+    // Take one displacement from a bank and set, or report a lost line
+    function string displace(l2c_line state, string what);
+      int set = set_of(state.line);
+      if (budget[state.bank][set] == 0) begin
+        return $sformatf("line %h %s, but no fill or install went into bank %0d set %0d since it arrived",
+                         state.line, what, state.bank, set);
+      end
+      budget[state.bank][set]--;
+      state.present = 0;
+      return "";
+    endfunction
+
+    // Search of a set with a failed parity: error response, then the scrub
+    function bit parity_error(int set);
+      bit found = 0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (parity_bad[bank][set]) found = 1;
+      end
+      return found;
+    endfunction
+
+    function void scrub(int set);
+      foreach (lines[line]) begin
+        l2c_line state = lines[line];
+        if (state.present && set_of(line) == set && parity_bad[state.bank][set] && state.corrupt == INJECT_PARITY) begin
+          state.present = 0;
+          state.corrupt = INJECT_NONE;
+        end
+      end
+      for (int bank = 0; bank < BANKS; bank++) parity_bad[bank][set] = 0;
+      count(COUNT_TAG, 1, 1);
+    endfunction
+
+    // Response on a core port; expect_data is set when DATA must follow
+    function string core_response(int port, int core, int op, int line, bit hit, bit error, int bank,
+                                  logic [31:0] sharers, int tag, ref l2c_data_expect expect_data);
+      l2c_line state;
+      int set = set_of(line);
+      string problem;
+      expect_data = null;
+
+      // reject operations that a core port does not take
+      if (op != OP_READ && op != OP_READ_OWN) begin
+        if (!error || hit || bank != 0 || sharers != 0) return "a core port must answer this operation with a bare error response";
+        count(COUNT_ERR, 1, 1);
+        errors++;
+        return "";
+      end
+
+      // Answer a failed tag parity with an error. Without one, drop the
+      // expectation and follow the response, so that one fault does not cascade.
+      if (parity_error(set)) begin
+        if (!error) begin
+          problem = $sformatf("set %0d holds a way with failed parity, so the search must give an error response", set);
+          for (int other = 0; other < BANKS; other++) parity_bad[other][set] = 0;
+        end else begin
+          if (hit || bank != 0 || sharers != 0) return "an error response must have hit, bank and sharers at 0";
+          scrub(set);
+          count(COUNT_ERR, 1, 1);
+          errors++;
+          return "";
+        end
+      end
+      if (error) return "error response with no error to report";
+
+      state = get(line);
+      if (state.fill_wait) return $sformatf("line %h was granted while its fill was still on the way", line);
+      if (state.evicting) return $sformatf("line %h was granted while its write-back waited for WBACK", line);
+      if (state.victim_expected) return $sformatf("line %h was granted before its write-back left the cluster", line);
+
+      // a missing line left as a victim, which a dirty line must do by WB
+      if (state.present && !hit && problem == "") begin
+        if (state.dirty) return $sformatf("dirty line %h in bank %0d missed before its write-back", line, state.bank);
+        problem = displace(state, "missed");
+        if (problem != "") return problem;
+        clean_victims++;
+      end
+      if (!state.present && hit) begin
+        if (problem == "") problem = $sformatf("hit on line %h, which no bank holds", line);
+        state.present = 1;
+        state.bank = bank;
+        state.sharers = sharers;
+      end
+
+      expect_data = new;
+      expect_data.core = core;
+      expect_data.tag = tag;
+      expect_data.line = line;
+      expect_data.poison = '0;
+
+      // A wrong sharer vector or bank is reported, and the line then follows
+      // the response so that one fault does not cascade.
+      if (hit) begin
+        expect_data.version = state.version;
+        expect_data.version_known = 1;
+        if (state.corrupt == INJECT_TWO_BITS) expect_data.poison[0] = 1;
+        if (state.corrupt == INJECT_ONE_BIT) count(COUNT_CE, 1, 1);
+        if (state.corrupt == INJECT_TWO_BITS) count(COUNT_UE, 1, bank != state.bank ? 2 : 1);
+
+        if (sharers !== state.sharers && problem == "") problem = $sformatf("line %h sharers %h, expected %h", line, sharers, state.sharers);
+
+        // check the migration rule
+        if (bank != state.bank && problem == "") begin
+          if (!migrate_enabled) begin
+            problem = $sformatf("line %h moved from bank %0d to %0d with CTRL.MIGRATE off", line, state.bank, bank);
+          end else if (column_of(state.bank) == near_column(port)) begin
+            problem = $sformatf("line %h moved out of bank %0d, which is in port %0d's near column", line, state.bank, port);
+          end else if (column_of(bank) != near_column(port)) begin
+            problem = $sformatf("line %h moved to bank %0d, outside port %0d's near column", line, bank, port);
+          end
+        end
+
+        // apply the operation
+        if (op == OP_READ) begin
+          state.sharers = state.sharers | (32'd1 << core);
+        end else begin
+          state.sharers = 32'd1 << core;
+          state.dirty = 1;
+        end
+        hits++;
+
+        // move the line
+        if (bank != state.bank) begin
+          migrations++;
+          budget[bank][set]++;
+          state.bank = bank;
+          if (state.corrupt == INJECT_TWO_BITS) begin
+            state.present = 0;
+            state.corrupt = INJECT_NONE;
+          end else begin
+            state.corrupt = INJECT_NONE;
+            installed(state, bank);
+          end
+        end
+        return problem;
+      end
+
+      // a miss: the fill bank reserves room and asks the home
+      if (state.present) state.present = 0;
+      if (sharers != 0 && problem == "") problem = "a miss must carry a zero sharer vector";
+      if (fills.exists(line)) return $sformatf("line %h missed again while its fill was outstanding", line);
+      misses++;
+      budget[bank][set]++;
+      state.present = 1;
+      state.fill_wait = 1;
+      state.bank = bank;
+      state.sharers = 32'd1 << core;
+      state.dirty = op == OP_READ_OWN;
+      state.corrupt = INJECT_NONE;
+      fills[line] = new;
+      fills[line].line = line;
+      fills[line].bank = bank;
+      fills[line].own = op == OP_READ_OWN;
+      fills[line].core = core;
+      fills[line].tag = tag;
+      expect_data.version_known = 0;
+      expect_data.from_fill = 1;
+      return problem;
+    endfunction
+
+    // Response on the home port
+    function string home_response(int op, int line, bit hit, bit error, bit write_back, int bank,
+                                  logic [31:0] sharers, int now);
+      l2c_line state;
+      int set = set_of(line);
+      string problem;
+
+      if (op != OP_INVAL) begin
+        if (!error || hit || write_back || bank != 0 || sharers != 0) return "the home port must answer this operation with a bare error response";
+        count(COUNT_ERR, 1, 1);
+        errors++;
+        return "";
+      end
+      if (parity_error(set)) begin
+        if (!error) begin
+          for (int other = 0; other < BANKS; other++) parity_bad[other][set] = 0;
+          void'(home_response(op, line, hit, error, write_back, bank, sharers, now));
+          return $sformatf("set %0d holds a way with failed parity, so the INVAL must get an error response", set);
+        end
+        if (hit || write_back || bank != 0 || sharers != 0) return "an error response must have hit, wb, bank and sharers at 0";
+        scrub(set);
+        count(COUNT_ERR, 1, 1);
+        errors++;
+        return "";
+      end
+      if (error) return "error response to an INVAL with no error to report";
+
+      state = get(line);
+
+      // answer from a fill entry
+      if (fills.exists(line)) begin
+        fills[line].marked = 1;
+        state.present = 0;
+        if (hit || write_back || bank != 0 || sharers != 0) begin
+          return $sformatf("INVAL of line %h against a pending fill must be a miss with wb, bank and sharers at 0", line);
+        end
+        return "";
+      end
+
+      // answer from a victim entry
+      if (state.evicting || state.victim_expected) begin
+        if (hit || !write_back || sharers != 0) return $sformatf("INVAL of line %h with its eviction in flight must be a miss with wb = 1", line);
+        if (bank != 0 && bank != state.evict_bank) return $sformatf("INVAL of line %h named bank %0d", line, bank);
+        inval_victims++;
+        return "";
+      end
+
+      if (!hit && !state.present && now - state.wback_seen_at < REPORT_WINDOW) begin
+        if (sharers != 0 || (bank != 0 && bank != state.evict_bank)) return "INVAL miss after an eviction with a bank or sharers";
+        return "";
+      end
+
+      // the fill reached the bank but the entry may not be freed yet
+      if (!hit && state.present && (state.fill_forwarding || now - state.fill_done_at < REPORT_WINDOW) && !write_back) begin
+        state.present = 0;
+        if (bank != 0 || sharers != 0) return $sformatf("INVAL of line %h answered from a fill entry must have bank and sharers at 0", line);
+        return "";
+      end
+
+      // a line that left as a victim
+      if (!hit && state.present) begin
+        if (state.dirty) begin
+          if (!write_back) return $sformatf("dirty line %h in bank %0d is gone with no write-back", line, state.bank);
+          if (bank != 0 && bank != state.bank) return $sformatf("INVAL of evicted line %h named bank %0d", line, bank);
+          problem = displace(state, "was evicted");
+          if (problem != "") return problem;
+          state.victim_expected = 1;
+          state.victim_version = state.version;
+          state.evict_bank = state.bank;
+          inval_victims++;
+          return "";
+        end
+        problem = displace(state, "missed an INVAL");
+        if (problem != "") return problem;
+        clean_victims++;
+      end
+
+      if (!hit) begin
+        if (write_back || bank != 0 || sharers != 0) return $sformatf("INVAL miss of line %h must have wb, bank and sharers at 0", line);
+        return "";
+      end
+
+      if (!state.present) return $sformatf("INVAL hit on line %h, which no bank holds", line);
+      if (bank != state.bank) return $sformatf("INVAL of line %h named bank %0d, expected %0d", line, bank, state.bank);
+      if (sharers !== state.sharers) return $sformatf("INVAL of line %h sharers %h, expected %h", line, sharers, state.sharers);
+      if (write_back != state.dirty) return $sformatf("INVAL of line %h wb %0d, expected %0d", line, write_back, state.dirty);
+      inval_hits++;
+      state.present = 0;
+      if (state.dirty) begin
+        state.inval_banks.push_back(state.bank);
+        state.inval_versions.push_back(state.version);
+      end
+      return "";
+    endfunction
+
+    // FREQ leaving for the home
+    function string fill_request(int line, int bank, bit own, int index, int epoch);
+      l2c_line state = get(line);
+      if (state.victim_expected || state.evicting) return $sformatf("FREQ of line %h came before its eviction was done", line);
+      if (!fills.exists(line)) return $sformatf("FREQ of line %h from bank %0d with no miss to answer", line, bank);
+      if (fills[line].requested) return $sformatf("second FREQ of line %h", line);
+      if (fills[line].bank != bank) return $sformatf("FREQ of line %h from bank %0d, the miss named bank %0d", line, bank, fills[line].bank);
+      if (fills[line].own != own) return $sformatf("FREQ of line %h has ownership %0d, expected %0d", line, own, fills[line].own);
+      fills[line].requested = 1;
+      fills[line].index = index;
+      fills[line].epoch = epoch;
+      return "";
+    endfunction
+
+    // The whole FILL is in the cluster
+    function void fill_arrived(int line, int version, bit poisoned, int now, ref l2c_data_expect expect_data);
+      l2c_line state = get(line);
+      l2c_fill fill = fills[line];
+      state.fill_wait = 0;
+      state.fill_forwarding = 1;
+      state.version = version;
+      if (expect_data != null) begin
+        expect_data.version = version;
+        expect_data.version_known = 1;
+      end
+      if (fill.marked || poisoned) state.present = 0;
+      else installed(state, fill.bank);
+      if (poisoned) count(COUNT_UE, 0, 1);
+      fills.delete(line);
+    endfunction
+
+    // DATA of a fill has left, so the bank's report follows within the window
+    function void fill_forwarded(int line, int now);
+      l2c_line state = get(line);
+      state.fill_forwarding = 0;
+      state.fill_done_at = now;
+    endfunction
+
+    // WB leaving for the home
+    function string write_back_seen(int line, int bank, bit wanted, logic [511:0] data, int now);
+      l2c_line state = get(line);
+      string problem;
+      state.wb_seen_at = now;
+
+      // the write-back of an invalidation, in any order against other packets
+      if (!wanted) begin
+        foreach (state.inval_banks[index]) begin
+          if (state.inval_banks[index] == bank) begin
+            if (data !== line_data(line, state.inval_versions[index])) return $sformatf("WB of line %h carries wrong data", line);
+            state.inval_banks.delete(index);
+            state.inval_versions.delete(index);
+            write_backs++;
+            return "";
+          end
+        end
+        return $sformatf("WB of line %h from bank %0d for an invalidation that did not hit it dirty there", line, bank);
+      end
+
+      // an eviction that an INVAL already met
+      if (state.victim_expected) begin
+        if (data !== line_data(line, state.victim_version)) return $sformatf("WB of line %h carries wrong data", line);
+        if (state.evict_bank != bank) return $sformatf("eviction of line %h came from bank %0d, expected %0d", line, bank, state.evict_bank);
+        state.victim_expected = 0;
+        state.evicting = 1;
+        write_backs++;
+        return "";
+      end
+
+      // an eviction seen first here
+      if (data !== line_data(line, state.version)) return $sformatf("WB of line %h carries wrong data", line);
+      if (!state.present || !state.dirty || state.bank != bank || state.fill_wait) begin
+        return $sformatf("eviction of line %h from bank %0d, which does not hold it dirty", line, bank);
+      end
+      problem = displace(state, "was evicted");
+      if (problem != "") return problem;
+      state.evicting = 1;
+      state.evict_bank = bank;
+      evictions++;
+      write_backs++;
+      return "";
+    endfunction
+
+    function void wback_arrived(int line, int now);
+      l2c_line state = get(line);
+      state.evicting = 0;
+      state.wback_seen_at = now;
+    endfunction
+
+    // Nothing may be owed once traffic has stopped
+    function string idle_problem();
+      foreach (fills[line]) return $sformatf("fill of line %h never completed", line);
+      foreach (lines[line]) begin
+        if (lines[line].inval_banks.size() != 0 || lines[line].victim_expected) return $sformatf("write-back of line %h never left the cluster", line);
+        if (lines[line].evicting) return $sformatf("WBACK of line %h never arrived", line);
+      end
+      return "";
+    endfunction
+
+    // Lines that the model holds in one set of any bank
+    function void lines_in_set(int set, ref int found[$]);
+      found.delete();
+      foreach (lines[line]) begin
+        if (lines[line].present && set_of(line) == set && !lines[line].fill_wait) found.push_back(line);
+      end
+    endfunction
+
+    // Lines that the model holds in one bank
+    function void lines_in_bank(int bank, ref int found[$]);
+      found.delete();
+      foreach (lines[line]) begin
+        if (lines[line].present && lines[line].bank == bank && !lines[line].fill_wait) found.push_back(line);
+      end
+    endfunction
+  endclass
+
+endpackage

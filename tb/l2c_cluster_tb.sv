@@ -1,0 +1,1081 @@
+// Cluster top-level testbench
+
+module l2c_cluster_tb;
+
+  import l2c_ref_pkg::*;
+  import l2c_tb_pkg::*;
+
+  // register offsets
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_CE_COUNT = 12'h010;
+  localparam logic [11:0] REG_INJECT = 12'h030;
+  localparam logic [31:0] ID_VALUE = 32'h4C32_0108;
+
+  localparam int WATCHDOG_CYCLES = 200000;
+
+  // clocks and resets
+  real period_ns = 1.176;
+  logic clk_l2 = 1'b0;
+  logic clk_fab = 1'b0;
+  logic rst_l2_n = 1'b0;
+  logic rst_fab_n = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk_l2 = ~clk_l2;
+  end
+
+  always #2.5 clk_fab = ~clk_fab;
+
+  // cluster ports
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [35:0] scan_in = '0;
+  wire [35:0] scan_out;
+  wire [3:0] core_req_valid;
+  wire [3:0] core_req_ready;
+  wire [191:0] core_req_data;
+  wire [3:0] core_rsp_valid;
+  wire [3:0] core_rsp_hit;
+  wire [3:0] core_rsp_error;
+  wire [11:0] core_rsp_bank;
+  wire [127:0] core_rsp_sharers;
+  wire [39:0] core_rsp_tag;
+  wire hdir_req_valid;
+  wire hdir_req_ready;
+  wire [47:0] hdir_req_data;
+  wire hdir_rsp_valid;
+  wire hdir_rsp_hit;
+  wire hdir_rsp_error;
+  wire hdir_rsp_wb;
+  wire [2:0] hdir_rsp_bank;
+  wire [31:0] hdir_rsp_sharers;
+  wire [9:0] hdir_rsp_tag;
+  wire mesh0_tx_valid;
+  wire mesh0_tx_vc;
+  wire [143:0] mesh0_tx_flit;
+  wire [1:0] mesh0_tx_credit;
+  wire mesh0_rx_valid;
+  wire mesh0_rx_vc;
+  wire [143:0] mesh0_rx_flit;
+  wire [1:0] mesh0_rx_credit;
+  wire mesh1_tx_valid;
+  wire mesh1_tx_vc;
+  wire [143:0] mesh1_tx_flit;
+  wire [1:0] mesh1_tx_credit;
+  wire mesh1_rx_valid;
+  wire mesh1_rx_vc;
+  wire [143:0] mesh1_rx_flit;
+  wire [1:0] mesh1_rx_credit;
+  wire ahb_hsel;
+  wire [11:0] ahb_haddr;
+  wire [1:0] ahb_htrans;
+  wire ahb_hwrite;
+  wire [2:0] ahb_hsize;
+  wire [31:0] ahb_hwdata;
+  wire ahb_hready;
+  wire ahb_hreadyout;
+  wire [31:0] ahb_hrdata;
+  wire ahb_hresp;
+
+  l2c_cluster dut (.*);
+
+  // core ports
+  for (genvar port = 0; port < 4; port++) begin : g_core
+    l2c_core_agent #(.PORT(port)) u_agent (
+      .clk(clk_l2),
+      .rst_n(rst_l2_n),
+      .req_valid(core_req_valid[port]),
+      .req_ready(core_req_ready[port]),
+      .req_data(core_req_data[48*port +: 48]),
+      .rsp_valid(core_rsp_valid[port]),
+      .rsp_hit(core_rsp_hit[port]),
+      .rsp_error(core_rsp_error[port]),
+      .rsp_wb(1'b0),
+      .rsp_bank(core_rsp_bank[3*port +: 3]),
+      .rsp_sharers(core_rsp_sharers[32*port +: 32]),
+      .rsp_tag(core_rsp_tag[10*port +: 10])
+    );
+  end
+
+  // home request port
+  l2c_core_agent #(.PORT(HOME_PORT)) u_home_port (
+    .clk(clk_l2),
+    .rst_n(rst_l2_n),
+    .req_valid(hdir_req_valid),
+    .req_ready(hdir_req_ready),
+    .req_data(hdir_req_data),
+    .rsp_valid(hdir_rsp_valid),
+    .rsp_hit(hdir_rsp_hit),
+    .rsp_error(hdir_rsp_error),
+    .rsp_wb(hdir_rsp_wb),
+    .rsp_bank(hdir_rsp_bank),
+    .rsp_sharers(hdir_rsp_sharers),
+    .rsp_tag(hdir_rsp_tag)
+  );
+
+  // neighbouring routers
+  l2c_link_agent #(.LINK(0)) u_link0 (
+    .clk(clk_l2),
+    .rst_n(rst_l2_n),
+    .tx_valid(mesh0_tx_valid),
+    .tx_vc(mesh0_tx_vc),
+    .tx_flit(mesh0_tx_flit),
+    .tx_credit(mesh0_tx_credit),
+    .rx_valid(mesh0_rx_valid),
+    .rx_vc(mesh0_rx_vc),
+    .rx_flit(mesh0_rx_flit),
+    .rx_credit(mesh0_rx_credit)
+  );
+
+  l2c_link_agent #(.LINK(1)) u_link1 (
+    .clk(clk_l2),
+    .rst_n(rst_l2_n),
+    .tx_valid(mesh1_tx_valid),
+    .tx_vc(mesh1_tx_vc),
+    .tx_flit(mesh1_tx_flit),
+    .tx_credit(mesh1_tx_credit),
+    .rx_valid(mesh1_rx_valid),
+    .rx_vc(mesh1_rx_vc),
+    .rx_flit(mesh1_rx_flit),
+    .rx_credit(mesh1_rx_credit)
+  );
+
+  // register bus
+  l2c_ahb_master u_ahb (
+    .clk(clk_fab),
+    .rst_n(rst_fab_n),
+    .hsel(ahb_hsel),
+    .haddr(ahb_haddr),
+    .htrans(ahb_htrans),
+    .hwrite(ahb_hwrite),
+    .hsize(ahb_hsize),
+    .hwdata(ahb_hwdata),
+    .hreadyout(ahb_hreadyout),
+    .hrdata(ahb_hrdata),
+    .hresp(ahb_hresp)
+  );
+
+  assign ahb_hready = ahb_hreadyout;
+
+  // Count cycles, run the home and police the reset rules
+  int l2_reset_edges;
+  int released_at;
+  int first_ready_cycle[PORTS];
+  bit ready_rule_broken;
+
+  // Advance the cycle count between edges so that every process at an edge sees one value
+  always @(negedge clk_l2) begin
+    if (!sb.done) begin
+      sb.cycle++;
+      sb.home.tick(sb.cycle);
+    end
+  end
+
+  always @(posedge clk_l2) begin
+    if (!sb.done) begin
+      l2_reset_edges = rst_l2_n ? 0 : l2_reset_edges + 1;
+
+      if ((core_req_ready != 0 || hdir_req_ready) && (l2_reset_edges > RESET_GRACE || (rst_l2_n && !sb.synced))) begin
+        if (!ready_rule_broken) sb.fail("a request port is ready in reset, in the walk or before both SYNC packets arrived");
+        ready_rule_broken = 1;
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        if (rst_l2_n && (port == HOME_PORT ? hdir_req_ready : core_req_ready[port]) && first_ready_cycle[port] < 0) begin
+          first_ready_cycle[port] = sb.cycle;
+        end
+      end
+
+      if (sb.cycle > WATCHDOG_CYCLES) begin
+        sb.fail("watchdog: the run went on too long");
+        stop();
+      end
+    end
+  end
+
+  // Print the verdict and stop
+  function automatic void stop();
+    sb.done = 1;
+    $display("activity: %0d accepted, %0d hits, %0d misses, %0d migrations, %0d evictions, %0d clean victims, %0d write-backs, %0d DATA, %0d error responses",
+             sb.accepted_count, sb.model.hits, sb.model.misses, sb.model.migrations, sb.model.evictions,
+             sb.model.clean_victims, sb.model.write_backs, sb.data_packets, sb.model.errors);
+    if (sb.failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", sb.failures);
+    $finish;
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk_l2);
+  endtask
+
+  // Register access
+
+  task automatic ahb_access(input bit write, input logic [11:0] address, input logic [2:0] size,
+                            input logic [31:0] write_data, output logic [31:0] read_data, output bit error);
+    int waits;
+    bit aborted;
+    u_ahb.transfer(write, address, size, write_data, read_data, error, waits, aborted);
+    if (aborted) sb.fail($sformatf("AHB transfer at 0x%03h cut short by a reset", address));
+    if (!error && waits == 0) sb.fail($sformatf("AHB transfer at 0x%03h had no wait state", address));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+    bit error;
+    ahb_access(0, address, 3'd2, '0, value, error);
+    if (error) sb.fail($sformatf("AHB read of 0x%03h got ERROR", address));
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] ignored;
+    bit error;
+    ahb_access(1, address, 3'd2, value, ignored, error);
+    if (error) sb.fail($sformatf("AHB write of 0x%03h got ERROR", address));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected) sb.fail($sformatf("%s reads 0x%08h, expected 0x%08h", what, value, expected));
+  endtask
+
+  task automatic expect_error(input bit write, input logic [11:0] address, input logic [2:0] size, input string what);
+    logic [31:0] value;
+    bit error;
+    ahb_access(write, address, size, 32'h0, value, error);
+    if (!error) sb.fail($sformatf("%s was not answered with ERROR", what));
+  endtask
+
+  task automatic set_migrate(bit enabled);
+    reg_write(REG_CTRL, {31'd0, enabled});
+    sb.model.migrate_enabled = enabled;
+    reg_expect(REG_CTRL, {31'd0, enabled}, "CTRL after a write");
+  endtask
+
+  // Read every counter and compare it with the model
+  task automatic check_counters();
+    string names[COUNTERS] = '{"CE_COUNT", "UE_COUNT", "TAG_COUNT", "DROP_COUNT", "ERR_COUNT"};
+    logic [31:0] value;
+    string problem;
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      reg_read(REG_CE_COUNT + 12'(4 * counter), value);
+      problem = sb.model.check_count(counter, longint'(value));
+      if (problem != "") sb.fail($sformatf("%s: %s", names[counter], problem));
+    end
+  endtask
+
+  // Traffic
+
+  int lines_all[$];
+  int lines_order[$];
+  int lines_hot[$];
+  int hot_percent;
+  int own_percent;
+  int depth;
+  bit traffic_on[PORTS];
+
+  function automatic int pick_line(bit sweep);
+    if (lines_hot.size() > 0 && $urandom_range(99) < hot_percent) return lines_hot[$urandom_range(lines_hot.size() - 1)];
+    if (sweep && lines_order.size() > 0) return lines_order.pop_front();
+    return lines_all[$urandom_range(lines_all.size() - 1)];
+  endfunction
+
+  function automatic l2c_request request(int port, int op, int line);
+    int core = port == HOME_PORT ? 0 : 8 * port + $urandom_range(7);
+    return sb.add(port, op, core, line);
+  endfunction
+
+  // Build a working set of whole sets
+  function automatic void working_set(int first_set, int sets, int lines_per_set, int hot);
+    int base = $urandom_range(32'h0010_0000);
+    lines_all.delete();
+    lines_hot.delete();
+    lines_order.delete();
+    for (int set = first_set; set < first_set + sets; set++) begin
+      for (int index = 0; index < lines_per_set; index++) lines_all.push_back(make_line(base + 977 * index + set, set));
+    end
+    for (int index = 0; index < hot; index++) lines_hot.push_back(lines_all[$urandom_range(lines_all.size() - 1)]);
+  endfunction
+
+  always @(posedge clk_l2) begin
+    if (!sb.done && rst_l2_n) begin
+      for (int port = 0; port < PORTS; port++) begin
+        while (traffic_on[port] && sb.queue[port].size() < depth && sb.free_tags.size() > 64) begin
+          if (port == HOME_PORT) begin
+            void'(request(port, OP_INVAL, pick_line(0)));
+          end else begin
+            void'(request(port, $urandom_range(99) < own_percent ? OP_READ_OWN : OP_READ, pick_line(1)));
+          end
+        end
+      end
+    end
+  end
+
+  function automatic void traffic(bit on, bit home_too);
+    for (int port = 0; port < 4; port++) traffic_on[port] = on;
+    traffic_on[HOME_PORT] = on && home_too;
+  endfunction
+
+  // Wait until every request is answered and both links are quiet
+  task automatic drain(int limit);
+    int start = sb.cycle;
+    string problem;
+    forever begin
+      cycles(1);
+      problem = u_link0.idle_problem();
+      if (problem == "") problem = u_link1.idle_problem();
+      if (sb.idle() && problem == "" && sb.model.idle_problem() == "") break;
+      if (sb.cycle - start > limit) begin
+        sb.fail($sformatf("traffic did not drain in %0d cycles: %0d requests open%s", limit, sb.by_tag.size(),
+                          problem == "" ? "" : {", ", problem}));
+        problem = sb.model.idle_problem();
+        if (problem != "") sb.fail(problem);
+        foreach (sb.by_tag[tag]) begin
+          sb.fail($sformatf("open: port %0d op %0d line %h tag %0d, responded %0d", sb.by_tag[tag].port,
+                            sb.by_tag[tag].op, sb.by_tag[tag].line, tag, sb.by_tag[tag].responded));
+          break;
+        end
+        stop();
+      end
+    end
+  endtask
+
+  // Send one request and wait for it to finish
+  task automatic single(int port, int op, int line, int limit = 2000);
+    l2c_request item = request(port, op, line);
+    int start = sb.cycle;
+    while (item.accepted_at < 0 || sb.by_tag.exists(item.tag)) begin
+      cycles(1);
+      if (sb.cycle - start > limit) begin
+        sb.fail($sformatf("request for line %h on port %0d not finished in %0d cycles", line, port, limit));
+        stop();
+      end
+    end
+  endtask
+
+  task automatic wait_response(l2c_request item, int limit = 2000);
+    int start = sb.cycle;
+    while (!item.responded) begin
+      cycles(1);
+      if (sb.cycle - start > limit) begin
+        sb.fail($sformatf("no response for line %h on port %0d in %0d cycles", item.line, item.port, limit));
+        stop();
+      end
+    end
+  endtask
+
+  task automatic wait_synced(int limit);
+    int start = sb.cycle;
+    while (!(sb.synced && core_req_ready == 4'hF && hdir_req_ready)) begin
+      cycles(1);
+      if (sb.cycle - start > limit) begin
+        sb.fail($sformatf("request ports not ready %0d cycles after the reset (SYNC from the cluster %0d, SYNC arrivals %0d)",
+                          limit, sb.sync_sent, sb.sync_arrivals));
+        stop();
+      end
+    end
+  endtask
+
+  // The SYNC may leave only after the 64-cycle tag walk
+  function automatic void check_walk();
+    if (sb.sync_sent_at - released_at <= 64) begin
+      sb.fail($sformatf("SYNC left %0d cycles after the reset was released, before the walk could end", sb.sync_sent_at - released_at));
+    end
+  endfunction
+
+  // Reset both domains and wait for the SYNC exchange
+  task automatic start_cluster();
+    rst_l2_n = 1'b0;
+    rst_fab_n = 1'b0;
+    repeat (4) @(posedge clk_fab);
+    #0.3;
+    foreach (first_ready_cycle[port]) first_ready_cycle[port] = -1;
+    rst_fab_n = 1'b1;
+    rst_l2_n = 1'b1;
+    released_at = sb.cycle;
+    sb.reset_l2();
+    wait_synced(3000);
+    check_walk();
+    sb.note("cluster out of reset and synchronized");
+  endtask
+
+  task automatic end_run();
+    traffic(0, 0);
+    drain(30000);
+    check_counters();
+    stop();
+  endtask
+
+  // Fill a line from a port, holding its FILL until the injection is armed
+  task automatic fill_with_injection(int port, int line, int kind, output int bank);
+    l2c_request item;
+    logic [31:0] value;
+    int start = sb.cycle;
+    sb.home.hold_line = line;
+    item = request(port, OP_READ, line);
+    while (!item.responded) begin
+      cycles(1);
+      if (sb.cycle - start > 2000) begin
+        sb.fail("no response to the request for an injected line");
+        stop();
+      end
+    end
+    bank = sb.model.fills.exists(line) ? sb.model.fills[line].bank : 0;
+    reg_write(REG_INJECT, {23'd0, 1'b0, 2'd0, 2'(kind), 1'b0, 3'(bank)});
+    reg_read(REG_INJECT, value);
+    if (value[8] != 1'b1 || value[5:4] != 2'(kind) || value[2:0] != 3'(bank)) begin
+      sb.fail($sformatf("INJECT reads 0x%08h after arming kind %0d in bank %0d", value, kind, bank));
+    end
+    sb.model.arm(bank, kind);
+    sb.home.hold_line = -1;
+    start = sb.cycle;
+    while (sb.by_tag.exists(item.tag)) begin
+      cycles(1);
+      if (sb.cycle - start > 2000) begin
+        sb.fail("the injected line never reached its requester");
+        stop();
+      end
+    end
+    cycles(20);
+    reg_read(REG_INJECT, value);
+    if (value[8] != 1'b0) sb.fail("INJECT.ARMED still set after the bank installed a line");
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    int lines_per_set = 72;
+    int run_cycles = 60000;
+    longint loaded;
+    longint flits;
+    start_cluster();
+    working_set(0, SETS, lines_per_set, 320);
+    lines_order = lines_all;
+    lines_order.shuffle();
+    hot_percent = 50;
+    own_percent = 40;
+    depth = 3;
+    sb.home.latency = 1;
+    sb.note($sformatf("workload: %0d lines over %0d sets, cache holds %0d", lines_all.size(), SETS, BANKS * SETS * WAYS));
+    sb.measure = 1;
+    traffic(1, 1);
+    for (int step = 0; step < 6; step++) begin
+      cycles(run_cycles / 6);
+      sb.note($sformatf("workload: %0d answered, %0d hits, %0d misses, %0d migrations, %0d evictions",
+                        sb.grant_count, sb.model.hits, sb.model.misses, sb.model.migrations, sb.model.evictions));
+    end
+    sb.measure = 0;
+    traffic(0, 0);
+    drain(30000);
+
+    loaded = sb.rx_loaded[0] + sb.rx_loaded[1];
+    flits = sb.rx_flits[0] + sb.rx_flits[1];
+    if (sb.grant_count < 2 || flits == 0) begin
+      sb.fail("workload produced no traffic to measure");
+    end else begin
+      $display("FIGURE slot_cycles %0.4f", real'(sb.grant_last - sb.grant_first) / real'(sb.grant_count - 1));
+      $display("FIGURE line_cycles %0d", sb.line_span_max);
+      $display("FIGURE flit_cycles %0.4f", real'(loaded) / real'(flits));
+      sb.note($sformatf("workload: %0d fill flits in %0d loaded link cycles", flits, loaded));
+    end
+    if (sb.model.misses == 0 || sb.model.hits == 0 || sb.model.migrations == 0 || sb.model.evictions == 0) begin
+      sb.fail("workload did not reach hits, misses, migrations and dirty evictions");
+    end
+    end_run();
+  endtask
+
+  // Kept at module level, because a forked process sees no later change of a task's automatic variables
+  int reset_transfers;
+  bit ahb_running;
+  bit ahb_stopped;
+
+  task automatic test_reset_l2();
+    int old_fills;
+    reset_transfers = 0;
+    start_cluster();
+    reg_write(REG_INJECT, 32'h5);
+    working_set(8, 6, 40, 60);
+    hot_percent = 20;
+    own_percent = 40;
+    depth = 3;
+    sb.home.latency = 60;
+    traffic(1, 1);
+    cycles(1500);
+
+    // Look between edges, where every process of the last edge has run, for
+    // packets half sent both ways and fills owed by the home.
+    sb.note("reset_l2: waiting for packets in flight on both links");
+    begin
+      int start = sb.cycle;
+      while (!(u_link0.open_vc >= 0 && u_link1.open_vc >= 0 &&
+               ((u_link0.sending != null && u_link0.send_index > 0) || (u_link1.sending != null && u_link1.send_index > 0)) &&
+               sb.home.waiting.size() > 0)) begin
+        @(negedge clk_l2);
+        if (sb.cycle - start > 20000) begin
+          sb.fail("no cycle with packets half sent on both links and a fill owed by the home");
+          stop();
+        end
+      end
+    end
+    old_fills = sb.home.waiting.size();
+    traffic(0, 0);
+
+    // reset clk_l2 alone between two edges, after the state seen at this falling edge
+    #0.1;
+    rst_l2_n = 1'b0;
+    sb.reset_l2();
+    sb.note($sformatf("reset_l2: rst_l2_n low, %0d fills owed by the home", old_fills));
+    for (int port = 0; port < 4; port++) void'(request(port, OP_READ_OWN, lines_all[port]));
+    void'(request(HOME_PORT, OP_INVAL, lines_all[4]));
+
+    // AHB must answer ERROR through the reset and the walk
+    ahb_running = 1;
+    ahb_stopped = 0;
+    fork
+      begin
+        while (ahb_running) begin
+          logic [31:0] value;
+          bit error;
+          int waits;
+          bit aborted;
+          u_ahb.transfer(0, REG_ID, 3'd2, '0, value, error, waits, aborted);
+          if (!rst_l2_n || (sb.cycle - released_at <= 60 && released_at > 0)) begin
+            if (!error) sb.fail("AHB transfer answered OKAY while clk_l2 was in reset or in its walk");
+            reset_transfers++;
+          end
+        end
+        ahb_stopped = 1;
+      end
+    join_none
+
+    cycles(40);
+    #0.3;
+    foreach (first_ready_cycle[port]) first_ready_cycle[port] = -1;
+    sb.home.hold_sync = 1;
+    rst_l2_n = 1'b1;
+    released_at = sb.cycle;
+    sb.reset_l2();
+    sb.note("reset_l2: rst_l2_n released");
+
+    // hold the home's SYNC answer, so that the ports must stay closed after the walk
+    begin
+      int start = sb.cycle;
+      while (!sb.sync_sent) begin
+        cycles(1);
+        if (sb.cycle - start > 3000) begin
+          sb.fail("the cluster sent no SYNC after the reset");
+          stop();
+        end
+      end
+    end
+    ahb_running = 0;
+    while (!ahb_stopped) cycles(1);
+    cycles(100);
+    reg_expect(REG_STATUS, 32'h0, "STATUS before the home's SYNC");
+    sb.note($sformatf("reset_l2: SYNC from the cluster %0d cycles after release, the home answers it now", sb.sync_sent_at - released_at));
+    sb.home.hold_sync = 0;
+    wait_synced(3000);
+    check_walk();
+    sb.note($sformatf("reset_l2: ports ready %0d cycles after release, %0d packets cut, %0d AHB transfers in reset, %0d old packets dropped",
+                      sb.synced_at - released_at, sb.cut_packets, reset_transfers, sb.drops_sent));
+    if (reset_transfers == 0) sb.fail("no AHB transfer was made during the reset");
+    if (sb.cut_packets < 3) sb.fail("the reset did not cut packets on both links in both directions");
+    if (sb.drops_sent == 0) sb.fail("the home delivered no old packet after the reset");
+
+    // the requests held at the ports go in the first ready cycle
+    for (int port = 0; port < PORTS; port++) begin
+      if (sb.first_accept[port] != first_ready_cycle[port]) begin
+        sb.fail($sformatf("port %0d took its first request in cycle %0d, but was ready from cycle %0d", port,
+                          sb.first_accept[port], first_ready_cycle[port]));
+      end
+    end
+    drain(5000);
+
+    reg_expect(REG_INJECT, 32'h0, "INJECT after the clk_l2 reset");
+    reg_expect(REG_STATUS, 32'h1, "STATUS after the SYNC exchange");
+    check_counters();
+    traffic(1, 1);
+    cycles(3000);
+    end_run();
+  endtask
+
+  // results of the transfer that a clk_fab reset cuts short
+  logic [31:0] cut_data;
+  bit cut_error;
+  int cut_waits;
+  bit cut_aborted;
+
+  task automatic test_reset_fab();
+    logic [31:0] value;
+    bit error;
+    start_cluster();
+
+    // leave configuration and a counter away from reset
+    set_migrate(0);
+    reg_write(REG_INJECT, 32'h5);
+    single(0, 3, make_line(5, 5));
+    reg_expect(REG_CTRL, 32'h0, "CTRL before the clk_fab reset");
+    reg_expect(REG_INJECT, 32'h5, "INJECT with a bank and no kind");
+    working_set(16, 8, 40, 80);
+    hot_percent = 60;
+    own_percent = 30;
+    depth = 3;
+    traffic(1, 1);
+    cycles(400);
+
+    // cut a read and then a write short in their wait states
+    for (int round = 0; round < 2; round++) begin
+      int waited = 0;
+      fork
+        u_ahb.transfer(round == 1, round == 0 ? REG_STATUS : REG_CE_COUNT + 12'h10, 3'd2, 32'h0, cut_data, cut_error,
+                       cut_waits, cut_aborted);
+      join_none
+      do begin
+        @(negedge clk_fab);
+        waited++;
+      end while (!(u_ahb.data_phase && !ahb_hreadyout) && waited < 100);
+      if (waited >= 100) sb.fail("no AHB wait state to cut short");
+      rst_fab_n = 1'b0;
+      while (u_ahb.busy) @(posedge clk_fab);
+      sb.note($sformatf("reset_fab: rst_fab_n low in a transfer (round %0d)", round));
+      repeat (3) @(posedge clk_fab);
+      #1.1;
+      rst_fab_n = 1'b1;
+
+      // the first cycle after the reset
+      ahb_access(0, REG_INJECT, 3'd2, '0, value, error);
+      if (error || value !== 32'h5) sb.fail($sformatf("first AHB read after the clk_fab reset: INJECT 0x%08h, error %0d", value, error));
+      reg_expect(REG_CTRL, 32'h0, "CTRL after the clk_fab reset");
+      if (round == 0) check_counters();
+
+      // The cut write to ERR_COUNT may have completed on clk_l2.
+      if (round == 1) sb.model.count_low[COUNT_ERR] = 0;
+      cycles(300);
+    end
+
+    reg_expect(REG_ID, ID_VALUE, "ID after the clk_fab reset");
+    end_run();
+  endtask
+
+  task automatic test_ecc();
+    int bank;
+    int line;
+    int near_port;
+    int far_port;
+    int other;
+    logic [31:0] value;
+    start_cluster();
+    sb.home.latency = 4;
+
+    // one data bit
+    line = make_line(101, 3);
+    fill_with_injection(0, line, INJECT_ONE_BIT, bank);
+    check_counters();
+    single(column_of(bank), OP_READ, line);
+    check_counters();
+    sb.note($sformatf("ecc: one-bit error corrected in bank %0d", bank));
+
+    // two data bits, read in place and then while it migrates
+    line = make_line(102, 4);
+    fill_with_injection(1, line, INJECT_TWO_BITS, bank);
+    near_port = column_of(bank);
+    far_port = (near_port + 2) % 4;
+    single(near_port, OP_READ, line);
+    check_counters();
+    single(far_port, OP_READ, line);
+    if (sb.model.lines[line].bank == bank) sb.fail("a far read of a line in an idle cluster did not migrate it");
+    single(far_port, OP_READ, line);
+    check_counters();
+    sb.note($sformatf("ecc: two-bit error poisoned in bank %0d, migration installed it invalid", bank));
+
+    // tag parity, found by a core read and by an INVAL
+    line = make_line(103, 5);
+    fill_with_injection(2, line, INJECT_PARITY, bank);
+    other = make_line(203, 5);
+    single(3, OP_READ, other);
+    single(0, OP_READ, line);
+    single(1, OP_READ, other);
+    line = make_line(104, 6);
+    fill_with_injection(3, line, INJECT_PARITY, bank);
+    single(HOME_PORT, OP_INVAL, line);
+    single(2, OP_READ, line);
+    check_counters();
+    sb.note("ecc: tag parity errors answered, scrubbed and refilled");
+
+    // poisoned FILL from the home
+    line = make_line(105, 7);
+    sb.home.poison_line = line;
+    sb.home.poison_flit = 2;
+    single(1, OP_READ, line);
+    single(1, OP_READ, line);
+    check_counters();
+
+    // operations that a port does not take
+    single(0, OP_INVAL, make_line(106, 8));
+    single(1, 3, make_line(107, 8));
+    single(HOME_PORT, OP_READ, make_line(108, 8));
+    single(HOME_PORT, OP_READ_OWN, make_line(109, 8));
+    reg_read(REG_INJECT, value);
+    if (value[8]) sb.fail("INJECT still armed at the end");
+    end_run();
+  endtask
+
+  task automatic test_backpressure();
+    int bank;
+    int held[$];
+    int count;
+    start_cluster();
+    working_set(20, 6, 48, 80);
+    hot_percent = 50;
+    own_percent = 30;
+    depth = 4;
+    foreach (sb.valid_percent[port]) begin
+      sb.valid_percent[port] = 60;
+      sb.rotate_percent[port] = 20;
+    end
+    traffic(1, 1);
+
+    // random stalls on every link credit
+    for (int stretch = 0; stretch < 40; stretch++) begin
+      for (int link = 0; link < 2; link++) begin
+        for (int vc = 0; vc < 2; vc++) sb.hold_credit[link][vc] = $urandom_range(2) == 0;
+      end
+      cycles($urandom_range(40, 200));
+    end
+    sb.hold_credit = '{'{0, 0}, '{0, 0}};
+    traffic(0, 0);
+    drain(20000);
+    sb.note("backpressure: random port and credit stalls done");
+
+    // one bank takes every hit while the response credits are withheld
+    set_migrate(0);
+    for (int candidate = 0; candidate < BANKS; candidate++) begin
+      int found[$];
+      sb.model.lines_in_bank(candidate, found);
+      if (found.size() > held.size()) begin
+        held = found;
+        bank = candidate;
+      end
+    end
+    if (held.size() < 8) sb.fail("too few lines in one bank for the hold test");
+    foreach (sb.valid_percent[port]) begin
+      sb.valid_percent[port] = 100;
+      sb.rotate_percent[port] = 0;
+    end
+    lines_all = held;
+    lines_hot.delete();
+    own_percent = 0;
+    traffic(1, 0);
+    sb.measure = 1;
+    for (int round = 0; round < 3; round++) begin
+      count = sb.grant_count;
+      cycles(150);
+      if (sb.grant_count == count) sb.fail("no slot granted while the links were free");
+      sb.hold_credit = '{'{0, 1}, '{0, 1}};
+      cycles(200);
+      count = sb.grant_count;
+      cycles(400);
+      if (sb.grant_count != count) sb.fail($sformatf("%0d slots granted while bank %0d could not stream", sb.grant_count - count, bank));
+      sb.hold_credit = '{'{0, 0}, '{0, 0}};
+      sb.note($sformatf("backpressure: bank %0d held for 600 cycles, %0d lines in it", bank, held.size()));
+    end
+    sb.measure = 0;
+    end_run();
+  endtask
+
+  // Fill one set with dirty lines, then stall the home's request channel
+  task automatic dirty_set(int set, int lines_per_set, int stall);
+    int lines[$];
+    int held[$];
+    int base = $urandom_range(32'h0008_0000);
+    for (int index = 0; index < lines_per_set; index++) lines.push_back(make_line(base + 131 * index, set));
+
+    // make every way dirty
+    for (int index = 0; index < 72; index++) begin
+      void'(request(index % 4, OP_READ_OWN, lines[index]));
+      if (index % 8 == 7) cycles(30);
+    end
+    drain(20000);
+    sb.note($sformatf("set %0d full of dirty lines, %0d evictions so far", set, sb.model.evictions));
+
+    // withhold the request channel and push more fills into the set
+    sb.hold_credit[1][0] = 1;
+    for (int index = 72; index < lines_per_set; index++) void'(request(index % 2, OP_READ_OWN, lines[index]));
+    cycles(120);
+
+    // re-read and invalidate every line still held, on ports that the fills leave free
+    sb.model.lines_in_set(set, held);
+    foreach (held[index]) begin
+      void'(request(HOME_PORT, OP_INVAL, held[index]));
+      void'(request(2 + index % 2, OP_READ, held[index]));
+    end
+    cycles(stall);
+    sb.hold_credit[1][0] = 0;
+    drain(20000);
+  endtask
+
+  task automatic test_dirty_evict();
+    start_cluster();
+    sb.home.latency = 8;
+    dirty_set(9, 88, 600);
+    dirty_set(41, 88, 900);
+    sb.note($sformatf("dirty_evict: %0d evictions, %0d re-reads waited for a write-back, %0d INVALs met a victim",
+                      sb.model.evictions, sb.waited_for_write_back, sb.model.inval_victims));
+    if (sb.model.evictions == 0) sb.fail("no dirty eviction happened");
+    if (sb.waited_for_write_back == 0) sb.fail("no re-read met a write-back in flight");
+    if (sb.model.inval_victims == 0) sb.fail("no INVAL met a write-back in flight");
+    end_run();
+  endtask
+
+  task automatic test_inval_race();
+    int line;
+    int bank;
+    int far_port;
+    l2c_request fill;
+    l2c_request inval;
+    int start;
+    start_cluster();
+    sb.home.latency = 4;
+
+    // INVAL against a pending fill
+    for (int round = 0; round < 4; round++) begin
+      line = make_line(300 + round, 10 + round);
+      sb.home.hold_line = line;
+      fill = request(round, round % 2 ? OP_READ_OWN : OP_READ, line);
+      wait_response(fill);
+      inval = request(HOME_PORT, OP_INVAL, line);
+      start = sb.cycle;
+      while (!inval.responded) begin
+        cycles(1);
+        if (sb.cycle - start > 100) begin
+          sb.fail("INVAL against a pending fill was not answered at once");
+          stop();
+        end
+      end
+      cycles(20);
+      sb.home.hold_line = -1;
+      drain(2000);
+      single((round + 1) % 4, OP_READ, line);
+    end
+    sb.note("inval_race: INVAL against pending fills answered at once");
+
+    // INVAL against a migration
+    for (int round = 0; round < 6; round++) begin
+      line = make_line(400 + round, 20 + round);
+      single(round % 4, round % 2 ? OP_READ_OWN : OP_READ, line);
+      bank = sb.model.lines[line].bank;
+      far_port = (column_of(bank) + 2) % 4;
+      void'(request(far_port, OP_READ, line));
+      cycles(round);
+      void'(request(HOME_PORT, OP_INVAL, line));
+      drain(2000);
+      single(far_port, OP_READ, line);
+    end
+    sb.note($sformatf("inval_race: INVAL against migrations done, %0d migrations", sb.model.migrations));
+
+    // INVAL against evictions in flight, and of dirty lines
+    dirty_set(33, 84, 500);
+    sb.note($sformatf("inval_race: %0d INVALs met a victim, %0d hit", sb.model.inval_victims, sb.model.inval_hits));
+    if (sb.model.inval_victims == 0) sb.fail("no INVAL met an eviction in flight");
+    line = make_line(500, 40);
+    single(0, OP_READ_OWN, line);
+    single(HOME_PORT, OP_INVAL, line);
+    single(1, OP_READ, line);
+    end_run();
+  endtask
+
+  task automatic test_same_set();
+    int line;
+    start_cluster();
+    working_set(12, 2, 70, 24);
+    hot_percent = 40;
+    own_percent = 25;
+    depth = 3;
+    traffic(1, 1);
+    for (int round = 0; round < 60; round++) begin
+      cycles(150);
+
+      // one line from every port at once, then one set from every port
+      line = lines_hot[$urandom_range(lines_hot.size() - 1)];
+      for (int port = 0; port < 4; port++) void'(request(port, OP_READ, line));
+      for (int port = 0; port < 4; port++) void'(request(port, OP_READ, lines_all[$urandom_range(69)]));
+    end
+    sb.note($sformatf("same_set: %0d hits and %0d misses in two sets", sb.model.hits, sb.model.misses));
+    end_run();
+  endtask
+
+  task automatic test_migrate();
+    int line;
+    int bank;
+    int far_port;
+    int third_port;
+    longint loaded;
+    longint flits;
+    start_cluster();
+    sb.home.latency = 4;
+
+    // a read from another port right behind the migration
+    for (int round = 0; round < 24; round++) begin
+      line = make_line(600 + round, round);
+      single(round % 4, OP_READ, line);
+      bank = sb.model.lines[line].bank;
+      far_port = (column_of(bank) + 2) % 4;
+      third_port = (far_port + 1 + round % 3) % 4;
+      begin
+        l2c_request far = request(far_port, round % 2 ? OP_READ_OWN : OP_READ, line);
+        wait_response(far);
+      end
+
+      // An idle cluster has every buffer free, so the line must move to the south bank.
+      if (sb.model.lines[line].bank != near_column(far_port)) begin
+        sb.fail($sformatf("far read of line %h in an idle cluster left it in bank %0d, expected bank %0d", line,
+                          sb.model.lines[line].bank, near_column(far_port)));
+      end
+      void'(request(third_port, OP_READ, line));
+      drain(2000);
+    end
+    sb.note($sformatf("migrate: %0d migrations with a read behind each", sb.model.migrations));
+
+    // migrations while both links deliver batched fills
+    working_set(30, 10, 40, 120);
+    hot_percent = 50;
+    own_percent = 20;
+    depth = 3;
+    traffic(1, 0);
+    sb.measure = 1;
+    for (int round = 0; round < 40; round++) begin
+      sb.home.hold_all = 1;
+      cycles(60);
+      sb.home.hold_all = 0;
+      cycles(20);
+    end
+    sb.measure = 0;
+    traffic(0, 0);
+    drain(20000);
+    loaded = sb.rx_loaded[0] + sb.rx_loaded[1];
+    flits = sb.rx_flits[0] + sb.rx_flits[1];
+    sb.note($sformatf("migrate: %0d flits in %0d loaded link cycles, %0d migrations", flits, loaded, sb.model.migrations));
+    if (flits == 0 || loaded > flits) sb.fail($sformatf("fill flits did not move one a cycle (%0d in %0d cycles)", flits, loaded));
+    if (sb.model.migrations < 24) sb.fail("too few migrations");
+    end_run();
+  endtask
+
+  // Queue a packet that the cluster must drop and count
+  function automatic void bogus(int link, int kind, int size, logic [9:0] field);
+    l2c_packet packet = new;
+    packet.vc = 1;
+    packet.bogus = 1;
+    for (int index = 0; index < size; index++) begin
+      packet.flits.push_back(make_flit(kind, index == 0, index == size - 1, index == 0 ? field : 10'h0, 128'(index)));
+    end
+    sb.home.out[link].push(packet);
+  endfunction
+
+  task automatic test_ahb();
+    logic [31:0] value;
+    int line;
+    int bank;
+    int far_port;
+    int migrations_before;
+    start_cluster();
+
+    // reset values
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_CTRL, 32'h1, "CTRL");
+    reg_expect(REG_STATUS, 32'h1, "STATUS");
+    for (int counter = 0; counter < COUNTERS; counter++) reg_expect(REG_CE_COUNT + 12'(4 * counter), 32'h0, "counter");
+    reg_expect(REG_INJECT, 32'h0, "INJECT");
+    sb.note("ahb: reset values read");
+
+    // read-only registers keep their values
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_write(REG_STATUS, 32'h0);
+    reg_expect(REG_STATUS, 32'h1, "STATUS after a write");
+    set_migrate(0);
+    reg_expect(REG_CTRL, 32'h0, "CTRL after writing 0");
+
+    // make the error and drop counters count, then clear them
+    single(0, 3, make_line(7, 1));
+    single(2, OP_INVAL, make_line(8, 1));
+    // Send packets that match no transit entry, or have a kind that the
+    // cluster does not take, on both links at once so that drops coincide.
+    bogus(0, KIND_FILL, 4, 10'h02D);
+    bogus(1, KIND_DATA, 1, 10'h010);
+    cycles(40);
+    bogus(0, KIND_WBACK, 1, 10'h03B);
+    bogus(1, KIND_FREQ, 1, 10'h050);
+    drain(2000);
+    check_counters();
+    reg_write(REG_CE_COUNT + 12'h10, 32'h0);
+    reg_write(REG_CE_COUNT + 12'h0C, 32'h1234_5678);
+    sb.model.clear_count(COUNT_ERR);
+    sb.model.clear_count(COUNT_DROP);
+    check_counters();
+    sb.note("ahb: counters counted and cleared");
+
+    // unmapped addresses and other sizes
+    expect_error(0, 12'h00C, 3'd2, "read of 0x00C");
+    expect_error(0, 12'h024, 3'd2, "read of 0x024");
+    expect_error(0, 12'h034, 3'd2, "read of 0x034");
+    expect_error(1, 12'h040, 3'd2, "write of 0x040");
+    expect_error(0, 12'hFFC, 3'd2, "read of 0xFFC");
+    expect_error(0, 12'h006, 3'd2, "read of 0x006");
+    expect_error(0, REG_CTRL, 3'd0, "byte read of CTRL");
+    expect_error(1, REG_CTRL, 3'd1, "halfword write of CTRL");
+    expect_error(0, REG_ID, 3'd3, "doubleword read of ID");
+    reg_expect(REG_CTRL, 32'h0, "CTRL after refused writes");
+    sb.note("ahb: refused transfers answered ERROR");
+
+    // no migration while CTRL.MIGRATE is off, then migration again
+    for (int round = 0; round < 8; round++) begin
+      if (round == 4) set_migrate(1);
+      line = make_line(700 + round, 50 + round);
+      single(round % 4, OP_READ, line);
+      bank = sb.model.lines[line].bank;
+      far_port = (column_of(bank) + 2) % 4;
+      migrations_before = sb.model.migrations;
+      single(far_port, OP_READ, line);
+      if (round >= 4 && sb.model.migrations == migrations_before) sb.fail("a far read with CTRL.MIGRATE on did not migrate in an idle cluster");
+    end
+    sb.note("ahb: CTRL.MIGRATE off and on");
+    end_run();
+  endtask
+
+  // Pick the run
+
+  initial begin
+    string test = "workload";
+    int seed = 1;
+    sb = new;
+    l2_reset_edges = 0;
+    ready_rule_broken = 0;
+    foreach (first_ready_cycle[port]) first_ready_cycle[port] = -1;
+    foreach (traffic_on[port]) traffic_on[port] = 0;
+    depth = 2;
+    hot_percent = 0;
+    own_percent = 0;
+    void'($value$plusargs("test=%s", test));
+    sb.trace = $test$plusargs("trace");
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    $display("[0] test %s, clk_l2 period %0.3f ns", test, period_ns);
+    case (test)
+      "workload": test_workload();
+      "reset_l2": test_reset_l2();
+      "reset_fab": test_reset_fab();
+      "ecc": test_ecc();
+      "backpressure": test_backpressure();
+      "dirty_evict": test_dirty_evict();
+      "inval_race": test_inval_race();
+      "same_set": test_same_set();
+      "migrate": test_migrate();
+      "ahb": test_ahb();
+      default: begin
+        sb.fail($sformatf("unknown test %s", test));
+        stop();
+      end
+    endcase
+  end
+
+endmodule

@@ -1,0 +1,183 @@
+// Neighbouring mesh router
+
+module l2c_link_agent #(
+  parameter int LINK = 0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         tx_valid,
+  input  logic         tx_vc,
+  input  logic [143:0] tx_flit,
+  output logic [1:0]   tx_credit,
+  output logic         rx_valid,
+  output logic         rx_vc,
+  output logic [143:0] rx_flit,
+  input  logic [1:0]   rx_credit
+);
+
+  import l2c_ref_pkg::*;
+  import l2c_tb_pkg::*;
+
+  logic [1:0] release_sync;
+  int reset_edges;
+  int since_release;
+  bit advertise;
+  int used[2];
+  int owed[2];
+  int credits[2];
+  int open_vc;
+  l2c_packet building[2];
+  l2c_packet sending;
+  int send_index;
+
+  initial begin
+    release_sync = '0;
+    reset_edges = 0;
+    since_release = 0;
+    tx_credit = '0;
+    rx_valid = 1'b0;
+    rx_vc = 1'b0;
+    rx_flit = '0;
+    open_vc = -1;
+  end
+
+  // Deliver a packet that the cluster has ended, or close a cut one with a poisoned tail
+  task automatic deliver(int vc, bit truncated);
+    l2c_packet packet = building[vc];
+    logic [143:0] tail;
+    building[vc] = null;
+    if (open_vc == vc) open_vc = -1;
+    if (packet == null) return;
+    if (truncated) begin
+      tail = packet.flits[0];
+      tail[143] = 1'b1;
+      tail[139] = 1'b0;
+      tail[138] = 1'b1;
+      packet.flits.push_back(tail);
+      sb.cut_packets++;
+    end
+    packet.last_cycle = sb.cycle;
+    if (!truncated && packet.kind() == KIND_DATA) begin
+      if (packet.last_cycle - packet.first_cycle + 1 > sb.line_span_max) begin
+        sb.line_span_max = packet.last_cycle - packet.first_cycle + 1;
+      end
+    end
+    sb.from_cluster(packet, truncated);
+  endtask
+
+  always @(posedge clk) begin
+    tx_credit <= '0;
+    rx_valid <= 1'b0;
+    rx_vc <= 1'b0;
+    rx_flit <= '0;
+    release_sync <= rst_n ? {release_sync[0], 1'b1} : 2'b00;
+
+    if (sb != null && !sb.done) begin
+      reset_edges = rst_n ? 0 : reset_edges + 1;
+      since_release = rst_n ? since_release + 1 : 0;
+
+      // nothing may be advertised in reset or in the walk
+      if (rx_credit != 0 && (reset_edges > RESET_GRACE || (rst_n && since_release <= 64))) begin
+        sb.fail($sformatf("link %0d credit pulse %0d edges after the reset was released", LINK, since_release));
+      end
+
+      if (!rst_n || !release_sync[1]) begin
+        // End a partly taken packet with a poisoned tail and drop the rest of
+        // a partly given one, as the integration rule asks of a router.
+        for (int vc = 0; vc < 2; vc++) deliver(vc, 1);
+        if (sending != null && send_index > 0) sb.cut_packets++;
+        sending = null;
+        used = '{0, 0};
+        owed = '{0, 0};
+        credits = '{0, 0};
+        advertise = 1;
+      end else begin
+        // advertise the router's buffers
+        if (advertise) begin
+          used = '{LINK_BUFFERS, LINK_BUFFERS};
+          owed = '{LINK_BUFFERS, LINK_BUFFERS};
+          advertise = 0;
+        end
+
+        // take flits from the cluster
+        if (open_vc >= 0 && !(tx_valid && int'(tx_vc) == open_vc)) begin
+          sb.fail($sformatf("link %0d: packet on virtual channel %0d not sent in consecutive cycles", LINK, open_vc));
+          building[open_vc] = null;
+          open_vc = -1;
+        end
+        if (tx_valid) begin
+          int vc;
+          l2c_packet packet;
+          vc = int'(tx_vc);
+          if (used[vc] >= LINK_BUFFERS) sb.fail($sformatf("link %0d: flit on virtual channel %0d without a credit", LINK, vc));
+          used[vc]++;
+          owed[vc]++;
+          if (tx_flit[139]) begin
+            if (building[vc] != null) sb.fail($sformatf("link %0d: head flit inside a packet", LINK));
+            building[vc] = new;
+            building[vc].link = LINK;
+            building[vc].vc = vc;
+            building[vc].first_cycle = sb.cycle;
+          end
+          if (building[vc] == null) begin
+            sb.fail($sformatf("link %0d: flit outside a packet", LINK));
+          end else begin
+            packet = building[vc];
+            packet.flits.push_back(tx_flit);
+            open_vc = vc;
+            if (tx_flit[138]) deliver(vc, 0);
+          end
+        end
+
+        // return the buffers
+        for (int vc = 0; vc < 2; vc++) begin
+          if (owed[vc] > 0 && !sb.hold_credit[LINK][vc]) begin
+            tx_credit[vc] <= 1'b1;
+            owed[vc]--;
+            used[vc]--;
+          end
+        end
+
+        // count the cluster's receive buffers
+        for (int vc = 0; vc < 2; vc++) begin
+          if (rx_credit[vc]) begin
+            credits[vc]++;
+            if (credits[vc] > LINK_BUFFERS) sb.fail($sformatf("link %0d: more than five credits on virtual channel %0d", LINK, vc));
+          end
+        end
+
+        // send to the cluster
+        if (sending == null && sb.home.out[LINK].size() > 0) begin
+          sending = sb.home.out[LINK].pop();
+          send_index = 0;
+        end
+        if (sending != null) begin
+          if (sb.measure) sb.rx_loaded[LINK]++;
+          if (credits[sending.vc] > 0) begin
+            rx_valid <= 1'b1;
+            rx_vc <= 1'(sending.vc);
+            rx_flit <= sending.flits[send_index];
+            credits[sending.vc]--;
+            send_index++;
+            if (sb.measure) sb.rx_flits[LINK]++;
+            if (send_index == sending.flits.size()) begin
+              sb.to_cluster(sending);
+              sending = null;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Buffers still lent to the cluster, and credits still held from it
+  function automatic string idle_problem();
+    if (sending != null || open_vc >= 0) return $sformatf("link %0d still carries a packet", LINK);
+    if (used[0] != 0 || used[1] != 0) return $sformatf("link %0d: credits %0d and %0d not returned to the cluster", LINK, used[0], used[1]);
+    if (credits[0] != LINK_BUFFERS || credits[1] != LINK_BUFFERS) begin
+      return $sformatf("link %0d holds %0d and %0d of the cluster's five credits", LINK, credits[0], credits[1]);
+    end
+    return "";
+  endfunction
+
+endmodule

@@ -1,0 +1,584 @@
+// Bench packets, home directory and scoreboard
+
+package l2c_tb_pkg;
+
+  import l2c_ref_pkg::*;
+
+  localparam int PORTS = 5;
+  localparam int HOME_PORT = 4;
+  localparam int LINK_BUFFERS = 5;
+  localparam int NODE_HOME = 63;
+  localparam int ENTRIES = 8;
+
+  // Give rst_l2_n this many edges to reach the port registers through the
+  // synchronizer and the registered reset tree before a port must be closed.
+  localparam int RESET_GRACE = 8;
+
+  // Queue behind a method call, because Verilator loses a push_back on an
+  // indexed array of queues inside a class method.
+  class l2c_queue #(type ITEM = int);
+    ITEM entries[$];
+
+    function void push(ITEM item);
+      entries.push_back(item);
+    endfunction
+
+    function ITEM pop();
+      return entries.pop_front();
+    endfunction
+
+    function ITEM front();
+      return entries[0];
+    endfunction
+
+    function int size();
+      return entries.size();
+    endfunction
+
+    function void remove(ITEM item);
+      foreach (entries[index]) begin
+        if (entries[index] == item) begin
+          entries.delete(index);
+          return;
+        end
+      end
+    endfunction
+
+    function void rotate();
+      entries.push_back(entries.pop_front());
+    endfunction
+  endclass
+
+  // Packet on a mesh link
+  class l2c_packet;
+    int link;
+    int vc;
+    logic [143:0] flits[$];
+    int first_cycle;
+    int last_cycle;
+
+    // what the home put in it
+    int line;
+    int version;
+    int generation;
+    bit bogus;
+
+    function int kind();
+      return int'(flits[0][142:140]);
+    endfunction
+
+    function bit poisoned();
+      foreach (flits[index]) begin
+        if (flits[index][143]) return 1;
+      end
+      return 0;
+    endfunction
+  endclass
+
+  function automatic logic [143:0] make_flit(int kind, bit head, bit tail, logic [9:0] field, logic [127:0] payload);
+    logic [143:0] flit;
+    flit = '0;
+    flit[142:140] = 3'(kind);
+    flit[139] = head;
+    flit[138] = tail;
+    flit[137:128] = field;
+    flit[127:0] = payload;
+    return flit;
+  endfunction
+
+  // Request of a core or of the home
+  class l2c_request;
+    int port;
+    int op;
+    int core;
+    int line;
+    int tag;
+    int accepted_at = -1;
+    bit responded;
+  endclass
+
+  // Home item waiting to be sent
+  class l2c_home_item;
+    int due;
+    int kind;
+    int line;
+    int bank;
+    int index;
+    int epoch;
+    int generation;
+  endclass
+
+  // Home directory with its memory
+  class l2c_home;
+    int version[int];
+    l2c_home_item waiting[$];
+    l2c_queue #(l2c_packet) out[2];
+    int latency = 4;
+    bit hold_all;
+    int hold_line = -1;
+    bit hold_sync;
+    bit sync_owed;
+    int next_link;
+    int poison_line = -1;
+    int poison_flit;
+
+    function new();
+      foreach (out[link]) out[link] = new;
+    endfunction
+
+    function int choose_link();
+      next_link = 1 - next_link;
+      return next_link;
+    endfunction
+
+    function void request_fill(int now, int line, int bank, int index, int epoch, int generation);
+      l2c_home_item item = new;
+      item.due = now + latency;
+      item.kind = KIND_FILL;
+      item.line = line;
+      item.bank = bank;
+      item.index = index;
+      item.epoch = epoch;
+      item.generation = generation;
+      waiting.push_back(item);
+    endfunction
+
+    function void request_wback(int now, int line, int bank, int index, int epoch, int generation);
+      l2c_home_item item = new;
+      item.due = now + latency;
+      item.kind = KIND_WBACK;
+      item.line = line;
+      item.bank = bank;
+      item.index = index;
+      item.epoch = epoch;
+      item.generation = generation;
+      waiting.push_back(item);
+    endfunction
+
+    function logic [9:0] head_field(int bank, int index, int epoch);
+      logic [9:0] field;
+      field = '0;
+      field[6:4] = 3'(bank);
+      field[3] = 1'(epoch);
+      field[2:0] = 3'(index);
+      return field;
+    endfunction
+
+    // Build the packet of an item; a fill takes the line's next version
+    function void send(l2c_home_item item);
+      l2c_packet packet = new;
+      packet.vc = 1;
+      packet.line = item.line;
+      packet.generation = item.generation;
+      if (item.kind == KIND_FILL) begin
+        logic [511:0] data;
+        if (!version.exists(item.line)) version[item.line] = 0;
+        version[item.line]++;
+        packet.version = version[item.line];
+        data = line_data(item.line, packet.version);
+        for (int index = 0; index < 4; index++) begin
+          packet.flits.push_back(make_flit(KIND_FILL, index == 0, index == 3,
+                                           index == 0 ? head_field(item.bank, item.index, item.epoch) : 10'd0,
+                                           data[128*index +: 128]));
+        end
+        if (item.line == poison_line) begin
+          packet.flits[poison_flit][143] = 1;
+          poison_line = -1;
+        end
+      end else begin
+        packet.flits.push_back(make_flit(KIND_WBACK, 1, 1, head_field(item.bank, item.index, item.epoch), '0));
+      end
+      packet.link = choose_link();
+      out[packet.link].push(packet);
+    endfunction
+
+    function bit held(l2c_home_item item);
+      return hold_all || (item.kind == KIND_FILL && item.line == hold_line);
+    endfunction
+
+    // Send what is due, in order per line
+    function void tick(int now);
+      if (sync_owed && !hold_sync) send_sync();
+      for (int index = 0; index < waiting.size(); index++) begin
+        if (waiting[index].due <= now && !held(waiting[index])) begin
+          send(waiting[index]);
+          waiting.delete(index);
+          index--;
+        end
+      end
+    endfunction
+
+    // Answer SYNC behind everything owed to the cluster, now or when released
+    function void sync();
+      foreach (waiting[index]) send(waiting[index]);
+      waiting.delete();
+      sync_owed = 1;
+      if (!hold_sync) send_sync();
+    endfunction
+
+    function void send_sync();
+      l2c_packet packet;
+      sync_owed = 0;
+      for (int link = 0; link < 2; link++) begin
+        packet = new;
+        packet.vc = 1;
+        packet.link = link;
+        packet.flits.push_back(make_flit(KIND_SYNC, 1, 1, '0, '0));
+        out[link].push(packet);
+      end
+    endfunction
+
+    function bit idle();
+      return waiting.size() == 0 && out[0].size() == 0 && out[1].size() == 0;
+    endfunction
+  endclass
+
+  class l2c_scoreboard;
+    l2c_ref model;
+    l2c_home home;
+    int cycle;
+    int generation;
+    int failures;
+    bit done;
+    bit trace;
+
+    // requests
+    l2c_queue #(l2c_request) queue[PORTS];
+    l2c_request by_tag[int];
+    l2c_data_expect expected[int];
+    int free_tags[$];
+    int accepted_count;
+    int first_accept[PORTS];
+
+    // line of each transit entry that is certainly live, else -1
+    int entry_line[ENTRIES];
+    int grid_origin;
+
+    // port behaviour
+    int valid_percent[PORTS];
+    int rotate_percent[PORTS];
+    bit hold_credit[2][2];
+
+    // SYNC exchange
+    bit sync_sent;
+    int sync_sent_at;
+    int sync_arrivals;
+    bit synced;
+    int synced_at;
+
+    // figures
+    bit measure;
+    int grant_first;
+    int grant_last;
+    int grant_count;
+    int line_span_max;
+    longint rx_loaded[2];
+    longint rx_flits[2];
+    int data_packets;
+    int drops_sent;
+    int cut_packets;
+    int waited_for_write_back;
+
+    function new();
+      model = new;
+      home = new;
+      for (int tag = 0; tag < TAGS; tag++) free_tags.push_back(tag);
+      foreach (queue[port]) queue[port] = new;
+      foreach (valid_percent[port]) begin
+        valid_percent[port] = 100;
+        rotate_percent[port] = 0;
+      end
+    endfunction
+
+    function void fail(string text);
+      failures++;
+      if (failures <= 20) $display("ERROR %0d: %s", cycle, text);
+    endfunction
+
+    function void note(string text);
+      $display("[%0d] %s", cycle, text);
+    endfunction
+
+    // Queue a request on a port; null when every tag is taken
+    function l2c_request add(int port, int op, int core, int line);
+      l2c_request request;
+      if (free_tags.size() == 0) return null;
+      request = new;
+      request.port = port;
+      request.op = op;
+      request.core = core;
+      request.line = line;
+      request.tag = free_tags.pop_front();
+      queue[port].push(request);
+      return request;
+    endfunction
+
+    function void accepted(int port, l2c_request request);
+      if (trace) note($sformatf("port %0d took op %0d core %0d line %h tag %0d", port, request.op, request.core, request.line, request.tag));
+      request.accepted_at = cycle;
+      if (first_accept[port] < 0) first_accept[port] = cycle;
+      by_tag[request.tag] = request;
+      accepted_count++;
+    endfunction
+
+    function void finish(l2c_request request);
+      by_tag.delete(request.tag);
+      expected.delete(request.tag);
+      free_tags.push_back(request.tag);
+    endfunction
+
+    function void granted();
+      if (!measure) return;
+      if (grant_count == 0) grant_first = cycle;
+      grant_last = cycle;
+      grant_count++;
+    endfunction
+
+    function l2c_request responded(int port, int tag);
+      l2c_request request;
+      if (!by_tag.exists(tag)) begin
+        fail($sformatf("port %0d answered tag %0d, which no accepted request has", port, tag));
+        return null;
+      end
+      request = by_tag[tag];
+      if (request.port != port) begin
+        fail($sformatf("tag %0d was accepted on port %0d and answered on port %0d", tag, request.port, port));
+        return null;
+      end
+      if (request.responded) begin
+        fail($sformatf("second response to tag %0d", tag));
+        return null;
+      end
+      request.responded = 1;
+      granted();
+
+      // Check the slot timing: a grant two edges after the transfer at the
+      // earliest, six edges to the response register, one more to the port.
+      if (cycle - request.accepted_at < 9) fail($sformatf("tag %0d answered %0d cycles after it was taken", tag, cycle - request.accepted_at));
+      if (grid_origin < 0) grid_origin = cycle;
+      if ((cycle - grid_origin) % 6 != 0) fail($sformatf("response to tag %0d is off the six-cycle slot grid", tag));
+      return request;
+    endfunction
+
+    function void core_response(int port, bit hit, bit error, int bank, logic [31:0] sharers, int tag);
+      l2c_request request;
+      l2c_data_expect expect_data;
+      string problem;
+      if (trace) note($sformatf("port %0d response tag %0d hit %0d error %0d bank %0d sharers %h", port, tag, hit, error, bank, sharers));
+      request = responded(port, tag);
+      if (request == null) return;
+      problem = model.core_response(port, request.core, request.op, request.line, hit, error, bank, sharers, tag, expect_data);
+      if (problem != "") fail($sformatf("port %0d tag %0d: %s", port, tag, problem));
+      if (!hit && model.lines.exists(request.line) && model.lines[request.line].wb_seen_at > request.accepted_at) begin
+        waited_for_write_back++;
+      end
+      if (expect_data != null) begin
+        expected[tag] = expect_data;
+      end else begin
+        finish(request);
+      end
+    endfunction
+
+    function void home_response(bit hit, bit error, bit write_back, int bank, logic [31:0] sharers, int tag);
+      l2c_request request;
+      string problem;
+      if (trace) note($sformatf("home response tag %0d hit %0d error %0d wb %0d bank %0d sharers %h", tag, hit, error, write_back, bank, sharers));
+      request = responded(HOME_PORT, tag);
+      if (request == null) return;
+      problem = model.home_response(request.op, request.line, hit, error, write_back, bank, sharers, cycle);
+      if (problem != "") fail($sformatf("home tag %0d: %s", tag, problem));
+      finish(request);
+    endfunction
+
+    // Check the framing of a packet from the cluster
+    function string framing(l2c_packet packet, int kind, int size, int vc);
+      if (packet.flits.size() != size) return $sformatf("has %0d flits, expected %0d", packet.flits.size(), size);
+      if (packet.vc != vc) return $sformatf("came on virtual channel %0d, expected %0d", packet.vc, vc);
+      foreach (packet.flits[index]) begin
+        if (int'(packet.flits[index][142:140]) != kind) return "changes kind inside the packet";
+        if (packet.flits[index][139] != (index == 0)) return "has a wrong head bit";
+        if (packet.flits[index][138] != (index == size - 1)) return "has a wrong tail bit";
+        if (kind != KIND_DATA && packet.flits[index][143]) return "is poisoned";
+      end
+      return "";
+    endfunction
+
+    function void data_packet(l2c_packet packet);
+      l2c_data_expect expect_data;
+      l2c_request request;
+      logic [511:0] data;
+      int node = int'(packet.flits[0][137:132]);
+      int tag = int'(packet.flits[1][137:128]);
+      string problem = framing(packet, KIND_DATA, 4, 1);
+      data_packets++;
+      if (problem != "") begin
+        fail($sformatf("DATA on link %0d %s", packet.link, problem));
+        return;
+      end
+      if (packet.link != node % 2) fail($sformatf("DATA for node %0d left on link %0d", node, packet.link));
+      if (packet.flits[2][137:128] != 0 || packet.flits[3][137:128] != 0) fail("DATA flits 2 and 3 must have bits 137:128 at 0");
+      if (!expected.exists(tag)) begin
+        fail($sformatf("DATA for node %0d tag %0d with no response that asks for it", node, tag));
+        return;
+      end
+      expect_data = expected[tag];
+      request = by_tag[tag];
+      if (expect_data.from_fill) model.fill_forwarded(expect_data.line, cycle);
+      if (expect_data.core != node) fail($sformatf("DATA for tag %0d went to node %0d, expected %0d", tag, node, expect_data.core));
+      if (!expect_data.version_known) begin
+        fail($sformatf("DATA for tag %0d left before its FILL arrived", tag));
+        return;
+      end
+      data = line_data(expect_data.line, expect_data.version);
+      for (int index = 0; index < 4; index++) begin
+        if (packet.flits[index][143] != expect_data.poison[index]) begin
+          fail($sformatf("DATA of line %h flit %0d poison %0d, expected %0d", expect_data.line, index,
+                         packet.flits[index][143], expect_data.poison[index]));
+        end else if (!expect_data.poison[index] && packet.flits[index][127:0] !== data[128*index +: 128]) begin
+          fail($sformatf("DATA of line %h flit %0d is wrong (version %0d expected)", expect_data.line, index, expect_data.version));
+        end
+      end
+      finish(request);
+    endfunction
+
+    function void fill_request_packet(l2c_packet packet);
+      logic [127:0] payload = packet.flits[0][127:0];
+      int line = int'(payload[30:0]);
+      int bank = int'(payload[34:32]);
+      int index = int'(payload[38:36]);
+      int epoch = int'(payload[39]);
+      string problem = framing(packet, KIND_FREQ, 1, 0);
+      if (problem != "") begin
+        fail($sformatf("FREQ %s", problem));
+        return;
+      end
+      if (payload[127:41] != 0 || payload[35] || payload[31]) fail("FREQ payload has bits set outside its fields");
+      if (packet.flits[0][131:128] != {payload[39], payload[38:36]}) fail("FREQ aux does not match its transit index and epoch");
+      problem = model.fill_request(line, bank, payload[40], index, epoch);
+      if (problem != "") fail(problem);
+      claim(index, line, "FREQ");
+      home.request_fill(cycle, line, bank, index, epoch, generation);
+    endfunction
+
+    function void write_back_packet(l2c_packet packet);
+      logic [127:0] payload = packet.flits[0][127:0];
+      logic [511:0] data;
+      int line = int'(payload[30:0]);
+      int bank = int'(payload[34:32]);
+      int index = int'(payload[38:36]);
+      int epoch = int'(payload[39]);
+      string problem = framing(packet, KIND_WB, 5, 0);
+      if (problem != "") begin
+        fail($sformatf("WB %s", problem));
+        return;
+      end
+      if (payload[127:41] != 0 || payload[35] || payload[31]) fail("WB head has bits set outside its fields");
+      for (int flit = 0; flit < 4; flit++) data[128*flit +: 128] = packet.flits[flit + 1][127:0];
+      problem = model.write_back_seen(line, bank, payload[40], data, cycle);
+      if (problem != "") fail(problem);
+      if (payload[40]) begin
+        if (packet.flits[0][131:128] != {payload[39], payload[38:36]}) fail("WB aux does not match its transit index and epoch");
+        claim(index, line, "WB");
+        home.request_wback(cycle, line, bank, index, epoch, generation);
+      end
+    endfunction
+
+    // An entry named by a FREQ or an eviction stays live until its FILL or WBACK arrives
+    function void claim(int index, int line, string what);
+      if (entry_line[index] >= 0) fail($sformatf("%s of line %h uses transit entry %0d, still live for line %h", what, line, index, entry_line[index]));
+      entry_line[index] = line;
+    endfunction
+
+    // Packet that the neighbouring router took from the cluster
+    function void from_cluster(l2c_packet packet, bit truncated);
+      int kind = packet.kind();
+      int node = int'(packet.flits[0][137:132]);
+      if (trace) note($sformatf("link %0d out: kind %0d vc %0d flits %0d head %h%s", packet.link, kind, packet.vc,
+                                packet.flits.size(), packet.flits[0], truncated ? " cut by reset" : ""));
+      if (truncated) return;
+      if (kind == KIND_DATA) begin
+        data_packet(packet);
+        return;
+      end
+      if (packet.link != 1 || node != NODE_HOME) begin
+        fail($sformatf("packet of kind %0d to node %0d left on link %0d", kind, node, packet.link));
+        return;
+      end
+      case (kind)
+        KIND_FREQ: fill_request_packet(packet);
+        KIND_WB: write_back_packet(packet);
+        KIND_SYNC: begin
+          string problem = framing(packet, KIND_SYNC, 1, 0);
+          if (problem != "") fail($sformatf("SYNC %s", problem));
+          if (sync_sent) fail("second SYNC from the cluster");
+          sync_sent = 1;
+          sync_sent_at = cycle;
+          home.sync();
+        end
+        default: fail($sformatf("packet of kind %0d left the cluster", kind));
+      endcase
+    endfunction
+
+    // Packet that the router has handed to the cluster in full
+    function void to_cluster(l2c_packet packet);
+      int kind = packet.kind();
+      bit dropped = packet.bogus || packet.generation != generation || !synced;
+      if (trace) note($sformatf("link %0d in: kind %0d line %h version %0d head %h", packet.link, kind, packet.line,
+                                packet.version, packet.flits[0]));
+      if (kind == KIND_SYNC && !packet.bogus) begin
+        sync_arrivals++;
+        if (sync_arrivals == 2) begin
+          synced = 1;
+          synced_at = cycle;
+        end
+        return;
+      end
+      if (dropped) begin
+        model.count(COUNT_DROP, 1, 1);
+        drops_sent++;
+        return;
+      end
+      if (kind == KIND_FILL) begin
+        l2c_data_expect expect_data = null;
+        if (!model.fills.exists(packet.line)) begin
+          fail($sformatf("the home sent a FILL of line %h that the model does not await", packet.line));
+          return;
+        end
+        if (expected.exists(model.fills[packet.line].tag)) expect_data = expected[model.fills[packet.line].tag];
+        if (expect_data != null && packet.poisoned()) begin
+          foreach (packet.flits[index]) expect_data.poison[index] = packet.flits[index][143];
+        end
+        model.fill_arrived(packet.line, packet.version, packet.poisoned(), cycle, expect_data);
+        entry_line[int'(packet.flits[0][130:128])] = -1;
+      end else if (kind == KIND_WBACK) begin
+        model.wback_arrived(packet.line, cycle);
+        entry_line[int'(packet.flits[0][130:128])] = -1;
+      end
+    endfunction
+
+    // Forget everything that a clk_l2 reset loses
+    function void reset_l2();
+      foreach (by_tag[tag]) free_tags.push_back(tag);
+      by_tag.delete();
+      expected.delete();
+      model.reset();
+      generation++;
+      sync_sent = 0;
+      sync_arrivals = 0;
+      synced = 0;
+      foreach (first_accept[port]) first_accept[port] = -1;
+      foreach (entry_line[index]) entry_line[index] = -1;
+      grid_origin = -1;
+    endfunction
+
+    function bit idle();
+      foreach (queue[port]) begin
+        if (queue[port].size() != 0) return 0;
+      end
+      return by_tag.size() == 0 && home.idle();
+    endfunction
+  endclass
+
+  l2c_scoreboard sb;
+
+endpackage
