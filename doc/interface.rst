@@ -68,7 +68,9 @@ Cluster ports
 
 Every cluster port is registered, with no logic between the pin and its
 flip-flop. Inputs are sampled and outputs change on the rising edge of the
-port's clock.
+port's clock. The one exception is ``ahb_hreadyout``: its register takes
+``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` through one AND gate,
+because AHB-Lite needs a wait state in the first cycle of a data phase.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -366,7 +368,9 @@ mesh transmit    credits from the neighbour, per virtual channel. The cluster
                  sends it in consecutive cycles
 mesh receive     the cluster has five receive buffers per virtual channel and
                  link, and returns a credit when a buffer empties
-AHB-Lite         ``ahb_hreadyout`` low during the crossing into ``clk_l2``
+AHB-Lite         ``ahb_hreadyout`` low during the crossing into ``clk_l2``. It is high
+                 while the slave is idle, so every response, an ERROR
+                 included, begins with at least one wait state
 ================ ==============================================================
 
 When a bank's queue of lines to stream has room for fewer than two lines it

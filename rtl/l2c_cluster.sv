@@ -473,7 +473,6 @@ module l2c_cluster
     .hsize_q(hsize_q),
     .hwdata_q(hwdata_q),
     .hready_q(hready_q),
-    .hreadyout(ahb_hreadyout),
     .hrdata(ahb_hrdata),
     .hreadyout_next(hreadyout_next),
     .hrdata_next(hrdata_next),

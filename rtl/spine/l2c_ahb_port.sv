@@ -29,6 +29,8 @@ module l2c_ahb_port (
   input  logic        hresp_next
 );
 
+  logic taken;
+
   // Capture the bus pins
   always_ff @(posedge clk) begin
     hsel_q <= hsel;
@@ -40,16 +42,22 @@ module l2c_ahb_port (
     hready_q <= hready;
   end
 
-  // Drive the response pins
+  // Drop hreadyout in the first data-phase cycle straight from the pins.
+  // The slave only sees the address phase a cycle later, and a registered
+  // hreadyout would otherwise end every transfer without a wait state.
+  assign taken = hsel && htrans[1] && hready;
+
+  always_ff @(posedge clk) begin
+    hreadyout <= hreadyout_next && !taken;
+    hresp <= hresp_next;
+  end
+
+  // Drive the read data
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hreadyout <= 1'b0;
       hrdata <= '0;
-      hresp <= 1'b0;
     end else begin
-      hreadyout <= hreadyout_next;
       hrdata <= hrdata_next;
-      hresp <= hresp_next;
     end
   end
 

@@ -14,7 +14,6 @@ module l2c_ahb_slave (
   input  logic [2:0]  hsize_q,
   input  logic [31:0] hwdata_q,
   input  logic        hready_q,
-  input  logic        hreadyout,
   input  logic [31:0] hrdata,
   output logic        hreadyout_next,
   output logic [31:0] hrdata_next,
@@ -27,29 +26,31 @@ module l2c_ahb_slave (
   output logic [31:0] write_data,
   input  logic        acknowledge,
   input  logic [31:0] read_data,
-  input  logic        l2_ready
+  input  logic        refused
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
     ISSUE,
     WAIT,
-    ERROR_FIRST,
-    ERROR_SECOND
+    ERROR
   } state_t;
 
   state_t state;
   state_t state_next;
   logic   acknowledge_sync;
-  logic   ready_sync;
   logic   transfer_seen;
-  logic   mapped;
+  logic   seen_before;
+  logic   reset_before;
+  logic   abort;
+  logic   l2_in_reset;
+  logic   legal;
   logic   start;
   logic   finish;
   logic   address_clk;
   logic   data_clk;
 
-  // Synchronize the acknowledge and the walk status
+  // Synchronize the acknowledge
   l2c_sync u_acknowledge_sync (
     .clk(clk),
     .rst_n(handshake_rst_n),
@@ -57,28 +58,35 @@ module l2c_ahb_slave (
     .q(acknowledge_sync)
   );
 
-  l2c_sync u_ready_sync (
-    .clk(clk),
-    .rst_n(handshake_rst_n),
-    .d(l2_ready),
-    .q(ready_sync)
-  );
-
-  // Decode the address phase seen one cycle late
-  assign transfer_seen = state == IDLE && hready_q && hsel_q && htrans_q[1];
+  // Find the address phase taken at the last edge
+  assign transfer_seen = hsel_q && htrans_q[1] && hready_q;
 
   always_comb begin
     case (haddr_q[5:2])
-      4'd0, 4'd1, 4'd2, 4'd4, 4'd5, 4'd6, 4'd7, 4'd8, 4'd12: mapped = 1'b1;
-      default: mapped = 1'b0;
+      4'd0, 4'd1, 4'd2, 4'd4, 4'd5, 4'd6, 4'd7, 4'd8, 4'd12: legal = 1'b1;
+      default: legal = 1'b0;
     endcase
-    if (haddr_q[11:6] != '0 || haddr_q[1:0] != '0) begin
-      mapped = 1'b0;
+    if (haddr_q[11:6] != '0 || haddr_q[1:0] != '0 || hsize_q != 3'b010) begin
+      legal = 1'b0;
     end
   end
 
-  assign start = state == ISSUE && ready_sync && !request && !acknowledge_sync;
-  assign finish = state == WAIT && ready_sync && acknowledge_sync;
+  // Abort on every reset edge except the two after an address phase taken
+  // while already in reset. The reset tree releases three edges after
+  // rst_fab_n, so a master can start a transfer in that time. Such a
+  // transfer carries on and waits in ISSUE for the handshake to leave reset.
+  always_ff @(posedge clk) begin
+    reset_before <= !rst_n;
+    seen_before <= transfer_seen;
+  end
+
+  assign abort = !rst_n && !(reset_before && (transfer_seen || seen_before));
+
+  // Tell a clk_l2 reset from the end of this side's own reset
+  assign l2_in_reset = rst_n && !handshake_rst_n;
+
+  assign start = state == ISSUE && handshake_rst_n && !acknowledge_sync;
+  assign finish = state == WAIT && handshake_rst_n && acknowledge_sync;
 
   // Step the transfer
   always_comb begin
@@ -88,30 +96,26 @@ module l2c_ahb_slave (
     hrdata_next = hrdata;
     case (state)
       IDLE: begin
-        if (transfer_seen) begin
-          if (!mapped || hsize_q != 3'b010 || !ready_sync) begin
-            state_next = ERROR_FIRST;
-            hresp_next = 1'b1;
-          end else begin
-            state_next = ISSUE;
-          end
+        if (!transfer_seen) begin
+          hreadyout_next = 1'b1;
+        end else if (!legal || l2_in_reset) begin
+          state_next = ERROR;
+          hresp_next = 1'b1;
         end else begin
-          // Raise hreadyout every third idle cycle so that a bus whose
-          // hready is this slave's hreadyout can start a transfer
-          hreadyout_next = !hreadyout && !hready_q;
+          state_next = ISSUE;
         end
       end
       ISSUE: begin
-        if (!ready_sync) begin
-          state_next = ERROR_FIRST;
+        if (l2_in_reset) begin
+          state_next = ERROR;
           hresp_next = 1'b1;
         end else if (start) begin
           state_next = WAIT;
         end
       end
       WAIT: begin
-        if (!ready_sync) begin
-          state_next = ERROR_FIRST;
+        if (l2_in_reset || (finish && refused)) begin
+          state_next = ERROR;
           hresp_next = 1'b1;
         end else if (finish) begin
           state_next = IDLE;
@@ -119,23 +123,21 @@ module l2c_ahb_slave (
           hrdata_next = read_data;
         end
       end
-      ERROR_FIRST: begin
-        state_next = ERROR_SECOND;
-        hresp_next = 1'b1;
-        hreadyout_next = 1'b1;
-      end
       default: begin
         state_next = IDLE;
+        hreadyout_next = 1'b1;
+        hresp_next = 1'b1;
       end
     endcase
+    if (abort) begin
+      state_next = IDLE;
+      hreadyout_next = 1'b1;
+      hresp_next = 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      state <= IDLE;
-    end else begin
-      state <= state_next;
-    end
+    state <= state_next;
   end
 
   // Hold the request open until the acknowledge arrives
@@ -144,7 +146,7 @@ module l2c_ahb_slave (
       request <= 1'b0;
     end else if (start) begin
       request <= 1'b1;
-    end else if (finish || state != WAIT) begin
+    end else if (finish) begin
       request <= 1'b0;
     end
   end
@@ -152,7 +154,7 @@ module l2c_ahb_slave (
   // Keep the address and data stable while the request is open
   l2c_clock_gate u_address_gate (
     .clk(clk),
-    .enable(transfer_seen),
+    .enable(state == IDLE && transfer_seen),
     .test_enable(scan_en),
     .gated_clk(address_clk)
   );

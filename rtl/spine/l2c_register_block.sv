@@ -19,7 +19,6 @@ module l2c_register_block #(
   input  logic [2:0]            hsize_q,
   input  logic [31:0]           hwdata_q,
   input  logic                  hready_q,
-  input  logic                  hreadyout,
   input  logic [31:0]           hrdata,
   output logic                  hreadyout_next,
   output logic [31:0]           hrdata_next,
@@ -45,6 +44,7 @@ module l2c_register_block #(
   logic [31:0] write_data;
   logic        acknowledge;
   logic [31:0] read_data;
+  logic        refused;
 
   l2c_ahb_slave u_ahb_slave (
     .clk(clk_fab),
@@ -58,7 +58,6 @@ module l2c_register_block #(
     .hsize_q(hsize_q),
     .hwdata_q(hwdata_q),
     .hready_q(hready_q),
-    .hreadyout(hreadyout),
     .hrdata(hrdata),
     .hreadyout_next(hreadyout_next),
     .hrdata_next(hrdata_next),
@@ -69,7 +68,7 @@ module l2c_register_block #(
     .write_data(write_data),
     .acknowledge(acknowledge),
     .read_data(read_data),
-    .l2_ready(walk_done)
+    .refused(refused)
   );
 
   l2c_register_file #(
@@ -78,12 +77,15 @@ module l2c_register_block #(
     .clk(clk_l2),
     .rst_n(register_rst_n),
     .handshake_rst_n(handshake_l2_rst_n),
+    .scan_en(scan_en),
     .request(request),
     .address(address),
     .write(write),
     .write_data(write_data),
     .acknowledge(acknowledge),
     .read_data(read_data),
+    .refused(refused),
+    .walk_done(walk_done),
     .synced(synced),
     .migrate_enable(migrate_enable),
     .cfg_inject(cfg_inject),

@@ -6,6 +6,7 @@ module l2c_register_file #(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  handshake_rst_n,
+  input  logic                  scan_en,
 
   // handshake from clk_fab
   input  logic                  request,
@@ -14,8 +15,10 @@ module l2c_register_file #(
   input  logic [31:0]           write_data,
   output logic                  acknowledge,
   output logic [31:0]           read_data,
+  output logic                  refused,
 
   // configuration and status
+  input  logic                  walk_done,
   input  logic                  synced,
   output logic                  migrate_enable,
   output logic [BANKS-1:0][1:0] cfg_inject,
@@ -43,6 +46,8 @@ module l2c_register_file #(
 
   logic                 request_sync;
   logic                 access;
+  logic                 store;
+  logic                 answer_clk;
   logic [BANKS-1:0]     inject_seen;
   logic [BANKS-1:0]     ce_seen;
   logic [BANKS-1:0]     ue_seen;
@@ -77,18 +82,31 @@ module l2c_register_file #(
   );
 
   assign access = request_sync && !acknowledge;
+  assign store = access && write && walk_done;
 
-  // Serve each request once and hold the answer until it closes
+  // Serve each request once and hold the acknowledge until it closes
   always_ff @(posedge clk) begin
     if (!handshake_rst_n) begin
       acknowledge <= 1'b0;
-      read_data <= '0;
     end else if (access) begin
       acknowledge <= 1'b1;
-      read_data <= selected;
     end else if (!request_sync) begin
       acknowledge <= 1'b0;
     end
+  end
+
+  // Keep the answer without a reset, so that it stays stable for clk_fab
+  // even when a clk_l2 reset arrives while clk_fab samples it
+  l2c_clock_gate u_answer_gate (
+    .clk(clk),
+    .enable(access),
+    .test_enable(scan_en),
+    .gated_clk(answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    read_data <= selected;
+    refused <= !walk_done;
   end
 
   always_comb begin
@@ -148,7 +166,7 @@ module l2c_register_file #(
   l2c_event_counter #(.INCREMENT_BITS(4)) u_ce_count (
     .clk(clk),
     .rst_n(rst_n),
-    .clear(access && write && address == ADDRESS_CE),
+    .clear(store && address == ADDRESS_CE),
     .increment(ce_increment),
     .count(ce_count)
   );
@@ -156,7 +174,7 @@ module l2c_register_file #(
   l2c_event_counter #(.INCREMENT_BITS(4)) u_ue_count (
     .clk(clk),
     .rst_n(rst_n),
-    .clear(access && write && address == ADDRESS_UE),
+    .clear(store && address == ADDRESS_UE),
     .increment(ue_increment),
     .count(ue_count)
   );
@@ -164,7 +182,7 @@ module l2c_register_file #(
   l2c_event_counter #(.INCREMENT_BITS(4)) u_tag_count (
     .clk(clk),
     .rst_n(rst_n),
-    .clear(access && write && address == ADDRESS_TAG),
+    .clear(store && address == ADDRESS_TAG),
     .increment(tag_increment),
     .count(tag_count)
   );
@@ -172,7 +190,7 @@ module l2c_register_file #(
   l2c_event_counter #(.INCREMENT_BITS(4)) u_drop_count (
     .clk(clk),
     .rst_n(rst_n),
-    .clear(access && write && address == ADDRESS_DROP),
+    .clear(store && address == ADDRESS_DROP),
     .increment(drop_increment),
     .count(drop_count)
   );
@@ -180,7 +198,7 @@ module l2c_register_file #(
   l2c_event_counter #(.INCREMENT_BITS(1)) u_err_count (
     .clk(clk),
     .rst_n(rst_n),
-    .clear(access && write && address == ADDRESS_ERR),
+    .clear(store && address == ADDRESS_ERR),
     .increment(error_seen),
     .count(err_count)
   );
@@ -193,10 +211,10 @@ module l2c_register_file #(
       inject_kind <= '0;
       inject_armed <= 1'b0;
     end else begin
-      if (access && write && address == ADDRESS_CTRL) begin
+      if (store && address == ADDRESS_CTRL) begin
         migrate_enable <= write_data[0];
       end
-      if (access && write && address == ADDRESS_INJECT) begin
+      if (store && address == ADDRESS_INJECT) begin
         inject_bank <= write_data[2:0];
         inject_kind <= write_data[5:4];
         inject_armed <= write_data[5:4] != 2'd0;

@@ -46,11 +46,16 @@ module spine_smoke_tb;
   logic           ahb_hwrite = 1'b0;
   logic [2:0]     ahb_hsize = 3'd2;
   logic [31:0]    ahb_hwdata = '0;
+  logic           ahb_hready;
+  logic           hready_hold = 1'b0;
   logic           ahb_hreadyout;
   logic [31:0]    ahb_hrdata;
   logic           ahb_hresp;
 
   int errors = 0;
+  int forked_done;
+
+  assign ahb_hready = ahb_hreadyout && !hready_hold;
 
   always #588 clk_l2 = !clk_l2;
   always #2500 clk_fab = !clk_fab;
@@ -105,7 +110,7 @@ module spine_smoke_tb;
     .ahb_hwrite(ahb_hwrite),
     .ahb_hsize(ahb_hsize),
     .ahb_hwdata(ahb_hwdata),
-    .ahb_hready(ahb_hreadyout),
+    .ahb_hready(ahb_hready),
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hrdata(ahb_hrdata),
     .ahb_hresp(ahb_hresp)
@@ -286,28 +291,105 @@ module spine_smoke_tb;
     end
   endtask
 
-  // Run one AHB-Lite transfer, with hready looped back from hreadyout
-  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [2:0] size,
-                              input logic [31:0] write_data, output logic [31:0] read_data,
-                              output logic response);
-    @(negedge clk_fab);
+  // Run one AHB-Lite transfer from this falling edge, with hready looped
+  // back from hreadyout. Outputs are sampled on falling edges, where the
+  // slave's rising-edge registers have settled.
+  int ahb_waits;
+  bit ahb_okay_waits;
+  bit ahb_error_first;
+
+  task automatic ahb_transfer_now(input bit write, input logic [11:0] address, input logic [2:0] size,
+                                  input logic [31:0] write_data, output logic [31:0] read_data,
+                                  output logic response);
+    int cycles;
+    ahb_waits = 0;
+    ahb_okay_waits = 1'b1;
+    ahb_error_first = 1'b0;
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
     ahb_haddr = address;
     ahb_hwrite = write;
     ahb_hsize = size;
-    while (!ahb_hreadyout) begin
+    ahb_hwdata = ~write_data;
+    cycles = 0;
+    while (!ahb_hready && cycles < 400 && rst_fab_n) begin
       @(negedge clk_fab);
+      cycles++;
     end
     @(negedge clk_fab);
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
     ahb_hwdata = write_data;
-    while (!ahb_hreadyout) begin
+    while (!ahb_hreadyout && ahb_waits < 400 && rst_fab_n) begin
+      ahb_error_first = ahb_hresp;
+      if (ahb_hresp) begin
+        ahb_okay_waits = 1'b0;
+      end
       @(negedge clk_fab);
+      ahb_waits++;
+    end
+    if (!rst_fab_n) begin
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+    end else if (cycles >= 400 || ahb_waits >= 400) begin
+      check(1'b0, $sformatf("AHB transfer at 0x%03x ends", address));
     end
     read_data = ahb_hrdata;
     response = ahb_hresp;
+  endtask
+
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [2:0] size,
+                              input logic [31:0] write_data, output logic [31:0] read_data,
+                              output logic response);
+    @(negedge clk_fab);
+    ahb_transfer_now(write, address, size, write_data, read_data, response);
+  endtask
+
+  // Run a write in its own process, so that a reset can cut it short
+  bit          background_go = 1'b0;
+  bit          background_done = 1'b0;
+  logic [11:0] background_address;
+  logic [31:0] background_data;
+  logic        background_fault;
+  bit          background_first;
+
+  initial begin
+    logic [31:0] unused;
+    forever begin
+      while (!background_go) @(negedge clk_fab);
+      background_go = 1'b0;
+      ahb_transfer(1'b1, background_address, 3'd2, background_data, unused, background_fault);
+      background_first = ahb_error_first;
+      background_done = 1'b1;
+    end
+  end
+
+  task automatic ahb_background_write(input logic [11:0] address, input logic [31:0] data);
+    background_address = address;
+    background_data = data;
+    background_done = 1'b0;
+    background_go = 1'b1;
+  endtask
+
+  // Expect the two-cycle ERROR for a refused transfer
+  task automatic ahb_refused(input bit write, input logic [11:0] address, input logic [2:0] size, input string what);
+    logic [31:0] data;
+    logic        fault;
+    ahb_transfer(write, address, size, 32'h0, data, fault);
+    check(fault && ahb_error_first, $sformatf("%s answers the two-cycle ERROR", what));
+  endtask
+
+  // Expect a zero-wait OKAY on every edge for a few cycles
+  task automatic ahb_expect_idle(input int count, input string what);
+    bit quiet;
+    quiet = 1'b1;
+    repeat (count) begin
+      @(negedge clk_fab);
+      if (!(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0)) begin
+        quiet = 1'b0;
+      end
+    end
+    check(quiet, what);
   endtask
 
   task automatic ahb_read(input logic [11:0] address, output logic [31:0] data, output logic response);
@@ -385,6 +467,7 @@ module spine_smoke_tb;
     realtime      response_time;
     logic [31:0]  data;
     logic         fault;
+    logic [31:0]  kept_count;
 
     $display("spine smoke: reset");
     repeat (8) @(posedge clk_l2);
@@ -394,10 +477,23 @@ module spine_smoke_tb;
     // Register access during the walk
     $display("spine smoke: AHB during the walk");
     ahb_read(12'h000, data, fault);
-    check(fault == 1'b1, "ID read during the walk answers ERROR");
+    check(fault == 1'b1 && ahb_error_first, "ID read during the walk answers the two-cycle ERROR");
     check(core_req_ready == '0 && hdir_req_ready == 1'b0, "request ports not ready during the walk");
 
     link_bring_up(1'b1);
+
+    // Reset values
+    $display("spine smoke: AHB reset values");
+    ahb_read(12'h000, data, fault);
+    check(!fault && data == 32'h4C32_0108, $sformatf("ID reads 0x%08x after the walk", data));
+    ahb_read(12'h004, data, fault);
+    check(!fault && data == 32'h1, "CTRL reads its reset value 1");
+    for (int offset = 'h10; offset <= 'h20; offset += 4) begin
+      ahb_read(12'(offset), data, fault);
+      check(!fault && data == 32'h0, $sformatf("counter at 0x%03x reads 0 after reset", offset));
+    end
+    ahb_read(12'h030, data, fault);
+    check(!fault && data == 32'h0, "INJECT reads 0 after reset");
 
     // Registers across the handshake
     $display("spine smoke: registers");
@@ -413,6 +509,103 @@ module spine_smoke_tb;
     check(fault, "unmapped offset answers ERROR");
     ahb_transfer(1'b0, 12'h000, 3'd0, '0, data, fault);
     check(fault, "byte transfer answers ERROR");
+
+    // AHB-Lite transfer rules
+    $display("spine smoke: AHB-Lite protocol");
+    ahb_expect_idle(4, "HREADYOUT high and HRESP low with no slave selected");
+    @(negedge clk_fab);
+    ahb_hsel = 1'b1;
+    ahb_haddr = 12'h004;
+    ahb_hwrite = 1'b1;
+    ahb_htrans = 2'b00;
+    ahb_expect_idle(3, "IDLE transfers get a zero-wait OKAY");
+    ahb_htrans = 2'b01;
+    ahb_expect_idle(3, "BUSY transfers get a zero-wait OKAY");
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b10;
+    ahb_hwdata = 32'h0;
+    ahb_expect_idle(3, "NONSEQ without HSEL gets a zero-wait OKAY");
+    ahb_hsel = 1'b1;
+    hready_hold = 1'b1;
+    repeat (3) @(negedge clk_fab);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    hready_hold = 1'b0;
+    ahb_expect_idle(3, "address phase with HREADY low is not taken");
+    ahb_read(12'h004, data, fault);
+    check(!fault && data == 32'h1, "CTRL unchanged by the writes that were not taken");
+
+    ahb_read(12'h000, data, fault);
+    check(!fault && ahb_okay_waits && ahb_waits >= 1 && data == 32'h4C32_0108,
+      $sformatf("read ends OKAY after %0d wait states with HRESP low", ahb_waits));
+    ahb_write(12'h004, 32'h0, fault);
+    check(!fault && ahb_okay_waits && ahb_waits >= 1, "write ends OKAY after wait states");
+    ahb_read(12'h004, data, fault);
+    check(!fault && data == 32'h0, "write data taken from HWDATA in the data phase");
+
+    // Pipeline a read behind a write, with its address phase in the write's last cycle
+    @(negedge clk_fab);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = 12'h004;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    @(negedge clk_fab);
+    ahb_hwdata = 32'h1;
+    ahb_hwrite = 1'b0;
+    check(ahb_hreadyout == 1'b0, "HREADYOUT low in the first data-phase cycle");
+    while (!ahb_hreadyout) @(negedge clk_fab);
+    check(ahb_hresp == 1'b0, "pipelined write ends OKAY");
+    @(negedge clk_fab);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    check(ahb_hreadyout == 1'b0, "pipelined read gets a wait state");
+    while (!ahb_hreadyout) @(negedge clk_fab);
+    check(ahb_hresp == 1'b0 && ahb_hrdata == 32'h1, $sformatf("pipelined read sees the write, 0x%08x", ahb_hrdata));
+
+    // Refused addresses and sizes
+    ahb_refused(1'b0, 12'h00C, 3'd2, "read of 0x00C");
+    ahb_refused(1'b0, 12'h024, 3'd2, "read of 0x024");
+    ahb_refused(1'b0, 12'h034, 3'd2, "read of 0x034");
+    ahb_refused(1'b1, 12'h040, 3'd2, "write of 0x040");
+    ahb_refused(1'b1, 12'h404, 3'd2, "write of 0x404");
+    ahb_refused(1'b0, 12'hFFC, 3'd2, "read of 0xFFC");
+    ahb_refused(1'b0, 12'h006, 3'd2, "read of the unaligned 0x006");
+    ahb_refused(1'b1, 12'h005, 3'd2, "write of the unaligned 0x005");
+    ahb_refused(1'b0, 12'h004, 3'd0, "byte read of CTRL");
+    ahb_refused(1'b1, 12'h004, 3'd1, "halfword write of CTRL");
+    ahb_refused(1'b1, 12'h004, 3'd3, "doubleword write of CTRL");
+    ahb_read(12'h004, data, fault);
+    check(!fault && data == 32'h1, "CTRL unchanged by refused writes");
+
+    // Read-only registers ignore writes
+    ahb_write(12'h000, 32'h0, fault);
+    ahb_read(12'h000, data, fault);
+    check(!fault && data == 32'h4C32_0108, "ID ignores a write");
+    ahb_write(12'h008, 32'h0, fault);
+    ahb_read(12'h008, data, fault);
+    check(!fault && data == 32'h1, "STATUS ignores a write");
+
+    // INJECT arms, keeps its fields and disarms
+    ahb_write(12'h030, 32'h16, fault);
+    ahb_read(12'h030, data, fault);
+    check(!fault && data == 32'h116, $sformatf("INJECT armed for bank 6, kind 1, reads 0x%03x", data));
+    @(negedge clk_l2);
+    dut.g_tile[4].u_tile.inject_done = 1'b1;
+    @(negedge clk_l2);
+    dut.g_tile[4].u_tile.inject_done = 1'b0;
+    ahb_read(12'h030, data, fault);
+    check(!fault && data == 32'h116, "INJECT stays armed when another bank reports");
+    @(negedge clk_l2);
+    dut.g_tile[6].u_tile.inject_done = 1'b1;
+    @(negedge clk_l2);
+    dut.g_tile[6].u_tile.inject_done = 1'b0;
+    ahb_read(12'h030, data, fault);
+    check(!fault && data == 32'h016, $sformatf("bank 6 report clears ARMED and keeps BANK and KIND, 0x%03x", data));
+    ahb_write(12'h030, 32'h27, fault);
+    ahb_write(12'h030, 32'hFFFF_FF03, fault);
+    ahb_read(12'h030, data, fault);
+    check(!fault && data == 32'h003, $sformatf("write with KIND 0 disarms and keeps BANK, 0x%03x", data));
 
     // Hit in the near column streams the line
     $display("spine smoke: hit");
@@ -512,6 +705,19 @@ module spine_smoke_tb;
     ahb_write(12'h020, 32'h0, fault);
     ahb_read(12'h020, data, fault);
     check(!fault && data == 32'd0, "ERR_COUNT cleared by a write");
+
+    // Counters stop at their largest value
+    @(negedge clk_l2);
+    dut.u_register_block.u_register_file.u_drop_count.count = 32'hFFFF_FFFE;
+    for (int packet = 0; packet < 2; packet++) begin
+      receive_flit(1, VC_RESPONSE, {1'b0, KIND_DATA, 1'b1, 1'b1, 6'd0, 4'd0, 128'd0});
+      repeat (20) @(negedge clk_l2);
+    end
+    ahb_read(12'h01C, data, fault);
+    check(!fault && data == 32'hFFFF_FFFF, $sformatf("DROP_COUNT stops at 0x%08x", data));
+    ahb_write(12'h01C, 32'h1234_5678, fault);
+    ahb_read(12'h01C, data, fault);
+    check(!fault && data == 32'd0, "DROP_COUNT cleared by a write of any value");
 
     // Slot rate with every port loaded, all hits in bank 0 without migration
     $display("spine smoke: slot rate");
@@ -679,15 +885,19 @@ module spine_smoke_tb;
     dut.g_tile[7].u_tile.hold = 1'b1;
     repeat (12) @(negedge clk_l2);
     core_responses[2].delete();
+    forked_done = 0;
     fork
-      core_burst(2, 6, 10'h100, 31'h0100_0080);
+      begin
+        core_burst(2, 6, 10'h100, 31'h0100_0080);
+        forked_done++;
+      end
     join_none
     repeat (40) @(negedge clk_l2);
     check(core_responses[2].size() == 0, "no grant while a bank holds");
     check(dut.u_search_hub.queue_count[2] == 3'd4 && !core_req_ready[2],
       $sformatf("queue full at four and ready low (%0d, %b)", dut.u_search_hub.queue_count[2], core_req_ready[2]));
     dut.g_tile[7].u_tile.hold = 1'b0;
-    wait fork;
+    while (forked_done < 1) @(negedge clk_l2);
     for (int step = 0; step < 200 && core_responses[2].size() < 6; step++) begin
       @(negedge clk_l2);
     end
@@ -718,32 +928,78 @@ module spine_smoke_tb;
     ahb_read(12'h030, data, fault);
     check(!fault && data == 32'h135, $sformatf("INJECT armed, reads 0x%03x", data));
     check(dut.cfg_inject[5] == 2'd3 && dut.cfg_inject[4] == 2'd0, "armed kind driven to bank 5 only");
+    ahb_read(12'h004, data, fault);
+    check(!fault && data == 32'h0, "CTRL reads 0 before the clk_fab reset");
+    receive_flit(1, VC_RESPONSE, {1'b0, KIND_DATA, 1'b1, 1'b1, 6'd0, 4'd0, 128'd0});
+    repeat (20) @(negedge clk_l2);
+    ahb_read(12'h01C, kept_count, fault);
+    check(!fault && kept_count != 0, $sformatf("DROP_COUNT reads %0d before the clk_fab reset", kept_count));
+
+    // Cut a CTRL write short after clk_l2 has made it
+    ahb_background_write(12'h004, 32'h1);
+    while (!dut.u_register_block.request) @(negedge clk_l2);
+    while (!dut.u_register_block.acknowledge) @(negedge clk_l2);
     @(negedge clk_fab);
+    check(ahb_hreadyout == 1'b0, "CTRL write still in its wait states on clk_fab");
     rst_fab_n = 1'b0;
     repeat (3) @(negedge clk_fab);
+    check(ahb_hreadyout == 1'b1 && ahb_hresp == 1'b0, "HREADYOUT high and HRESP low during the clk_fab reset");
     rst_fab_n = 1'b1;
-    ahb_read(12'h030, data, fault);
-    check(!fault && data == 32'h135, "first access after the clk_fab reset sees INJECT kept");
+    ahb_transfer_now(1'b0, 12'h030, 3'd2, '0, data, fault);
+    check(!fault && data == 32'h135, $sformatf("access in the first cycle after the clk_fab reset sees INJECT kept, 0x%03x", data));
+    ahb_read(12'h004, data, fault);
+    check(!fault && data == 32'h1, "CTRL write made on clk_l2 before the clk_fab reset stays");
+    ahb_read(12'h01C, data, fault);
+    check(!fault && data == kept_count, "DROP_COUNT kept across the clk_fab reset");
 
-    // clk_l2 reset alone in mid-traffic
+    // Cut a CTRL write short while its request crosses, then use the handshake again
+    ahb_background_write(12'h004, 32'h0);
+    while (!dut.u_register_block.request) @(negedge clk_l2);
+    rst_fab_n = 1'b0;
+    repeat (4) @(negedge clk_fab);
+    rst_fab_n = 1'b1;
+    ahb_read(12'h004, data, fault);
+    check(!fault && (data == 32'h0 || data == 32'h1), $sformatf("CTRL reads 0x%08x after a write cut in its crossing", data));
+    ahb_write(12'h004, 32'h1, fault);
+    ahb_read(12'h004, data, fault);
+    check(!fault && data == 32'h1, "handshake works after the cut");
+
+    // clk_l2 reset alone in mid-traffic, with a CTRL write waiting for clk_l2
     $display("spine smoke: clk_l2 reset in mid-traffic");
+    forked_done = 0;
     fork
-      core_request(0, OP_READ, 5'd0, 10'h3f0, 31'h0100_0040);
-      core_request(1, OP_READ, 5'd1, 10'h3f1, 31'h0100_0041);
+      begin
+        core_request(0, OP_READ, 5'd0, 10'h3f0, 31'h0100_0040);
+        forked_done++;
+      end
+      begin
+        core_request(1, OP_READ, 5'd1, 10'h3f1, 31'h0100_0041);
+        forked_done++;
+      end
     join_none
     repeat (4) @(negedge clk_l2);
+    ahb_background_write(12'h004, 32'h0);
+    while (!dut.u_register_block.request) @(negedge clk_l2);
     rst_l2_n = 1'b0;
-    repeat (6) @(negedge clk_l2);
+    while (!background_done) @(negedge clk_fab);
+    check(background_fault && background_first, "write pending when clk_l2 resets ends with the two-cycle ERROR");
+    ahb_read(12'h000, data, fault);
+    check(fault && ahb_error_first && !rst_l2_n, "read while rst_l2_n is low answers the two-cycle ERROR");
+    @(negedge clk_fab);
     rst_l2_n = 1'b1;
-    ahb_read(12'h004, data, fault);
-    check(fault, "first access after the clk_l2 reset answers ERROR during the walk");
+    ahb_transfer_now(1'b1, 12'h004, 3'd2, 32'h0, data, fault);
+    check(fault, "CTRL write in the first cycle after the clk_l2 reset answers ERROR during the walk");
+    ahb_read(12'h000, data, fault);
+    check(fault, "next access in the walk answers ERROR");
     check(core_req_ready == '0, "core ports not ready during the walk");
     link_bring_up(1'b0);
+    ahb_read(12'h030, data, fault);
+    check(!fault && data == 32'h0, "INJECT back to its reset value");
     ahb_read(12'h004, data, fault);
-    check(!fault && data == 32'h1, "CTRL back to its reset value");
+    check(!fault && data == 32'h1, "CTRL back to its reset value, the write in the walk refused");
     ahb_read(12'h020, data, fault);
     check(!fault && data == 32'h0, "ERR_COUNT back to zero");
-    wait fork;
+    while (forked_done < 2) @(negedge clk_l2);
     core_responses[0].delete();
     core_responses[1].delete();
     core_request(0, OP_READ, 5'd0, 10'h3f2, 31'h0100_0042);
@@ -859,8 +1115,10 @@ module l2c_tile (
   int          credits;
   int          remaining;
 
+  logic        inject_done = 1'b0;
+
   assign scan_out = '0;
-  assign evt_inject = 1'b0;
+  assign evt_inject = inject_done;
   assign evt_ce = 1'b0;
   assign evt_ue = 1'b0;
   assign evt_tag = 1'b0;
