@@ -75,22 +75,22 @@ because AHB-Lite needs a wait state in the first cycle of a data phase.
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-=============  =====  ======  ================================================
-port           dir    width   description
-=============  =====  ======  ================================================
-``clk_l2``     in     1       cluster clock, 850 MHz
-``rst_l2_n``   in     1       reset of the ``clk_l2`` domain, asynchronous,
-                              active low
-``clk_fab``    in     1       AHB-Lite clock, 200 MHz, asynchronous to
-                              ``clk_l2``
-``rst_fab_n``  in     1       reset of the ``clk_fab`` domain, asynchronous,
-                              active low
-``scan_en``    in     1       scan shift enable
-``test_mode``  in     1       held at 1 in every test mode, 0 in use
-``scan_in``    in     4*BANKS+4  scan chain inputs; four a tile, four for the
-                                 spine
-``scan_out``   out    4*BANKS+4  scan chain outputs
-=============  =====  ======  ================================================
+=============  =====  ===========  ===========================================
+port           dir    width        description
+=============  =====  ===========  ===========================================
+``clk_l2``     in     1            cluster clock, 850 MHz
+``rst_l2_n``   in     1            reset of the ``clk_l2`` domain,
+                                   asynchronous, active low
+``clk_fab``    in     1            AHB-Lite clock, 200 MHz, asynchronous to
+                                   ``clk_l2``
+``rst_fab_n``  in     1            reset of the ``clk_fab`` domain,
+                                   asynchronous, active low
+``scan_en``    in     1            scan shift enable
+``test_mode``  in     1            held at 1 in every test mode, 0 in use
+``scan_in``    in     4*BANKS+4    scan chain inputs; four a tile, four for
+                                   the spine
+``scan_out``   out    4*BANKS+4    scan chain outputs
+=============  =====  ===========  ===========================================
 
 Core request and response, four ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -188,16 +188,16 @@ search, and its slot is used by no bank.
 
 The effect of each operation:
 
-==============  =============================  ================================
-operation       hit                            miss
-==============  =============================  ================================
-``READ``        sharers := sharers OR          line installed clean, sharers :=
-                bit(core)                      bit(core)
-``READ_OWN``    sharers := bit(core), line     line installed dirty, sharers :=
-                dirty                          bit(core)
-``INVAL``       line invalidated; a dirty line no change
-                is written back to the home
-==============  =============================  ================================
+==============  ==================================  ============================
+operation       hit                                 miss
+==============  ==================================  ============================
+``READ``        sharers := sharers OR bit(core)     line installed clean,
+                                                    sharers := bit(core)
+``READ_OWN``    sharers := bit(core), line dirty    line installed dirty,
+                                                    sharers := bit(core)
+``INVAL``       line invalidated; a dirty line is   no change
+                written back to the home
+==============  ==================================  ============================
 
 The response carries the sharer vector from before the operation (zero on a
 miss), so that a ``READ_OWN`` requester knows which L1 copies to recall and
@@ -492,25 +492,26 @@ addresses below are accepted. Any other transfer, and every transfer while
 response. Writes to read-only fields are ignored. The counters are 32 bits,
 stop at their largest value, and clear on any write.
 
-======= ================= ======== ========= ==================================
-offset  register          access   reset     fields
-======= ================= ======== ========= ==================================
+======= ================= ======== ============ ===============================
+offset  register          access   reset        fields
+======= ================= ======== ============ ===============================
 0x000   ``ID``            RO       0x4C32_01nn  ``[31:16]`` 0x4C32, ``[15:8]``
                                                 version 1, ``[7:0]`` ``BANKS``
-0x004   ``CTRL``          RW       0x1       ``[0]`` ``MIGRATE``: migration
-                                             enabled
-0x008   ``STATUS``        RO       0x0       ``[0]`` ``SYNCED``: the home's
-                                             ``SYNC`` has arrived on both links
-0x010   ``CE_COUNT``      RW1C     0         corrected data errors
-0x014   ``UE_COUNT``      RW1C     0         uncorrectable data errors
-0x018   ``TAG_COUNT``     RW1C     0         tag parity errors
-0x01C   ``DROP_COUNT``    RW1C     0         dropped incoming packets
-0x020   ``ERR_COUNT``     RW1C     0         error responses
-0x030   ``INJECT``        RW       0x0       ``[2:0]`` ``BANK``, ``[5:4]``
-                                             ``KIND`` (1 one data bit, 2 two
-                                             data bits, 3 tag parity),
-                                             ``[8]`` ``ARMED``
-======= ================= ======== ========= ==================================
+0x004   ``CTRL``          RW       0x1          ``[0]`` ``MIGRATE``: migration
+                                                enabled
+0x008   ``STATUS``        RO       0x0          ``[0]`` ``SYNCED``: the home's
+                                                ``SYNC`` has arrived on both
+                                                links
+0x010   ``CE_COUNT``      RW1C     0            corrected data errors
+0x014   ``UE_COUNT``      RW1C     0            uncorrectable data errors
+0x018   ``TAG_COUNT``     RW1C     0            tag parity errors
+0x01C   ``DROP_COUNT``    RW1C     0            dropped incoming packets
+0x020   ``ERR_COUNT``     RW1C     0            error responses
+0x030   ``INJECT``        RW       0x0          ``[2:0]`` ``BANK``, ``[5:4]``
+                                                ``KIND`` (1 one data bit, 2
+                                                two data bits, 3 tag parity),
+                                                ``[8]`` ``ARMED``
+======= ================= ======== ============ ===============================
 
 RW1C here means that any write clears the counter. Each counter adds the
 events of all banks in the cycle they happen.
