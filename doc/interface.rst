@@ -564,7 +564,9 @@ Integration rules
   ``FREQ`` of that line until the ``WB`` has arrived, because a ``FREQ`` from
   another bank may overtake it.
 * An L1 that receives ``DATA`` with ``aux[0]`` set uses the line for the
-  request that asked for it and does not keep it.
+  request that asked for it and does not keep it. The same holds for
+  ``DATA`` that arrives after the home has recalled that core's copy of the
+  line, because a fill installed before the mark may still leave unmarked.
 * At a ``clk_l2`` reset the cores drop every request that they have
   outstanding and every line that they took from the cluster, ask again
   after the ``SYNC`` exchange, and discard ``DATA`` of a dropped request by

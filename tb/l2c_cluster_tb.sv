@@ -171,6 +171,9 @@ module l2c_cluster_tb;
     if (!sb.done) begin
       sb.cycle++;
       sb.home.tick(sb.cycle);
+
+      // send an INVAL of each line whose WBACK has just left
+      while (sb.home.wback_lines.size() > 0) void'(sb.add(HOME_PORT, OP_INVAL, 0, sb.home.wback_lines.pop_front()));
     end
   end
 
@@ -198,9 +201,12 @@ module l2c_cluster_tb;
   // Print the verdict and stop
   function automatic void stop();
     sb.done = 1;
-    $display("activity: %0d accepted, %0d hits, %0d misses, %0d migrations, %0d evictions, %0d clean victims, %0d write-backs, %0d DATA, %0d error responses",
+    $display("activity: %0d accepted, %0d hits, %0d misses, %0d migrations, %0d evictions (%0d clean), %0d write-backs, %0d DATA (%0d marked), %0d error responses",
              sb.accepted_count, sb.model.hits, sb.model.misses, sb.model.migrations, sb.model.evictions,
-             sb.model.clean_victims, sb.model.write_backs, sb.data_packets, sb.model.errors);
+             sb.model.clean_victims, sb.model.write_backs, sb.data_packets, sb.model.marked_data, sb.model.errors);
+    $display("home: %0d INVAL hits, %0d answered from a fill entry (%0d after the FILL arrived), %0d waited for a victim entry, %0d recalls, %0d FREQs held for a WB, %0d INVALs ended by SYNC",
+             sb.model.inval_hits, sb.model.inval_fill_answers, sb.model.inval_late_fills, sb.inval_waited_for_victim,
+             sb.model.recalls, sb.home.held_for_write_back, sb.home.ended_invals);
     if (sb.failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", sb.failures);
     $finish;
@@ -354,6 +360,22 @@ module l2c_cluster_tb;
     end
   endtask
 
+  // Send one request, and give the bank time to report its fill so that the next miss may go there too
+  task automatic settled(int port, int op, int line);
+    single(port, op, line);
+    cycles(40);
+  endtask
+
+  // Fill every way of one set in a port's south bank, with lines from base upwards
+  task automatic fill_set(int port, int op, int base, int set);
+    int bank = near_column(port);
+    for (int index = 0; index < 3 * WAYS; index++) begin
+      if (lines_held(bank, set) >= WAYS) return;
+      settled(port, op, make_line(base + index, set));
+    end
+    sb.fail($sformatf("set %0d of bank %0d could not be filled from port %0d", set, bank, port));
+  endtask
+
   task automatic wait_response(l2c_request item, int limit = 2000);
     int start = sb.cycle;
     while (!item.responded) begin
@@ -444,12 +466,62 @@ module l2c_cluster_tb;
 
   // Tests
 
+  // Count the lines of a set that the model holds in one bank
+  function automatic int lines_held(int bank, int set);
+    int found[$];
+    int held = 0;
+    sb.model.lines_in_set(set, found);
+    foreach (found[index]) if (sb.model.lines[found[index]].bank == bank) held++;
+    return held;
+  endfunction
+
+  // With six transit entries live, a miss and then a miss with a dirty
+  // victim need three entries between them, so at most one can go.
+  task automatic entry_margin();
+    l2c_request first;
+    l2c_request second;
+    l2c_request waiting[$];
+    int evictions_before;
+
+    // Fill set 60 of both banks of column 0 with dirty lines. A fill held
+    // on its way into bank 0 sends the misses of port 0 to bank 4.
+    fill_set(0, OP_READ_OWN, 32'h1F_0000, 60);
+    sb.home.hold_line = make_line(32'h1F_0040, 61);
+    first = request(0, OP_READ, sb.home.hold_line);
+    wait_response(first);
+    for (int index = 0; index < 3 * WAYS && lines_held(4, 60) < WAYS; index++) single(0, OP_READ_OWN, make_line(32'h1F_0080 + index, 60));
+    sb.home.hold_line = -1;
+    if (lines_held(0, 60) < WAYS || lines_held(4, 60) < WAYS) sb.fail("set 60 of banks 0 and 4 could not be filled");
+    drain(2000);
+    cycles(40);
+
+    // hold the home's answers while ports 1 to 3 take six entries in their own columns
+    sb.home.hold_all = 1;
+    for (int index = 0; index < 6; index++) waiting.push_back(request(1 + index % 3, OP_READ, make_line(32'h1E_0000 + index, 40 + index)));
+    foreach (waiting[index]) wait_response(waiting[index]);
+
+    // a miss into an empty set, then one whose victim is dirty
+    evictions_before = sb.model.evictions;
+    first = request(1, OP_READ, make_line(32'h1E_0010, 47));
+    while (first.accepted_at < 0) cycles(1);
+    cycles(2);
+    second = request(0, OP_READ_OWN, make_line(32'h1F_0100, 60));
+    cycles(200);
+    if (first.responded && second.responded) sb.fail("two misses needing three transit entries were granted with six entries live");
+    sb.note($sformatf("workload: with six entries live, %0s", first.responded ? "the miss went and the one with a dirty victim waited" :
+                      second.responded ? "the miss with a dirty victim went and the other waited" : "both misses waited"));
+    sb.home.hold_all = 0;
+    drain(5000);
+    sb.note($sformatf("workload: %0d dirty victims written back in the entry test", sb.model.evictions - evictions_before));
+  endtask
+
   task automatic test_workload();
     int lines_per_set = 72;
     int run_cycles = 60000;
     longint loaded;
     longint flits;
     start_cluster();
+    entry_margin();
     working_set(0, SETS, lines_per_set, 320);
     lines_order = lines_all;
     lines_order.shuffle();
@@ -492,6 +564,7 @@ module l2c_cluster_tb;
 
   task automatic test_reset_l2();
     int old_fills;
+    int open_lines[$];
     reset_transfers = 0;
     start_cluster();
     reg_write(REG_INJECT, 32'h5);
@@ -504,14 +577,16 @@ module l2c_cluster_tb;
     cycles(1500);
 
     // Look between edges, where every process of the last edge has run, for
-    // packets half sent both ways and fills owed by the home.
+    // packets half sent both ways, fills owed by the home and an INVAL that
+    // the cluster has taken and not answered.
     sb.note("reset_l2: waiting for packets in flight on both links");
     begin
       int start = sb.cycle;
       while (!(u_link0.open_vc >= 0 && u_link1.open_vc >= 0 &&
                ((u_link0.sending != null && u_link0.send_index > 0) || (u_link1.sending != null && u_link1.send_index > 0)) &&
-               sb.home.waiting.size() > 0)) begin
+               sb.home.waiting.size() > 0 && open_lines.size() > 0)) begin
         @(negedge clk_l2);
+        sb.home.open_lines(open_lines);
         if (sb.cycle - start > 20000) begin
           sb.fail("no cycle with packets half sent on both links and a fill owed by the home");
           stop();
@@ -595,6 +670,12 @@ module l2c_cluster_tb;
     reg_expect(REG_INJECT, 32'h0, "INJECT after the clk_l2 reset");
     reg_expect(REG_STATUS, 32'h1, "STATUS after the SYNC exchange");
     check_counters();
+
+    // The home ended the INVALs that the reset lost, so a miss on their lines is filled.
+    if (sb.home.ended_invals == 0) sb.fail("the home ended no INVAL at the cluster's SYNC");
+    foreach (open_lines[index]) single(index % 4, OP_READ, open_lines[index]);
+    sb.note($sformatf("reset_l2: %0d INVALs ended by the SYNC, %0d FREQs dropped, %0d requests asked again, their lines read",
+                      sb.home.ended_invals, sb.home.dropped_requests, sb.asked_again));
     traffic(1, 1);
     cycles(3000);
     end_run();
@@ -815,16 +896,66 @@ module l2c_cluster_tb;
     drain(20000);
   endtask
 
+  // Read a clean line into bank 0, then miss in its set from the same port until it is evicted
+  task automatic clean_victim(int set);
+    int line = make_line(32'h0A_0000, set);
+    int start = sb.cycle;
+    l2c_request first = request(0, OP_READ, line);
+    while (sb.by_tag.exists(first.tag) || first.accepted_at < 0) cycles(1);
+    for (int index = 1; index < 3 * WAYS && sb.model.lines[line].wb_seen_at < start; index++) begin
+      settled(0, OP_READ, make_line(32'h0A_0000 + index, set));
+    end
+    if (sb.model.lines[line].wb_seen_at < start) sb.fail($sformatf("clean line %h with sharer core %0d was never written back", line, first.core));
+    else sb.note($sformatf("dirty_evict: clean line %h left bank %0d as a WB naming core %0d", line, sb.model.lines[line].bank, first.core));
+    drain(2000);
+  endtask
+
+  // Send an INVAL of each evicted line right behind its WBACK
+  task automatic inval_behind_wback(int set);
+    int waited = sb.inval_waited_for_victim;
+    sb.home.inval_behind_wback = 1;
+    for (int index = 0; index < WAYS + 6; index++) settled(0, OP_READ_OWN, make_line(32'h0B_0000 + index, set));
+    drain(4000);
+    sb.home.inval_behind_wback = 0;
+    sb.note($sformatf("dirty_evict: %0d INVALs sent behind a WBACK waited for the victim entry", sb.inval_waited_for_victim - waited));
+    if (sb.inval_waited_for_victim == waited) sb.fail("no INVAL sent behind a WBACK met the victim entry");
+  endtask
+
+  // Keep an INVAL's write-back in the cluster while a miss on its line asks the home from another bank
+  task automatic write_back_overtaken(int set);
+    int held = sb.home.held_for_write_back;
+    for (int round = 0; round < 3; round++) begin
+      int line = make_line(32'h0C_0000 + round, set + round);
+      l2c_request inval;
+      l2c_request read;
+      single(0, OP_READ_OWN, line);
+
+      // use up a credit of link 1's request channel, so that a five-flit WB can't start
+      sb.hold_credit[1][0] = 1;
+      single(3, OP_READ, make_line(32'h0C_0100 + round, set + round + 8), 400);
+      inval = request(HOME_PORT, OP_INVAL, line);
+      wait_response(inval);
+      read = request(1 + round, OP_READ, line);
+      wait_response(read);
+      cycles(60);
+      sb.hold_credit[1][0] = 0;
+      drain(3000);
+    end
+    sb.note($sformatf("dirty_evict: %0d of 3 FREQs reached the home ahead of the WB and were held", sb.home.held_for_write_back - held));
+  endtask
+
   task automatic test_dirty_evict();
     start_cluster();
     sb.home.latency = 8;
+    clean_victim(50);
+    inval_behind_wback(51);
+    write_back_overtaken(52);
     dirty_set(9, 88, 600);
     dirty_set(41, 88, 900);
-    sb.note($sformatf("dirty_evict: %0d evictions, %0d re-reads waited for a write-back, %0d INVALs met a victim",
-                      sb.model.evictions, sb.waited_for_write_back, sb.model.inval_victims));
+    sb.note($sformatf("dirty_evict: %0d evictions, %0d re-reads waited for a write-back, %0d INVALs waited for a victim entry",
+                      sb.model.evictions, sb.waited_for_write_back, sb.inval_waited_for_victim));
     if (sb.model.evictions == 0) sb.fail("no dirty eviction happened");
     if (sb.waited_for_write_back == 0) sb.fail("no re-read met a write-back in flight");
-    if (sb.model.inval_victims == 0) sb.fail("no INVAL met a write-back in flight");
     end_run();
   endtask
 
@@ -838,14 +969,28 @@ module l2c_cluster_tb;
     start_cluster();
     sb.home.latency = 4;
 
-    // INVAL against a pending fill
-    for (int round = 0; round < 4; round++) begin
-      line = make_line(300 + round, 10 + round);
+    // INVAL against a pending fill. The FILL is let go from six cycles
+    // before the INVAL is taken to thirteen after, and in the last two
+    // rounds well after the answer.
+    for (int round = 0; round < 22; round++) begin
+      int offset = round < 20 ? round - 6 : 40;
+      line = make_line(300 + round, 10 + round % 8);
       sb.home.hold_line = line;
-      fill = request(round, round % 2 ? OP_READ_OWN : OP_READ, line);
+      fill = request(0, round % 2 ? OP_READ_OWN : OP_READ, line);
       wait_response(fill);
+      while (!sb.model.fills[line].requested) cycles(1);
+      cycles(sb.home.latency + 1);
+      if (offset < 0) begin
+        sb.home.hold_line = -1;
+        cycles(-offset);
+      end
       inval = request(HOME_PORT, OP_INVAL, line);
       start = sb.cycle;
+      while (inval.accepted_at < 0) cycles(1);
+      if (offset >= 0) begin
+        while (sb.cycle < inval.accepted_at + offset && !inval.responded) cycles(1);
+        sb.home.hold_line = -1;
+      end
       while (!inval.responded) begin
         cycles(1);
         if (sb.cycle - start > 100) begin
@@ -853,12 +998,15 @@ module l2c_cluster_tb;
           stop();
         end
       end
-      cycles(20);
-      sb.home.hold_line = -1;
       drain(2000);
-      single((round + 1) % 4, OP_READ, line);
+
+      // the line is gone, so the next read misses
+      single(1, OP_READ, line);
     end
-    sb.note("inval_race: INVAL against pending fills answered at once");
+    sb.note($sformatf("inval_race: %0d INVALs answered from a fill entry, %0d of them after the FILL arrived, %0d DATA marked",
+                      sb.model.inval_fill_answers, sb.model.inval_late_fills, sb.model.marked_data));
+    if (sb.model.inval_late_fills == 0) sb.fail("no INVAL was answered from a fill entry after its FILL had arrived");
+    if (sb.model.marked_data == 0) sb.fail("no DATA of a marked fill carried aux[0]");
 
     // INVAL against a migration
     for (int round = 0; round < 6; round++) begin
@@ -876,8 +1024,8 @@ module l2c_cluster_tb;
 
     // INVAL against evictions in flight, and of dirty lines
     dirty_set(33, 84, 500);
-    sb.note($sformatf("inval_race: %0d INVALs met a victim, %0d hit", sb.model.inval_victims, sb.model.inval_hits));
-    if (sb.model.inval_victims == 0) sb.fail("no INVAL met an eviction in flight");
+    sb.note($sformatf("inval_race: %0d INVALs waited for a victim entry, %0d hit", sb.inval_waited_for_victim, sb.model.inval_hits));
+    if (sb.inval_waited_for_victim == 0) sb.fail("no INVAL met an eviction in flight");
     line = make_line(500, 40);
     single(0, OP_READ_OWN, line);
     single(HOME_PORT, OP_INVAL, line);
@@ -903,6 +1051,36 @@ module l2c_cluster_tb;
     end
     sb.note($sformatf("same_set: %0d hits and %0d misses in two sets", sb.model.hits, sb.model.misses));
     end_run();
+  endtask
+
+  // Migrate a line out of a full set, and let a miss in that set reach the
+  // same bank two slots later while another fill arrives there.
+  task automatic migrate_then_miss();
+    for (int round = 0; round < 6; round++) begin
+      int source = round % 4;
+      int far_port = (source + 2) % 4;
+      int set = 20 + round;
+      int base = 32'h3A_0000 + 64 * round;
+      int line = -1;
+      int found[$];
+      cycles(40);
+      fill_set(source, OP_READ, base, set);
+      sb.model.lines_in_set(set, found);
+      foreach (found[index]) if (sb.model.lines[found[index]].bank == source) line = found[index];
+
+      // a fill into another set of the bank, then the migration and the miss together
+      void'(request(source, OP_READ, make_line(base + 32, set + 8)));
+      cycles(sb.home.latency + round);
+      void'(request(far_port, OP_READ, line));
+      void'(request(source, OP_READ, make_line(base + 33, set)));
+      drain(3000);
+
+      // every line of the set must be where the model has it
+      for (int index = 0; index < 2 * WAYS; index++) single(source, OP_READ, make_line(base + index, set));
+      single(source, OP_READ, make_line(base + 33, set));
+    end
+    sb.note($sformatf("migrate: migrations out of full sets with a miss behind, %0d migrations, %0d evictions",
+                      sb.model.migrations, sb.model.evictions));
   endtask
 
   task automatic test_migrate();
@@ -936,6 +1114,33 @@ module l2c_cluster_tb;
       drain(2000);
     end
     sb.note($sformatf("migrate: %0d migrations with a read behind each", sb.model.migrations));
+
+    // Migrate from the neighbouring bank of the row into a full set, so
+    // that the MIGRATE packet arrives a few cycles after the INSTALL.
+    for (int destination = 0; destination < 4; destination++) begin
+      int set = 40 + destination;
+      int neighbour = destination == 3 ? 2 : destination + 1;
+      int evictions_before;
+      cycles(40);
+      fill_set(destination, OP_READ, 32'h2A_0000 + 32 * destination, set);
+      line = make_line(32'h2B_0000 + destination, set);
+      single(neighbour, OP_READ, line);
+      evictions_before = sb.model.evictions;
+      single(destination, OP_READ, line);
+      drain(2000);
+      if (sb.model.lines[line].bank != destination) begin
+        sb.fail($sformatf("line %h did not move from bank %0d into bank %0d", line, neighbour, destination));
+      end
+      if (sb.model.evictions == evictions_before) sb.fail($sformatf("the install into full set %0d of bank %0d evicted nothing", set, destination));
+
+      // every line of the set that stayed must still hit
+      single(destination, OP_READ, line);
+      for (int index = 0; index < 2 * WAYS; index++) single(destination, OP_READ, make_line(32'h2A_0000 + 32 * destination + index, set));
+    end
+    sb.note($sformatf("migrate: installs into full sets from the neighbouring bank done, %0d evictions", sb.model.evictions));
+    sb.home.latency = 2;
+    migrate_then_miss();
+    sb.home.latency = 4;
 
     // migrations while both links deliver batched fills
     working_set(30, 10, 40, 120);

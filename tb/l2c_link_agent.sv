@@ -154,6 +154,7 @@ module l2c_link_agent #(
         if (sending != null) begin
           if (sb.measure) sb.rx_loaded[LINK]++;
           if (credits[sending.vc] > 0) begin
+            if (send_index == 0) sending.first_cycle = sb.cycle;
             rx_valid <= 1'b1;
             rx_vc <= 1'(sending.vc);
             rx_flit <= sending.flits[send_index];

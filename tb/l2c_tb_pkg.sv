@@ -106,6 +106,7 @@ package l2c_tb_pkg;
     int index;
     int epoch;
     int generation;
+    bit rule_held;
   endclass
 
   // Home directory with its memory
@@ -121,6 +122,18 @@ package l2c_tb_pkg;
     int next_link;
     int poison_line = -1;
     int poison_flit;
+
+    // INVALs that the cluster has taken and not answered, and write-backs
+    // owed by INVALs answered with wb = 1, by line
+    int open_invals[int];
+    int owed_write_backs[int];
+    int ended_invals;
+    int dropped_requests;
+    int held_for_write_back;
+
+    // lines whose WBACK has just left, when an INVAL must follow each
+    bit inval_behind_wback;
+    int wback_lines[$];
 
     function new();
       foreach (out[link]) out[link] = new;
@@ -140,6 +153,8 @@ package l2c_tb_pkg;
       item.index = index;
       item.epoch = epoch;
       item.generation = generation;
+      item.rule_held = blocked(item);
+      if (item.rule_held && owed_write_backs.exists(line) && owed_write_backs[line] > 0) held_for_write_back++;
       waiting.push_back(item);
     endfunction
 
@@ -187,13 +202,47 @@ package l2c_tb_pkg;
         end
       end else begin
         packet.flits.push_back(make_flit(KIND_WBACK, 1, 1, head_field(item.bank, item.index, item.epoch), '0));
+        if (inval_behind_wback) wback_lines.push_back(item.line);
       end
       packet.link = choose_link();
       out[packet.link].push(packet);
     endfunction
 
+    // Hold a FREQ that arrives while an INVAL of its line is open or its
+    // write-back is owed, until neither is true
+    function bit blocked(l2c_home_item item);
+      if (item.kind != KIND_FILL) return 0;
+      return (open_invals.exists(item.line) && open_invals[item.line] > 0) ||
+             (owed_write_backs.exists(item.line) && owed_write_backs[item.line] > 0);
+    endfunction
+
     function bit held(l2c_home_item item);
-      return hold_all || (item.kind == KIND_FILL && item.line == hold_line);
+      if (item.rule_held && !blocked(item)) item.rule_held = 0;
+      return hold_all || (item.kind == KIND_FILL && item.line == hold_line) || item.rule_held;
+    endfunction
+
+    function void open_lines(ref int found[$]);
+      found.delete();
+      foreach (open_invals[line]) begin
+        if (open_invals[line] > 0) found.push_back(line);
+      end
+    endfunction
+
+    function void inval_taken(int line);
+      if (!open_invals.exists(line)) open_invals[line] = 0;
+      open_invals[line]++;
+    endfunction
+
+    function void inval_answered(int line, bit write_back);
+      if (open_invals.exists(line) && open_invals[line] > 0) open_invals[line]--;
+      if (write_back) begin
+        if (!owed_write_backs.exists(line)) owed_write_backs[line] = 0;
+        owed_write_backs[line]++;
+      end
+    endfunction
+
+    function void write_back_arrived(int line);
+      if (owed_write_backs.exists(line) && owed_write_backs[line] > 0) owed_write_backs[line]--;
     endfunction
 
     // Send what is due, in order per line
@@ -208,9 +257,17 @@ package l2c_tb_pkg;
       end
     endfunction
 
-    // Answer SYNC behind everything owed to the cluster, now or when released
+    // End the cluster's open INVALs and drop the FREQs held behind them, then
+    // answer SYNC behind everything else owed to the cluster
     function void sync();
-      foreach (waiting[index]) send(waiting[index]);
+      foreach (open_invals[line]) ended_invals += open_invals[line];
+      foreach (owed_write_backs[line]) ended_invals += owed_write_backs[line];
+      foreach (waiting[index]) begin
+        if (waiting[index].rule_held && blocked(waiting[index])) dropped_requests++;
+        else send(waiting[index]);
+      end
+      open_invals.delete();
+      owed_write_backs.delete();
       waiting.delete();
       sync_owed = 1;
       if (!hold_sync) send_sync();
@@ -278,6 +335,8 @@ package l2c_tb_pkg;
     int drops_sent;
     int cut_packets;
     int waited_for_write_back;
+    int inval_waited_for_victim;
+    int asked_again;
 
     function new();
       model = new;
@@ -317,6 +376,7 @@ package l2c_tb_pkg;
       if (trace) note($sformatf("port %0d took op %0d core %0d line %h tag %0d", port, request.op, request.core, request.line, request.tag));
       request.accepted_at = cycle;
       if (first_accept[port] < 0) first_accept[port] = cycle;
+      if (port == HOME_PORT && request.op == OP_INVAL) home.inval_taken(request.line);
       by_tag[request.tag] = request;
       accepted_count++;
     endfunction
@@ -367,7 +427,8 @@ package l2c_tb_pkg;
       if (trace) note($sformatf("port %0d response tag %0d hit %0d error %0d bank %0d sharers %h", port, tag, hit, error, bank, sharers));
       request = responded(port, tag);
       if (request == null) return;
-      problem = model.core_response(port, request.core, request.op, request.line, hit, error, bank, sharers, tag, expect_data);
+      problem = model.core_response(port, request.core, request.op, request.line, hit, error, bank, sharers, tag, cycle,
+                                    expected, expect_data);
       if (problem != "") fail($sformatf("port %0d tag %0d: %s", port, tag, problem));
       if (!hit && model.lines.exists(request.line) && model.lines[request.line].wb_seen_at > request.accepted_at) begin
         waited_for_write_back++;
@@ -385,8 +446,14 @@ package l2c_tb_pkg;
       if (trace) note($sformatf("home response tag %0d hit %0d error %0d wb %0d bank %0d sharers %h", tag, hit, error, write_back, bank, sharers));
       request = responded(HOME_PORT, tag);
       if (request == null) return;
-      problem = model.home_response(request.op, request.line, hit, error, write_back, bank, sharers, cycle);
+      problem = model.home_response(request.op, request.line, hit, error, write_back, bank, sharers, cycle, expected);
       if (problem != "") fail($sformatf("home tag %0d: %s", tag, problem));
+      if (request.op == OP_INVAL) home.inval_answered(request.line, write_back);
+
+      // count INVALs taken while an eviction of their line was still in flight
+      if (!error && model.lines.exists(request.line) && model.lines[request.line].wback_seen_at >= request.accepted_at - 4) begin
+        inval_waited_for_victim++;
+      end
       finish(request);
     endfunction
 
@@ -424,6 +491,14 @@ package l2c_tb_pkg;
       expect_data = expected[tag];
       request = by_tag[tag];
       if (expect_data.from_fill) model.fill_forwarded(expect_data.line, cycle);
+
+      // aux[0] marks the line of a marked fill, and the rest of aux is 0
+      if (packet.flits[0][131:129] != 0) fail($sformatf("DATA for tag %0d has aux %h, only aux[0] may be set", tag, packet.flits[0][131:128]));
+      if (expect_data.mark != MARK_EITHER && packet.flits[0][128] != expect_data.mark[0]) begin
+        fail($sformatf("DATA of line %h for tag %0d has aux[0] %0d, expected %0d", expect_data.line, tag, packet.flits[0][128],
+                       expect_data.mark));
+      end
+      model.data_taken(expect_data, packet.flits[0][128]);
       if (expect_data.core != node) fail($sformatf("DATA for tag %0d went to node %0d, expected %0d", tag, node, expect_data.core));
       if (!expect_data.version_known) begin
         fail($sformatf("DATA for tag %0d left before its FILL arrived", tag));
@@ -472,10 +547,11 @@ package l2c_tb_pkg;
         fail($sformatf("WB %s", problem));
         return;
       end
-      if (payload[127:41] != 0 || payload[35] || payload[31]) fail("WB head has bits set outside its fields");
+      if (payload[127:74] != 0 || payload[35] || payload[31]) fail("WB head has bits set outside its fields");
       for (int flit = 0; flit < 4; flit++) data[128*flit +: 128] = packet.flits[flit + 1][127:0];
-      problem = model.write_back_seen(line, bank, payload[40], data, cycle);
+      problem = model.write_back_seen(line, bank, payload[40], payload[41], payload[73:42], data, cycle);
       if (problem != "") fail(problem);
+      if (!payload[40]) home.write_back_arrived(line);
       if (payload[40]) begin
         if (packet.flits[0][131:128] != {payload[39], payload[38:36]}) fail("WB aux does not match its transit index and epoch");
         claim(index, line, "WB");
@@ -539,16 +615,14 @@ package l2c_tb_pkg;
         return;
       end
       if (kind == KIND_FILL) begin
-        l2c_data_expect expect_data = null;
-        if (!model.fills.exists(packet.line)) begin
+        if (!model.fills.exists(packet.line) || model.fills[packet.line].arrived) begin
           fail($sformatf("the home sent a FILL of line %h that the model does not await", packet.line));
           return;
         end
-        if (expected.exists(model.fills[packet.line].tag)) expect_data = expected[model.fills[packet.line].tag];
-        if (expect_data != null && packet.poisoned()) begin
-          foreach (packet.flits[index]) expect_data.poison[index] = packet.flits[index][143];
+        if (packet.poisoned()) begin
+          foreach (packet.flits[index]) model.fills[packet.line].data.poison[index] = packet.flits[index][143];
         end
-        model.fill_arrived(packet.line, packet.version, packet.poisoned(), cycle, expect_data);
+        model.fill_arrived(packet.line, packet.version, packet.poisoned(), packet.first_cycle);
         entry_line[int'(packet.flits[0][130:128])] = -1;
       end else if (kind == KIND_WBACK) begin
         model.wback_arrived(packet.line, cycle);
@@ -556,9 +630,17 @@ package l2c_tb_pkg;
       end
     endfunction
 
-    // Forget everything that a clk_l2 reset loses
+    // Forget everything that a clk_l2 reset loses. The cores ask again for
+    // what they had outstanding, under new tags, and the old tags go to the
+    // back of the free list so that DATA of a dropped request is never taken.
     function void reset_l2();
-      foreach (by_tag[tag]) free_tags.push_back(tag);
+      foreach (by_tag[tag]) begin
+        l2c_request old = by_tag[tag];
+        if (old.port != HOME_PORT && (old.op == OP_READ || old.op == OP_READ_OWN)) begin
+          if (add(old.port, old.op, old.core, old.line) != null) asked_again++;
+        end
+        free_tags.push_back(tag);
+      end
       by_tag.delete();
       expected.delete();
       model.reset();

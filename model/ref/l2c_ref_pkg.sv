@@ -36,10 +36,15 @@ package l2c_ref_pkg;
   localparam int COUNT_ERR = 4;
   localparam int COUNTERS = 5;
 
-  // Allow this many cycles between a fill's DATA leaving the cluster, or a
-  // WBACK reaching it, and the bank's report that frees the transit entry.
-  // An INVAL in that window may still be answered from the entry.
+  // Allow this many cycles between a fill's DATA leaving the cluster and the
+  // bank's report that frees the transit entry. An INVAL in that window may
+  // still be answered from the entry.
   localparam int REPORT_WINDOW = 160;
+
+  // expected aux[0] of a DATA head
+  localparam int MARK_CLEAR = 0;
+  localparam int MARK_SET = 1;
+  localparam int MARK_EITHER = 2;
 
   // address fields
   function automatic int set_of(int line);
@@ -89,14 +94,7 @@ package l2c_ref_pkg;
     int version;
     int corrupt;
 
-    // fill requested and the FILL not yet at the cluster
-    bit fill_wait;
-
-    // FILL in the cluster and its DATA not yet out, or out at fill_done_at
-    bit fill_forwarding;
-    int fill_done_at = -1000000;
-
-    // dirty victim whose WB arrived and whose WBACK is still owed
+    // eviction whose WB has left and whose WBACK has not yet arrived
     bit evicting;
     int wb_seen_at = -1000000;
     int wback_seen_at = -1000000;
@@ -104,30 +102,11 @@ package l2c_ref_pkg;
     // write-backs of invalidated dirty copies that must still come
     int inval_banks[$];
     int inval_versions[$];
-
-    // a victim that an INVAL met before its WB left
-    bit victim_expected;
-    int victim_version;
-
-    // bank of the last eviction
-    int evict_bank;
+    logic [31:0] inval_sharers[$];
 
     function new(int line);
       this.line = line;
     endfunction
-  endclass
-
-  // Fill requested by a miss
-  class l2c_fill;
-    int line;
-    int bank;
-    bit own;
-    int core;
-    int tag;
-    bit marked;
-    bit requested;
-    int index;
-    int epoch;
   endclass
 
   // Expected DATA packet
@@ -139,6 +118,28 @@ package l2c_ref_pkg;
     bit version_known;
     bit from_fill;
     logic [3:0] poison;
+    int mark = MARK_CLEAR;
+
+    // the L1 keeps the line unless it is marked or recalled first
+    bit keep = 1;
+  endclass
+
+  // Fill entry of a miss, kept until its report window has passed
+  class l2c_fill;
+    int line;
+    int bank;
+    bit own;
+    int core;
+    int tag;
+    bit requested;
+    int index;
+    int epoch;
+    bit marked;
+    int marked_at = -1;
+    bit arrived;
+    bit installed_valid;
+    int data_left_at = -1;
+    l2c_data_expect data;
   endclass
 
   class l2c_ref;
@@ -152,6 +153,10 @@ package l2c_ref_pkg;
     longint count_low[COUNTERS];
     longint count_high[COUNTERS];
 
+    // L1 copies of each line, and the copies that write-backs told the home of
+    logic [31:0] l1_copies[int];
+    logic [31:0] home_known[int];
+
     // activity
     int hits;
     int misses;
@@ -160,7 +165,10 @@ package l2c_ref_pkg;
     int clean_victims;
     int write_backs;
     int inval_hits;
-    int inval_victims;
+    int inval_fill_answers;
+    int inval_late_fills;
+    int marked_data;
+    int recalls;
     int errors;
 
     function l2c_line get(int line);
@@ -183,6 +191,10 @@ package l2c_ref_pkg;
         count_low[index] = 0;
         count_high[index] = 0;
       end
+
+      // The cores drop every line that they took from the cluster.
+      l1_copies.delete();
+      home_known.delete();
     endfunction
 
     function new();
@@ -236,6 +248,39 @@ package l2c_ref_pkg;
       return "";
     endfunction
 
+    // Forget fill entries whose report window has passed
+    function void expire(int now);
+      foreach (fills[line]) begin
+        if (fills[line].data_left_at >= 0 && now - fills[line].data_left_at > REPORT_WINDOW) fills.delete(line);
+      end
+    endfunction
+
+    // L1 copies, taken or still on their way, that a request answered now would find
+    function logic [31:0] holders(int line, l2c_data_expect pending[int]);
+      logic [31:0] found = l1_copies.exists(line) ? l1_copies[line] : 32'd0;
+      foreach (pending[tag]) begin
+        if (pending[tag].line == line && pending[tag].keep) found[pending[tag].core] = 1'b1;
+      end
+      return found;
+    endfunction
+
+    // Drop the named L1 copies of a line, including DATA still on its way
+    function void recall(int line, logic [31:0] cores, l2c_data_expect pending[int]);
+      if (l1_copies.exists(line)) l1_copies[line] &= ~cores;
+      foreach (pending[tag]) begin
+        if (pending[tag].line == line && cores[pending[tag].core]) pending[tag].keep = 0;
+      end
+      if (cores != 0) recalls++;
+    endfunction
+
+    // An L1 takes DATA and keeps it unless the head is marked
+    function void data_taken(l2c_data_expect data, bit mark);
+      if (mark) marked_data++;
+      if (!data.keep || mark) return;
+      if (!l1_copies.exists(data.line)) l1_copies[data.line] = '0;
+      l1_copies[data.line][data.core] = 1'b1;
+    endfunction
+
     // Search of a set with a failed parity: error response, then the scrub
     function bit parity_error(int set);
       bit found = 0;
@@ -245,12 +290,14 @@ package l2c_ref_pkg;
       return found;
     endfunction
 
+    // A scrubbed line is lost with its sharers, so its L1 copies are dropped as well.
     function void scrub(int set);
       foreach (lines[line]) begin
         l2c_line state = lines[line];
         if (state.present && set_of(line) == set && parity_bad[state.bank][set] && state.corrupt == INJECT_PARITY) begin
           state.present = 0;
           state.corrupt = INJECT_NONE;
+          l1_copies.delete(line);
         end
       end
       for (int bank = 0; bank < BANKS; bank++) parity_bad[bank][set] = 0;
@@ -259,11 +306,13 @@ package l2c_ref_pkg;
 
     // Response on a core port; expect_data is set when DATA must follow
     function string core_response(int port, int core, int op, int line, bit hit, bit error, int bank,
-                                  logic [31:0] sharers, int tag, ref l2c_data_expect expect_data);
+                                  logic [31:0] sharers, int tag, int now, l2c_data_expect pending[int],
+                                  ref l2c_data_expect expect_data);
       l2c_line state;
       int set = set_of(line);
       string problem;
       expect_data = null;
+      expire(now);
 
       // reject operations that a core port does not take
       if (op != OP_READ && op != OP_READ_OWN) begin
@@ -290,16 +339,12 @@ package l2c_ref_pkg;
       if (error) return "error response with no error to report";
 
       state = get(line);
-      if (state.fill_wait) return $sformatf("line %h was granted while its fill was still on the way", line);
+      if (fills.exists(line) && !fills[line].arrived) return $sformatf("line %h was granted while its fill was still on the way", line);
       if (state.evicting) return $sformatf("line %h was granted while its write-back waited for WBACK", line);
-      if (state.victim_expected) return $sformatf("line %h was granted before its write-back left the cluster", line);
 
-      // a missing line left as a victim, which a dirty line must do by WB
+      // Every valid line has a sharer, so it can leave a bank only by a write-back.
       if (state.present && !hit && problem == "") begin
-        if (state.dirty) return $sformatf("dirty line %h in bank %0d missed before its write-back", line, state.bank);
-        problem = displace(state, "missed");
-        if (problem != "") return problem;
-        clean_victims++;
+        return $sformatf("line %h missed, but bank %0d held it and wrote back no copy", line, state.bank);
       end
       if (!state.present && hit) begin
         if (problem == "") problem = $sformatf("hit on line %h, which no bank holds", line);
@@ -336,14 +381,18 @@ package l2c_ref_pkg;
           end
         end
 
-        // apply the operation
+        // apply the operation, and recall the other copies that a READ_OWN names
         if (op == OP_READ) begin
           state.sharers = state.sharers | (32'd1 << core);
         end else begin
+          recall(line, sharers & ~(32'd1 << core), pending);
           state.sharers = 32'd1 << core;
           state.dirty = 1;
         end
         hits++;
+
+        // A granted request for the line means that its fill entry is free.
+        if (fills.exists(line)) fills.delete(line);
 
         // move the line
         if (bank != state.bank) begin
@@ -362,13 +411,10 @@ package l2c_ref_pkg;
       end
 
       // a miss: the fill bank reserves room and asks the home
-      if (state.present) state.present = 0;
       if (sharers != 0 && problem == "") problem = "a miss must carry a zero sharer vector";
-      if (fills.exists(line)) return $sformatf("line %h missed again while its fill was outstanding", line);
       misses++;
       budget[bank][set]++;
       state.present = 1;
-      state.fill_wait = 1;
       state.bank = bank;
       state.sharers = 32'd1 << core;
       state.dirty = op == OP_READ_OWN;
@@ -379,6 +425,7 @@ package l2c_ref_pkg;
       fills[line].own = op == OP_READ_OWN;
       fills[line].core = core;
       fills[line].tag = tag;
+      fills[line].data = expect_data;
       expect_data.version_known = 0;
       expect_data.from_fill = 1;
       return problem;
@@ -386,10 +433,12 @@ package l2c_ref_pkg;
 
     // Response on the home port
     function string home_response(int op, int line, bit hit, bit error, bit write_back, int bank,
-                                  logic [31:0] sharers, int now);
+                                  logic [31:0] sharers, int now, l2c_data_expect pending[int]);
       l2c_line state;
+      l2c_fill fill;
       int set = set_of(line);
-      string problem;
+      logic [31:0] copies;
+      logic [31:0] known;
 
       if (op != OP_INVAL) begin
         if (!error || hit || write_back || bank != 0 || sharers != 0) return "the home port must answer this operation with a bare error response";
@@ -397,10 +446,11 @@ package l2c_ref_pkg;
         errors++;
         return "";
       end
+      expire(now);
       if (parity_error(set)) begin
         if (!error) begin
           for (int other = 0; other < BANKS; other++) parity_bad[other][set] = 0;
-          void'(home_response(op, line, hit, error, write_back, bank, sharers, now));
+          void'(home_response(op, line, hit, error, write_back, bank, sharers, now, pending));
           return $sformatf("set %0d holds a way with failed parity, so the INVAL must get an error response", set);
         end
         if (hit || write_back || bank != 0 || sharers != 0) return "an error response must have hit, wb, bank and sharers at 0";
@@ -413,55 +463,46 @@ package l2c_ref_pkg;
 
       state = get(line);
 
-      // answer from a fill entry
+      // Every L1 copy must be named in the answer or known to the home from a write-back.
+      copies = holders(line, pending);
+      known = sharers | (home_known.exists(line) ? home_known[line] : 32'd0);
+      recall(line, copies | known, pending);
+      home_known.delete(line);
+      if ((copies & ~known) != 0) begin
+        return $sformatf("INVAL of line %h answered sharers %h, but cores %h hold it and no write-back named them",
+                         line, sharers, copies & ~known);
+      end
+
+      // a victim entry holds the INVAL until the WBACK is taken
+      if (state.evicting) return $sformatf("INVAL of line %h answered while its eviction still waited for the home's WBACK", line);
+
+      // answer from a fill entry, unless the line was installed before the search
       if (fills.exists(line)) begin
-        fills[line].marked = 1;
-        state.present = 0;
-        if (hit || write_back || bank != 0 || sharers != 0) begin
-          return $sformatf("INVAL of line %h against a pending fill must be a miss with wb, bank and sharers at 0", line);
-        end
-        return "";
-      end
+        fill = fills[line];
 
-      // answer from a victim entry
-      if (state.evicting || state.victim_expected) begin
-        if (hit || !write_back || sharers != 0) return $sformatf("INVAL of line %h with its eviction in flight must be a miss with wb = 1", line);
-        if (bank != 0 && bank != state.evict_bank) return $sformatf("INVAL of line %h named bank %0d", line, bank);
-        inval_victims++;
-        return "";
-      end
-
-      if (!hit && !state.present && now - state.wback_seen_at < REPORT_WINDOW) begin
-        if (sharers != 0 || (bank != 0 && bank != state.evict_bank)) return "INVAL miss after an eviction with a bank or sharers";
-        return "";
-      end
-
-      // the fill reached the bank but the entry may not be freed yet
-      if (!hit && state.present && (state.fill_forwarding || now - state.fill_done_at < REPORT_WINDOW) && !write_back) begin
-        state.present = 0;
-        if (bank != 0 || sharers != 0) return $sformatf("INVAL of line %h answered from a fill entry must have bank and sharers at 0", line);
-        return "";
-      end
-
-      // a line that left as a victim
-      if (!hit && state.present) begin
-        if (state.dirty) begin
-          if (!write_back) return $sformatf("dirty line %h in bank %0d is gone with no write-back", line, state.bank);
-          if (bank != 0 && bank != state.bank) return $sformatf("INVAL of evicted line %h named bank %0d", line, bank);
-          problem = displace(state, "was evicted");
-          if (problem != "") return problem;
-          state.victim_expected = 1;
-          state.victim_version = state.version;
-          state.evict_bank = state.bank;
-          inval_victims++;
+        // A fill that arrived marked or poisoned may have freed its entry already.
+        if (!hit && fill.arrived && !state.present && sharers == 0) begin
+          fills.delete(line);
+        end else if (!hit) begin
+          if (write_back || bank != 0 || sharers !== (32'd1 << fill.core)) begin
+            return $sformatf("INVAL of line %h against the fill of core %0d answered wb %0d bank %0d sharers %h, expected a miss with sharers %h",
+                             line, fill.core, write_back, bank, sharers, 32'd1 << fill.core);
+          end
+          inval_fill_answers++;
+          if (fill.arrived) inval_late_fills++;
+          fill.marked = 1;
+          fill.marked_at = now;
+          if (fill.arrived && fill.data_left_at < 0) fill.data.mark = MARK_EITHER;
+          state.present = 0;
           return "";
+        end else begin
+          if (!fill.arrived || !fill.installed_valid) return $sformatf("INVAL hit on line %h before its fill was installed", line);
+          fills.delete(line);
         end
-        problem = displace(state, "missed an INVAL");
-        if (problem != "") return problem;
-        clean_victims++;
       end
 
       if (!hit) begin
+        if (state.present) return $sformatf("INVAL missed line %h, but bank %0d held it and wrote back no copy", line, state.bank);
         if (write_back || bank != 0 || sharers != 0) return $sformatf("INVAL miss of line %h must have wb, bank and sharers at 0", line);
         return "";
       end
@@ -475,6 +516,7 @@ package l2c_ref_pkg;
       if (state.dirty) begin
         state.inval_banks.push_back(state.bank);
         state.inval_versions.push_back(state.version);
+        state.inval_sharers.push_back(state.sharers);
       end
       return "";
     endfunction
@@ -482,8 +524,8 @@ package l2c_ref_pkg;
     // FREQ leaving for the home
     function string fill_request(int line, int bank, bit own, int index, int epoch);
       l2c_line state = get(line);
-      if (state.victim_expected || state.evicting) return $sformatf("FREQ of line %h came before its eviction was done", line);
-      if (!fills.exists(line)) return $sformatf("FREQ of line %h from bank %0d with no miss to answer", line, bank);
+      if (state.evicting) return $sformatf("FREQ of line %h came before its eviction was done", line);
+      if (!fills.exists(line) || fills[line].arrived) return $sformatf("FREQ of line %h from bank %0d with no miss to answer", line, bank);
       if (fills[line].requested) return $sformatf("second FREQ of line %h", line);
       if (fills[line].bank != bank) return $sformatf("FREQ of line %h from bank %0d, the miss named bank %0d", line, bank, fills[line].bank);
       if (fills[line].own != own) return $sformatf("FREQ of line %h has ownership %0d, expected %0d", line, own, fills[line].own);
@@ -493,43 +535,49 @@ package l2c_ref_pkg;
       return "";
     endfunction
 
-    // The whole FILL is in the cluster
-    function void fill_arrived(int line, int version, bit poisoned, int now, ref l2c_data_expect expect_data);
+    // The whole FILL is in the cluster, and its first flit came at first_at
+    function void fill_arrived(int line, int version, bit poisoned, int first_at);
       l2c_line state = get(line);
       l2c_fill fill = fills[line];
-      state.fill_wait = 0;
-      state.fill_forwarding = 1;
+      fill.arrived = 1;
       state.version = version;
-      if (expect_data != null) begin
-        expect_data.version = version;
-        expect_data.version_known = 1;
+      fill.data.version = version;
+      fill.data.version_known = 1;
+      if (fill.marked) fill.data.mark = first_at > fill.marked_at ? MARK_SET : MARK_EITHER;
+      if (fill.marked || poisoned) begin
+        state.present = 0;
+      end else begin
+        fill.installed_valid = 1;
+        installed(state, fill.bank);
       end
-      if (fill.marked || poisoned) state.present = 0;
-      else installed(state, fill.bank);
       if (poisoned) count(COUNT_UE, 0, 1);
-      fills.delete(line);
     endfunction
 
     // DATA of a fill has left, so the bank's report follows within the window
     function void fill_forwarded(int line, int now);
-      l2c_line state = get(line);
-      state.fill_forwarding = 0;
-      state.fill_done_at = now;
+      if (fills.exists(line)) fills[line].data_left_at = now;
     endfunction
 
     // WB leaving for the home
-    function string write_back_seen(int line, int bank, bit wanted, logic [511:0] data, int now);
+    function string write_back_seen(int line, int bank, bit wanted, bit dirty, logic [31:0] sharers,
+                                    logic [511:0] data, int now);
       l2c_line state = get(line);
       string problem;
       state.wb_seen_at = now;
+      if (!home_known.exists(line)) home_known[line] = '0;
+      home_known[line] |= sharers;
 
       // the write-back of an invalidation, in any order against other packets
       if (!wanted) begin
         foreach (state.inval_banks[index]) begin
           if (state.inval_banks[index] == bank) begin
+            if (!dirty) return $sformatf("WB of invalidated dirty line %h has the dirty bit clear", line);
+            if (sharers !== state.inval_sharers[index]) return $sformatf("WB of invalidated line %h carries sharers %h, expected %h",
+                                                                         line, sharers, state.inval_sharers[index]);
             if (data !== line_data(line, state.inval_versions[index])) return $sformatf("WB of line %h carries wrong data", line);
             state.inval_banks.delete(index);
             state.inval_versions.delete(index);
+            state.inval_sharers.delete(index);
             write_backs++;
             return "";
           end
@@ -537,26 +585,20 @@ package l2c_ref_pkg;
         return $sformatf("WB of line %h from bank %0d for an invalidation that did not hit it dirty there", line, bank);
       end
 
-      // an eviction that an INVAL already met
-      if (state.victim_expected) begin
-        if (data !== line_data(line, state.victim_version)) return $sformatf("WB of line %h carries wrong data", line);
-        if (state.evict_bank != bank) return $sformatf("eviction of line %h came from bank %0d, expected %0d", line, bank, state.evict_bank);
-        state.victim_expected = 0;
-        state.evicting = 1;
-        write_backs++;
-        return "";
+      // an eviction, which every valid victim makes
+      if (!state.present || state.bank != bank || (fills.exists(line) && !fills[line].installed_valid)) begin
+        return $sformatf("eviction of line %h from bank %0d, which does not hold it", line, bank);
       end
-
-      // an eviction seen first here
       if (data !== line_data(line, state.version)) return $sformatf("WB of line %h carries wrong data", line);
-      if (!state.present || !state.dirty || state.bank != bank || state.fill_wait) begin
-        return $sformatf("eviction of line %h from bank %0d, which does not hold it dirty", line, bank);
-      end
+      if (dirty != state.dirty) return $sformatf("WB of line %h has dirty bit %0d, expected %0d", line, dirty, state.dirty);
+      if (sharers !== state.sharers) return $sformatf("WB of line %h carries sharers %h, expected %h", line, sharers, state.sharers);
       problem = displace(state, "was evicted");
       if (problem != "") return problem;
+      if (state.corrupt == INJECT_ONE_BIT) count(COUNT_CE, 1, 1);
+      state.corrupt = INJECT_NONE;
       state.evicting = 1;
-      state.evict_bank = bank;
       evictions++;
+      if (!dirty) clean_victims++;
       write_backs++;
       return "";
     endfunction
@@ -569,9 +611,11 @@ package l2c_ref_pkg;
 
     // Nothing may be owed once traffic has stopped
     function string idle_problem();
-      foreach (fills[line]) return $sformatf("fill of line %h never completed", line);
+      foreach (fills[line]) begin
+        if (!fills[line].arrived) return $sformatf("fill of line %h never completed", line);
+      end
       foreach (lines[line]) begin
-        if (lines[line].inval_banks.size() != 0 || lines[line].victim_expected) return $sformatf("write-back of line %h never left the cluster", line);
+        if (lines[line].inval_banks.size() != 0) return $sformatf("write-back of line %h never left the cluster", line);
         if (lines[line].evicting) return $sformatf("WBACK of line %h never arrived", line);
       end
       return "";
@@ -581,7 +625,7 @@ package l2c_ref_pkg;
     function void lines_in_set(int set, ref int found[$]);
       found.delete();
       foreach (lines[line]) begin
-        if (lines[line].present && set_of(line) == set && !lines[line].fill_wait) found.push_back(line);
+        if (lines[line].present && set_of(line) == set && !(fills.exists(line) && !fills[line].arrived)) found.push_back(line);
       end
     endfunction
 
@@ -589,7 +633,7 @@ package l2c_ref_pkg;
     function void lines_in_bank(int bank, ref int found[$]);
       found.delete();
       foreach (lines[line]) begin
-        if (lines[line].present && lines[line].bank == bank && !lines[line].fill_wait) found.push_back(line);
+        if (lines[line].present && lines[line].bank == bank && !(fills.exists(line) && !fills[line].arrived)) found.push_back(line);
       end
     endfunction
   endclass
