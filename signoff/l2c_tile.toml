@@ -17,10 +17,48 @@ sdc = ["constraints/l2c_tile.shift.sdc"]
 
 # tile port budgets from the search slot, as derived in the plan
 [[timing.port]]
-name = "*"
+name = "bcast_*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.26]
+
+[[timing.port]]
+name = "rst_l2_n"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "ack_*"
+modes = ["func"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "flit_*"
+modes = ["func"]
+input_ns = [0.0, 0.26]
+output_ns = [0.0, 0.20]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.26]
+
+[[timing.port]]
+name = "evt_*"
+modes = ["func"]
+output_ns = [0.0, 0.20]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.26]
+output_ns = [0.0, 0.20]
+
+# every port in shift, as at the cluster
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "*"

@@ -1,0 +1,50 @@
+# Cluster, scan shift
+
+# Both clocks at the tester's 100 MHz
+# They come from one tester clock while shifting, and the chain that crosses between them does so through a
+# lockup latch, so the crossings are timed as synchronous paths.
+create_clock -name clk_l2 -period 10000 [get_ports clk_l2]
+set_clock_uncertainty -setup 35 [get_clocks clk_l2]
+set_clock_uncertainty -hold 8 [get_clocks clk_l2]
+create_clock -name clk_fab -period 10000 [get_ports clk_fab]
+set_clock_uncertainty -setup 150 [get_clocks clk_fab]
+set_clock_uncertainty -hold 8 [get_clocks clk_fab]
+
+# Test controls
+# scan_en is high while shifting, so every scan flop takes SI and every clock gate passes the clock.
+set_case_analysis 1 [get_ports scan_en]
+# test_mode is high in every test mode, so the reset pins reach the reset tree directly.
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/l2c_cluster.common.sdc
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set l2_outside [at_mean_arrival clk_l2]
+set fab_outside [at_mean_arrival clk_fab]
+
+# AHB-Lite on clk_fab
+set ahb_inputs [get_ports -filter "direction == input" ahb_*]
+set ahb_outputs [get_ports -filter "direction == output" ahb_*]
+set_input_delay {*}$fab_outside -max 4000 $ahb_inputs
+set_input_delay {*}$fab_outside -min 0 $ahb_inputs
+set_output_delay {*}$fab_outside -max 4000 $ahb_outputs
+set_output_delay {*}$fab_outside -min 0 $ahb_outputs
+
+# Every other data port on clk_l2
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match ahb_* [get_name $port]]} {
+    lappend inputs $port
+  }
+}
+set outputs {}
+foreach port [all_outputs] {
+  if {![string match ahb_* [get_name $port]]} {
+    lappend outputs $port
+  }
+}
+set_input_delay {*}$l2_outside -max 4000 $inputs
+set_input_delay {*}$l2_outside -min 0 $inputs
+set_output_delay {*}$l2_outside -max 4000 $outputs
+set_output_delay {*}$l2_outside -min 0 $outputs

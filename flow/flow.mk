@@ -1,0 +1,164 @@
+# Physical flow rules
+
+KIT ?= $(FLOW_HOME)/platforms/asap7
+BUILD ?= build
+THREADS ?= 8
+BANKS ?= 8
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON ?= $(PYTHON_EXE)
+
+TILE := $(BUILD)/l2c_tile
+CLUSTER := $(BUILD)/l2c_cluster
+KIT_LIB := $(BUILD)/kit/lib
+
+TILE_SETTINGS ?= flow/l2c_tile.settings.tcl
+CLUSTER_SETTINGS ?= flow/l2c_cluster.settings.tcl
+
+TILE_RTL ?= rtl/common/l2c_pkg.sv $(filter-out rtl/common/l2c_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/tile/*.sv)
+CLUSTER_RTL ?= $(TILE_RTL) $(wildcard rtl/spine/*.sv) rtl/l2c_cluster.sv
+
+export KIT KIT_LIB THREADS
+
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: kit-libs tile-synth tile-floorplan tile-place tile-views \
+	cluster-synth cluster-floorplan cluster-place check-floorplan check-floorplan-bad
+
+# Unpack the kit's Liberty for yosys and abc
+KIT_CORNERS := SS TT FF
+KIT_GZ := $(foreach corner,$(KIT_CORNERS),$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_$(corner)_nldm_2[0-9]*.lib.gz))
+KIT_PLAIN := $(foreach corner,$(KIT_CORNERS),$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_*VT_$(corner)_nldm_220123.lib))
+KIT_LIBS := $(patsubst %.lib.gz,$(KIT_LIB)/%.lib,$(notdir $(filter-out %_250407.lib.gz,$(KIT_GZ)))) \
+	$(addprefix $(KIT_LIB)/,$(notdir $(KIT_PLAIN)))
+
+kit-libs: $(KIT_LIBS)
+
+$(KIT_LIB)/%.lib: $(KIT)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	zcat $< > $@
+
+$(KIT_LIB)/%.lib: $(KIT)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Synthesis
+tile-synth: $(TILE)/1_synth.v
+
+$(TILE)/1_synth.v: $(TILE_RTL) flow/synth.tcl | $(KIT_LIBS)
+	@mkdir -p $(TILE)/logs
+	DESIGN=l2c_tile OUT_DIR=$(TILE) RTL="$(TILE_RTL)" \
+		$(YOSYS) -q -l $(TILE)/logs/1_synth.log -c flow/synth.tcl
+
+cluster-synth: $(CLUSTER)/1_synth.v
+
+$(CLUSTER)/1_synth.v: $(CLUSTER_RTL) flow/synth.tcl | $(KIT_LIBS) $(TILE)/l2c_tile_slow.lib
+	@mkdir -p $(CLUSTER)/logs
+	DESIGN=l2c_cluster OUT_DIR=$(CLUSTER) RTL="$(CLUSTER_RTL)" BLOCK_LIBS=$(TILE)/l2c_tile_slow.lib BLACKBOXES=l2c_tile PARAMS="BANKS=$(BANKS)" \
+		$(YOSYS) -q -l $(CLUSTER)/logs/1_synth.log -c flow/synth.tcl
+
+# Scan flops
+$(TILE)/2_1_scan.odb: $(TILE)/1_synth.v flow/scan.tcl flow/platform.tcl | $(KIT_LIBS)
+	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/2_1_scan.log flow/scan.tcl
+
+# Tile floorplan
+TILE_FLOORPLAN_DEPS := flow/platform.tcl $(TILE_SETTINGS)
+TILE_ENV = DESIGN=l2c_tile OUT_DIR=$(TILE) SETTINGS=$(TILE_SETTINGS)
+
+$(TILE)/2_2_outline.odb: $(TILE)/2_1_scan.odb flow/tile_outline.tcl $(TILE_FLOORPLAN_DEPS)
+	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/2_2_outline.log flow/tile_outline.tcl
+
+$(TILE)/2_3_macros.odb: $(TILE)/2_2_outline.odb flow/tile_macros.tcl $(TILE_FLOORPLAN_DEPS)
+	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/2_3_macros.log flow/tile_macros.tcl
+
+$(TILE)/2_4_pins.odb: $(TILE)/2_3_macros.odb flow/tile_pins.tcl $(TILE_FLOORPLAN_DEPS)
+	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/2_4_pins.log flow/tile_pins.tcl
+
+$(TILE)/2_floorplan.odb: $(TILE)/2_4_pins.odb flow/tile_pdn.tcl $(TILE_FLOORPLAN_DEPS)
+	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/2_5_pdn.log flow/tile_pdn.tcl
+
+tile-floorplan: $(TILE)/2_floorplan.odb
+
+# Tile placement
+$(TILE)/3_1_global.odb: $(TILE)/2_floorplan.odb flow/place_global.tcl constraints/l2c_tile.func.sdc constraints/l2c_tile.common.sdc $(TILE_FLOORPLAN_DEPS)
+	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/3_1_global.log flow/place_global.tcl
+
+$(TILE)/3_place.odb: $(TILE)/3_1_global.odb flow/place_repair.tcl
+	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/3_2_repair.log flow/place_repair.tcl
+
+tile-place: $(TILE)/3_place.odb
+
+# Tile views, one corner a session
+TILE_VIEWS := $(TILE)
+
+$(TILE)/l2c_tile.lef $(TILE)/l2c_tile_slow.lib: $(TILE)/3_place.odb flow/tile_views.tcl constraints/l2c_tile.func.sdc
+	$(TILE_ENV) CORNER=SS L2C_TIMING_VIEW=1 $(OPENROAD_RUN) -log $(TILE)/logs/4_views_slow.log flow/tile_views.tcl
+
+$(TILE)/l2c_tile_typical.lib: $(TILE)/3_place.odb flow/tile_views.tcl constraints/l2c_tile.func.sdc
+	$(TILE_ENV) CORNER=TT L2C_TIMING_VIEW=1 $(OPENROAD_RUN) -log $(TILE)/logs/4_views_typical.log flow/tile_views.tcl
+
+$(TILE)/l2c_tile_fast.lib: $(TILE)/3_place.odb flow/tile_views.tcl constraints/l2c_tile.func.sdc
+	$(TILE_ENV) CORNER=FF L2C_TIMING_VIEW=1 $(OPENROAD_RUN) -log $(TILE)/logs/4_views_fast.log flow/tile_views.tcl
+
+tile-views: $(TILE)/l2c_tile.lef $(TILE)/l2c_tile_slow.lib $(TILE)/l2c_tile_typical.lib $(TILE)/l2c_tile_fast.lib
+
+# Cluster floorplan, on the tile's views
+CLUSTER_ENV = DESIGN=l2c_cluster OUT_DIR=$(CLUSTER) SETTINGS=$(CLUSTER_SETTINGS) TILE_VIEWS=$(TILE_VIEWS)
+CLUSTER_DEPS := flow/platform.tcl $(CLUSTER_SETTINGS) $(TILE)/l2c_tile.lef $(TILE)/l2c_tile_slow.lib
+
+$(CLUSTER)/2_1_scan.odb: $(CLUSTER)/1_synth.v flow/scan.tcl $(CLUSTER_DEPS)
+	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/2_1_scan.log flow/scan.tcl
+
+$(CLUSTER)/2_2_outline.odb: $(CLUSTER)/2_1_scan.odb flow/cluster_outline.tcl $(CLUSTER_DEPS)
+	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/2_2_outline.log flow/cluster_outline.tcl
+
+$(CLUSTER)/2_3_macros.odb: $(CLUSTER)/2_2_outline.odb flow/cluster_macros.tcl $(CLUSTER_DEPS)
+	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/2_3_macros.log flow/cluster_macros.tcl
+
+$(CLUSTER)/2_4_pins.odb: $(CLUSTER)/2_3_macros.odb flow/cluster_pins.tcl $(CLUSTER_DEPS)
+	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/2_4_pins.log flow/cluster_pins.tcl
+
+$(CLUSTER)/2_floorplan.odb: $(CLUSTER)/2_4_pins.odb flow/cluster_pdn.tcl $(CLUSTER_DEPS)
+	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/2_5_pdn.log flow/cluster_pdn.tcl
+
+cluster-floorplan: $(CLUSTER)/2_floorplan.odb
+
+# Cluster placement
+$(CLUSTER)/3_1_global.odb: $(CLUSTER)/2_floorplan.odb flow/place_global.tcl constraints/l2c_cluster.func.sdc constraints/l2c_cluster.common.sdc $(CLUSTER_DEPS)
+	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/3_1_global.log flow/place_global.tcl
+
+$(CLUSTER)/3_place.odb: $(CLUSTER)/3_1_global.odb flow/place_repair.tcl
+	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/3_2_repair.log flow/place_repair.tcl
+
+cluster-place: $(CLUSTER)/3_place.odb
+
+# Floorplan and scan check
+LEVEL ?= l2c_tile
+CHECK_SETTINGS ?= flow/$(LEVEL).settings.tcl
+
+check-floorplan:
+	DESIGN=$(LEVEL) OUT_DIR=$(BUILD)/$(LEVEL) SETTINGS=$(CHECK_SETTINGS) TILE_VIEWS=$(TILE_VIEWS) \
+		$(OPENROAD_RUN) flow/check_floorplan.tcl
+
+# The check must fail on a settings file that puts the tile's pins on the south edge
+check-floorplan-bad:
+	@echo "check-floorplan-bad: running the check on tests/cases/l2c_tile.wrong_side.settings.tcl, which must fail"
+	@if $(MAKE) -f flow/flow.mk --no-print-directory check-floorplan LEVEL=l2c_tile \
+		CHECK_SETTINGS=tests/cases/l2c_tile.wrong_side.settings.tcl > $(TILE)/logs/check_floorplan_bad.log 2>&1; then \
+		echo "check-floorplan-bad: FAIL: the check passed a wrong pin side"; exit 1; \
+	elif grep -q "check: FAIL: .* off their stated side" $(TILE)/logs/check_floorplan_bad.log; then \
+		grep "check: FAIL" $(TILE)/logs/check_floorplan_bad.log | cut -c1-160; \
+		echo "check-floorplan-bad: pass: the check failed on the wrong pin side"; \
+	else \
+		tail -5 $(TILE)/logs/check_floorplan_bad.log; \
+		echo "check-floorplan-bad: FAIL: the check stopped for another reason"; exit 1; \
+	fi
+
+# Layout pictures of the placed levels
+IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN)
+
+$(TILE)/3_place.png: $(TILE)/3_place.odb flow/save_image.tcl
+	IMAGE_DB=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.15 $(IMAGE_RUN) flow/save_image.tcl
+
+$(CLUSTER)/3_place.png: $(CLUSTER)/3_place.odb flow/save_image.tcl
+	IMAGE_DB=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.15 TILE_VIEWS=$(TILE_VIEWS) $(IMAGE_RUN) flow/save_image.tcl

@@ -1,0 +1,35 @@
+# Cluster flow settings
+
+# Floorplan
+set top_layer M7
+# Channels are 23 steps of 0.432 um, the tile's own grid, so that every tile lands on track.
+set channel 9.936
+set spine 79.92
+set edge_margin 5.184
+set core_margin 1.08
+set halo 1.08
+
+# Tiles
+# The south row is drawn as the tile is, with its ports on its north edge. The north row is mirrored about x so that its ports face the spine too.
+set tile_orient {south R0 north MX}
+
+# Link 1's port registers stand here in the spine, below the east end of the pin range that the late change gives link 1
+set link1_registers_x 300.0
+set link1_registers_width 40.0
+
+# Pins
+set pin_sides {clk_l2 south rst_l2_n south core_* south clk_fab west rst_fab_n west hdir_* west ahb_* west scan_* west test_mode west mesh* east}
+set south_pin_layer M7
+set core_pin_span 200.0
+set side_pin_layers {M4 M6}
+set west_order {clk_fab rst_fab_n ahb_* hdir_* scan_en test_mode scan_in* scan_out*}
+set east_order {mesh1_* mesh0_*}
+
+# Scan
+# The kit has no scan flop with an asynchronous reset, so the reset synchronizers' flops stay plain. test_mode bypasses them.
+set scan_exempt {u_reset_tree/u_*sync.first_stage* u_reset_tree/u_*sync.second_stage*}
+
+# Placement
+# The spine's long buses and link 1's legs are planned on M4 and M6, so their wires are estimated on M4 and M5.
+set place_density 0.60
+set signal_layers {M4 M5}

@@ -1,0 +1,35 @@
+# Bank tile flow settings
+
+# Floorplan
+# The width is held, because the row of data SRAMs fills it, and the height follows from the synthesized area.
+set top_layer M6
+set utilization 56
+set core_width 232.416
+set core_margin_x 0.864
+set core_margin_y 1.08
+set halo 1.08
+
+# SRAMs
+# The far row holds the data and check SRAMs in facing pairs, with the check pair at the centre, and the port row the tag and directory SRAMs beside the centre.
+set far_row {fakeram_256x128 fakeram_256x128 fakeram_256x128 fakeram_256x128 fakeram_256x64 fakeram_256x64 fakeram_256x128 fakeram_256x128 fakeram_256x128 fakeram_256x128}
+set far_row_orient {MY R0 MY R0 MY R0 MY R0 MY R0}
+set pair_channel 10.8
+set pair_gap 2.0
+set port_row {tag dir}
+set port_row_orient {MY R0}
+set centre_channel 40.0
+set port_band 8.1
+
+# Pins
+# Every pin is on the north edge, which faces the spine in the south row, in this order from west to east.
+set pin_sides {* north}
+set pin_layer M5
+set pin_order {flit_rx_* bcast_* rst_l2_n cfg_* scan_en test_mode scan_in* clk_l2 scan_out* evt_* ack_* flit_tx_*}
+set pin_span 120.0
+
+# Scan
+# The kit has no scan flop with an asynchronous reset, so such flops would stay plain. The tile has none.
+set scan_exempt {}
+
+# Placement
+set place_density 0.68

@@ -1,0 +1,32 @@
+# Kit and views
+
+set kit $::env(KIT)
+set kit_lib $::env(KIT_LIB)
+set_thread_count $::env(THREADS)
+
+# Read the technology, the three cell flavours and the SRAMs
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_64x256} {
+  read_lef $kit/lef/$sram.lef
+}
+
+# Read one corner, slow unless named, cells first so that the SDC is in ps and fF
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+source $kit/liberty_suppressions.tcl
+foreach vt {LVT RVT SLVT} {
+  foreach lib [glob $kit_lib/asap7sc7p5t_*_${vt}_${corner}_*.lib] {
+    read_liberty $lib
+  }
+}
+foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_64x256} {
+  read_liberty $kit/lib/NLDM/$sram.lib
+}
+
+# Read the placed tile's views at the cluster
+if {[info exists ::env(TILE_VIEWS)]} {
+  read_lef $::env(TILE_VIEWS)/l2c_tile.lef
+  read_liberty $::env(TILE_VIEWS)/l2c_tile_[dict get {SS slow TT typical FF fast} $corner].lib
+}

@@ -1,0 +1,20 @@
+# Tile abstract and timing view
+
+source flow/platform.tcl
+source $::env(SETTINGS)
+set out $::env(OUT_DIR)
+set role [dict get {SS slow TT typical FF fast} $corner]
+read_db $out/3_place.odb
+
+# The SDC leaves out the port drivers for this session
+read_sdc constraints/l2c_tile.func.sdc
+source $kit/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Write the abstract once, from the slow session
+if {$role eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/l2c_tile.lef
+}
+write_timing_model -library_name l2c_tile_$role $out/l2c_tile_$role.lib
+puts "views: l2c_tile_$role.lib written"

@@ -1,0 +1,16 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+001,2026-12-21,l2c_tile,synth,-,-,-,-,-,18201.7,20715,first synthesis of the RTL; area includes the 12 SRAMs (15752.5 um2)
+001,2026-12-21,l2c_cluster,synth,-,-,-,-,-,-,41040,spine alone with l2c_tile as a blackbox; BANKS=8; spine area not kept
+002,2026-12-21,l2c_tile,place,119.6,0.0,9.4,0.0985,-,19085,21305,scan_en left under case analysis and unbuffered (SE slew 27552 ps)
+003,2026-12-21,l2c_tile,place,89.0,0.0,9.4,0.0985,-,19099,21397,scan_en freed in the flow; largest slew 322 ps
+004,2026-12-21,l2c_cluster,place,-62.2,-1044.9,9.5,0.0989,-,285205,52866,test_mode freed in the flow opened the reset bypass (rst_l2_n to the reset tree)
+005,2026-12-21,l2c_tile,place,76.8,0.0,9.6,-,-,-,21398,plan's tile port budgets
+006,2026-12-21,l2c_cluster,place,-70.2,-1404.6,9.5,0.0995,-,284599,50182,test_mode held; link 1 output leg on the kit's average wire RC
+007,2026-12-21,l2c_tile,place,124.2,0.0,9.6,0.0992,-,19087,21264,data SRAMs paired by slice as planned
+008,2026-12-21,l2c_cluster,place,2.1,0.0,9.6,0.0989,-,284606,49280,signal wires estimated on M4 and M5; test_mode net unbuffered (slew 1538 ps)
+009,2026-12-21,l2c_tile,place,124.2,0.0,9.6,0.0992,-,19087,21265,test_mode buffered during design repair
+009,2026-12-21,l2c_cluster,place,-0.0,-0.0,9.7,0.0991,-,284604,49260,test_mode buffered; 12 slew misses left where timing repair removed buffers
+010,2026-12-21,l2c_tile,place,205.7,0.0,9.7,0.0988,-,19295,22278,tile RTL of 11:16 (21617 cells at synthesis); design rules repaired again after timing repair
+010,2026-12-21,l2c_cluster,place,-0.1,-0.1,9.6,0.0986,-,286522,49176,design rules repaired again after timing repair; 2 slews 0.2 ps over
+011,2026-12-21,l2c_tile,place,121.9,0.0,9.7,0.0990,-,19294,22182,scan ports given func budgets; worst path rst_l2_n to u_dir/ack_sharers
+011,2026-12-21,l2c_cluster,place,-1.9,-1.9,9.7,0.0996,-,286621,49265,spine RTL of 11:45 (40994 cells at synthesis); link 1 leg; 13 slews up to 31 ps over
