@@ -73,8 +73,8 @@ set_input_delay {*}$fab_outside -min 0 $ahb_inputs
 set_output_delay {*}$fab_outside -max 2500 $ahb_outputs
 set_output_delay {*}$fab_outside -min 0 $ahb_outputs
 
-# Scan data, which carries nothing in use, with the whole cycle inside for its 1 mm legs
-set_input_delay {*}$l2_outside -max 0 [get_ports scan_in*]
+# Scan data, which carries nothing in use, with most of the cycle inside for its 1 mm legs
+set_input_delay {*}$l2_outside -max 100 [get_ports scan_in*]
 set_input_delay {*}$l2_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$l2_outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$l2_outside -max 100 [get_ports scan_out*]
 set_output_delay {*}$l2_outside -min 0 [get_ports scan_out*]

@@ -68,7 +68,17 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=reset_l2",
+   "+test=reset_fab",
+   "+test=ecc",
+   "+test=backpressure",
+   "+test=dirty_evict",
+   "+test=inval_race",
+   "+test=same_set",
+   "+test=migrate",
+   "+test=ahb",
+   "+test=workload +seed=2"
   ]
  },
  "spec": "doc/interface.rst",

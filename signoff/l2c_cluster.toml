@@ -15,12 +15,12 @@ sdc = ["constraints/l2c_cluster.func.sdc"]
 name = "shift"
 sdc = ["constraints/l2c_cluster.shift.sdc"]
 
-# scan data carries nothing in use; the shift mode holds it to the locked 4.0 ns
+# scan data carries nothing in use, and the shift mode holds it to the locked 4.0 ns
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 [[macro]]
 name = "fakeram_256x128"
