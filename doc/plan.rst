@@ -61,7 +61,7 @@ tag pipeline       set read, eight 25-bit compares, parity check, hit   1 tag   
 directory          the set's eight 32-bit sharer vectors, read and      1 dir    2,500
                    written with the tags
 data path          two sub-banks of four data SRAMs and one check       8 + 2    12,000
-                   SRAM, eight (72,64) SEC-DED decoders and encoders,
+                   SRAM, eight (72,64) SEC-DED decoders, two encoders,
                    fill assembly, flit serializer
 controller         slot schedule, fills, evictions, migrations,                  5,500
                    invalidations, SRAM port arbitration
@@ -70,7 +70,14 @@ port and clock     port registers, clock gates, reset and other                 
 =================  ===================================================  =======  ======
 
 A tile is about 26,000 cells and the spine about 16,000, so the cluster has
-about 42,000 unique cells and 224,000 placed cells with eight tiles. Every SRAM
+about 42,000 unique cells and 224,000 placed cells with eight tiles. The RTL
+came out differently in two places (run 001). The data path encodes each
+arriving fill or migration flit, two 64-bit words a cycle, and keeps the
+check bits in the fill buffer, so two encoders serve where eight would each
+encode one word of a whole line at install; the eight decoders correct a
+whole line in one cycle on every read. The mesh stop holds about 14,000 flit
+buffer flip-flops, which the specification's buffer depths require, so the
+spine is about 41,000 cells at synthesis. The tile is about 21,600. Every SRAM
 sits behind an ``l2c_sram_*`` wrapper, every clock gate behind
 ``l2c_clock_gate`` (ICGx1 with its test enable on ``scan_en``), and every
 synchronizer behind ``l2c_sync`` or ``l2c_reset_sync``.
