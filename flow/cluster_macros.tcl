@@ -21,8 +21,8 @@ set tile_width [expr {[$tile_master getWidth] / double($dbu)}]
 set tile_height [expr {[$tile_master getHeight] / double($dbu)}]
 
 # Place banks 0 to columns-1 west to east in the south row and the rest above them in the north row
-set south_y $edge_margin
-set north_y [expr {$edge_margin + $tile_height + $spine}]
+set south_y $row_margin
+set north_y [expr {$row_margin + $tile_height + $spine}]
 set bank 0
 foreach name $tiles {
   set column [expr {$bank % $columns}]
@@ -36,7 +36,7 @@ foreach name $tiles {
 }
 
 # Keep rows only in the spine, so that spine logic stays there
-set spine_ly [expr {round(($edge_margin + $tile_height + $halo) * $dbu)}]
+set spine_ly [expr {round(($row_margin + $tile_height + $halo) * $dbu)}]
 set spine_uy [expr {round(($north_y - $halo) * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]

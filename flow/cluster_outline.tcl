@@ -22,7 +22,7 @@ set tile_width [expr {[$tile_master getWidth] / double($dbu)}]
 set tile_height [expr {[$tile_master getHeight] / double($dbu)}]
 set columns [expr {[llength $tiles] / 2}]
 set die_width [expr {2 * $edge_margin + $columns * $tile_width + ($columns - 1) * $channel}]
-set die_height [expr {2 * $edge_margin + 2 * $tile_height + $spine}]
+set die_height [expr {2 * $row_margin + 2 * $tile_height + $spine}]
 puts [format "outline: %d tiles of %.3f x %.3f um, die %.3f x %.3f um" [llength $tiles] $tile_width $tile_height $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \

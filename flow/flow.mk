@@ -23,7 +23,7 @@ export KIT KIT_LIB THREADS
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: kit-libs tile-synth tile-floorplan tile-place tile-views \
-	cluster-synth cluster-floorplan cluster-place check-floorplan check-floorplan-bad
+	cluster-synth cluster-floorplan cluster-place check-floorplan check-floorplan-bad check-place-bad
 
 # Unpack the kit's Liberty for yosys and abc
 KIT_CORNERS := SS TT FF
@@ -86,7 +86,9 @@ $(TILE)/3_1_global.odb: $(TILE)/2_floorplan.odb flow/place_global.tcl constraint
 $(TILE)/3_place.odb: $(TILE)/3_1_global.odb flow/place_repair.tcl
 	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/3_2_repair.log flow/place_repair.tcl
 
+# Check the placed tile's constraints, macros and supplies on every run
 tile-place: $(TILE)/3_place.odb
+	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/3_3_check.log flow/check_place.tcl
 
 # Tile views, one corner a session
 TILE_VIEWS := $(TILE)
@@ -131,13 +133,14 @@ $(CLUSTER)/3_place.odb: $(CLUSTER)/3_1_global.odb flow/place_repair.tcl
 	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/3_2_repair.log flow/place_repair.tcl
 
 cluster-place: $(CLUSTER)/3_place.odb
+	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/3_3_check.log flow/check_place.tcl
 
-# Floorplan and scan check
+# Floorplan and scan check, reading the tile's views only at the cluster
 LEVEL ?= l2c_tile
 CHECK_SETTINGS ?= flow/$(LEVEL).settings.tcl
 
 check-floorplan:
-	DESIGN=$(LEVEL) OUT_DIR=$(BUILD)/$(LEVEL) SETTINGS=$(CHECK_SETTINGS) TILE_VIEWS=$(TILE_VIEWS) \
+	DESIGN=$(LEVEL) OUT_DIR=$(BUILD)/$(LEVEL) SETTINGS=$(CHECK_SETTINGS) $(if $(filter l2c_cluster,$(LEVEL)),TILE_VIEWS=$(TILE_VIEWS)) \
 		$(OPENROAD_RUN) flow/check_floorplan.tcl
 
 # The check must fail on a settings file that puts the tile's pins on the south edge
@@ -153,6 +156,10 @@ check-floorplan-bad:
 		tail -5 $(TILE)/logs/check_floorplan_bad.log; \
 		echo "check-floorplan-bad: FAIL: the check stopped for another reason"; exit 1; \
 	fi
+
+# The placement check must reject each faulty input in tests/cases
+check-place-bad: $(TILE)/3_place.odb
+	BUILD=$(BUILD) OPENROAD=$(OPENROAD) tests/cases/run_check_place_bad.sh
 
 # Layout pictures of the placed levels
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN)

@@ -6,6 +6,9 @@ set top_layer M7
 set channel 9.936
 set spine 79.92
 set edge_margin 5.184
+# The south and north margins are a multiple of both the row height and the M4 pitch, so that the tiles sit on the row
+# grid with their pins on track.
+set row_margin 4.32
 set core_margin 1.08
 set halo 1.08
 

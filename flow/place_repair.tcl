@@ -41,6 +41,9 @@ set_case_analysis 0 [get_ports test_mode]
 # Legalize
 detailed_placement
 
+# Join the supply pins of the buffers that repair added, which came after the power grid's global connection
+global_connect
+
 # Drop placement regions once their cells are legal
 # check_placement fails on a region in this OpenROAD (a vector range error), and the cells have their places by now.
 set block [ord::get_db_block]

@@ -12,6 +12,33 @@ set core_ly [expr {[$core yMin] / double($dbu)}]
 set core_ux [expr {[$core xMax] / double($dbu)}]
 set core_uy [expr {[$core yMax] / double($dbu)}]
 
+# Place an SRAM on the site and row grid with its M4 pins on track
+# place_macro puts the pins on the M4 tracks, which leaves the SRAM between rows. Rows meet the same track offset every
+# eight rows, so the SRAM is raised to the first row that keeps it. place_macro refuses to move a macro twice, so that
+# move is made in the database.
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set track_pitch [[[ord::get_db_tech] findLayer M4] getPitchY]
+proc place_on_grid {name x y orient} {
+  upvar block block dbu dbu core core site_width site_width row_height row_height track_pitch track_pitch
+  set x_dbu [expr {[$core xMin] + $site_width * round(($x * $dbu - [$core xMin]) / double($site_width))}]
+  place_macro -macro_name $name -location [list [expr {$x_dbu / double($dbu)}] $y] -orientation $orient
+  set snapped [[[$block findInst $name] getBBox] yMin]
+  set row [expr {max(0, ($snapped - [$core yMin]) / $row_height)}]
+  for {set step 0} {$step < 8} {incr step} {
+    set y_dbu [expr {[$core yMin] + ($row + $step) * $row_height}]
+    if {($y_dbu - $snapped) % $track_pitch == 0} {
+      set inst [$block findInst $name]
+      $inst setPlacementStatus PLACED
+      $inst setLocation $x_dbu $y_dbu
+      $inst setPlacementStatus LOCKED
+      return
+    }
+  }
+  error "macros: no row keeps the M4 pins of $name on track"
+}
+
 # Find the SRAMs by master
 set by_master {}
 foreach inst [$block getInsts] {
@@ -64,7 +91,7 @@ set x [expr {$core_lx + ($core_ux - $core_lx - $row_width) / 2}]
 set position 0
 foreach name $far_names orient $far_row_orient {
   set width [expr {[[[$block findInst $name] getMaster] getWidth] / double($dbu)}]
-  place_macro -macro_name $name -location [list $x $core_ly] -orientation $orient
+  place_on_grid $name $x $core_ly $orient
   set x [expr {$x + $width + ($position % 2 == 0 ? $pair_channel : $pair_gap)}]
   incr position
 }
@@ -89,8 +116,8 @@ set far_top [expr {$core_ly + 84.0}]
 if {$y < $far_top + 2 * $halo} {
   error "macros: the port row at y = $y um meets the far row, which ends at $far_top um"
 }
-place_macro -macro_name [$west getName] -location [list [expr {$centre - $centre_channel / 2 - $width}] $y] -orientation [lindex $port_row_orient 0]
-place_macro -macro_name [$east getName] -location [list [expr {$centre + $centre_channel / 2}] $y] -orientation [lindex $port_row_orient 1]
+place_on_grid [$west getName] [expr {$centre - $centre_channel / 2 - $width}] $y [lindex $port_row_orient 0]
+place_on_grid [$east getName] [expr {$centre + $centre_channel / 2}] $y [lindex $port_row_orient 1]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -36,8 +36,9 @@ step lock signoff lock
 step function-tile signoff run signoff/l2c_tile.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/signoff-tile
 step function-cluster signoff run signoff/l2c_cluster.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/signoff-cluster
 
-# Build the tile through global placement
+# Build the tile through global placement and check its constraints, macros and supplies
 step tile-place make tile-place THREADS="$jobs"
+step check-place-bad make check-place-bad THREADS="$jobs"
 
 # Hold the placed tile to the floorplan and scan targets
 step check-floorplan make check-floorplan LEVEL=l2c_tile
@@ -45,6 +46,9 @@ step check-floorplan-bad make check-floorplan-bad
 
 # Judge the constraints before routing
 step early-tile signoff run signoff/l2c_tile.toml --early build/l2c_tile/3_place.odb -j "$jobs" --out build/ci/early-tile
+
+# Synthesize the cluster on the tile's views and judge its constraints
+step tile-views make tile-views THREADS="$jobs"
 step cluster-synth make cluster-synth THREADS="$jobs"
 step early-cluster signoff run signoff/l2c_cluster.toml --early build/l2c_cluster/1_synth.v -j "$jobs" --out build/ci/early-cluster
 
