@@ -14,3 +14,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 010,2026-12-21,l2c_cluster,place,-0.1,-0.1,9.6,0.0986,-,286522,49176,design rules repaired again after timing repair; 2 slews 0.2 ps over
 011,2026-12-21,l2c_tile,place,121.9,0.0,9.7,0.0990,-,19294,22182,scan ports given func budgets; worst path rst_l2_n to u_dir/ack_sharers
 011,2026-12-21,l2c_cluster,place,-1.9,-1.9,9.7,0.0996,-,286621,49265,spine RTL of 11:45 (40994 cells at synthesis); link 1 leg; 13 slews up to 31 ps over
+012,2026-12-21,l2c_tile,place,159.7,0.0,9.5,-,-,19286,22143,SRAMs snapped to the row and site grid; repair buffers joined to the supplies; placement check passes
+012,2026-12-21,l2c_cluster,place,-0.4,-0.4,9.7,-,-,286495,49027,tiles on the row grid (4.32 um south and north margins); die 976.752 x 384.480 um; placement check passes
