@@ -360,6 +360,11 @@ spine                       0 to 976.05            154.98 to
                                                    234.90
 ==========================  =====================  ============  ===========
 
+These figures come from the first tile outline. The outline fixed from the
+first synthesis is 232.416 x 144.72 um (run 001), and run 012 moved the tiles
+onto the cluster's row grid with south and north margins of 4.32 um, so the
+placed cluster is 976.752 x 384.48 um with the spine still 79.92 um tall.
+
 Here ``c`` is the column, 0 to 3. The tile pair of column ``c`` has its port
 centre at x = 122 + 244 c um, which is where its column slice sits.
 
