@@ -292,9 +292,9 @@ module l2c_cluster_tb;
     return sb.add(port, op, core, line);
   endfunction
 
-  // Build a working set of whole sets
+  // Build a working set of whole sets, with tags over the whole 25-bit range
   function automatic void working_set(int first_set, int sets, int lines_per_set, int hot);
-    int base = $urandom_range(32'h0010_0000);
+    int base = $urandom_range(32'h01FF_FFFF);
     lines_all.delete();
     lines_hot.delete();
     lines_order.delete();
@@ -366,6 +366,18 @@ module l2c_cluster_tb;
     cycles(40);
   endtask
 
+  // Miss from a port into an idle cluster, where the port's south bank has
+  // every buffer free and must take the fill
+  task automatic idle_miss(int port, int op, int line);
+    drain(3000);
+    cycles(30);
+    single(port, op, line);
+    if (sb.model.lines[line].bank != near_column(port)) begin
+      sb.fail($sformatf("miss of line %h from port %0d in an idle cluster went to bank %0d, expected bank %0d", line, port,
+                        sb.model.lines[line].bank, near_column(port)));
+    end
+  endtask
+
   // Fill every way of one set in a port's south bank, with lines from base upwards
   task automatic fill_set(int port, int op, int base, int set);
     int bank = near_column(port);
@@ -385,6 +397,12 @@ module l2c_cluster_tb;
         stop();
       end
     end
+  endtask
+
+  // Give a request time to be answered where a stall may rightly hold it
+  task automatic wait_answer(l2c_request item, int limit);
+    int start = sb.cycle;
+    while (!item.responded && sb.cycle - start < limit) cycles(1);
   endtask
 
   task automatic wait_synced(int limit);
@@ -739,6 +757,29 @@ module l2c_cluster_tb;
     end_run();
   endtask
 
+  // Poison the FILLs of one bank on different flits. Each line is installed
+  // invalid, so the next read misses and the line comes back clean through a
+  // fill buffer that held poison before.
+  task automatic poisoned_fills();
+    logic [3:0] masks[8] = '{4'b0100, 4'b0001, 4'b1000, 4'b0010, 4'b0110, 4'b1111, 4'b1001, 4'b0100};
+    int line;
+    for (int round = 0; round < 8; round++) begin
+      line = make_line(32'h01F0_0105 + round, 7 + round % 3);
+      sb.home.poison_line = line;
+      sb.home.poison_flits = masks[round];
+      if (round >= 6) sb.hold_credit[0][1] = 1;
+      void'(sb.add(1, round % 2 ? OP_READ_OWN : OP_READ, 8 + 2 * round, line));
+      if (round >= 6) begin
+        cycles(120);
+        sb.hold_credit[0][1] = 0;
+      end
+      drain(2000);
+      idle_miss(1, OP_READ, line);
+      single(1, OP_READ_OWN, line);
+    end
+    sb.note("ecc: poisoned FILLs installed invalid, their lines refilled clean");
+  endtask
+
   task automatic test_ecc();
     int bank;
     int line;
@@ -784,12 +825,7 @@ module l2c_cluster_tb;
     check_counters();
     sb.note("ecc: tag parity errors answered, scrubbed and refilled");
 
-    // poisoned FILL from the home
-    line = make_line(105, 7);
-    sb.home.poison_line = line;
-    sb.home.poison_flit = 2;
-    single(1, OP_READ, line);
-    single(1, OP_READ, line);
+    poisoned_fills();
     check_counters();
 
     // operations that a port does not take
@@ -869,7 +905,7 @@ module l2c_cluster_tb;
   task automatic dirty_set(int set, int lines_per_set, int stall);
     int lines[$];
     int held[$];
-    int base = $urandom_range(32'h0008_0000);
+    int base = $urandom_range(32'h01FF_FFFF);
     for (int index = 0; index < lines_per_set; index++) lines.push_back(make_line(base + 131 * index, set));
 
     // make every way dirty
@@ -944,10 +980,60 @@ module l2c_cluster_tb;
     sb.note($sformatf("dirty_evict: %0d of 3 FREQs reached the home ahead of the WB and were held", sb.home.held_for_write_back - held));
   endtask
 
+  // Evict dirty lines with high tag bits from one bank while the home holds
+  // each WBACK. A read and an INVAL of the victim must wait for the WBACK,
+  // and each miss must still find a victim buffer free in the south bank.
+  task automatic held_victims(int port, int set, int first_tag, int rounds);
+    int lines[$];
+    int victim;
+    int start;
+    l2c_request read;
+    l2c_request inval;
+    for (int index = 0; index < WAYS + rounds; index++) lines.push_back(make_line(first_tag - 977 * index, set));
+
+    // fill the set with dirty lines
+    for (int index = 0; index < WAYS; index++) idle_miss(port, OP_READ_OWN, lines[index]);
+
+    for (int round = 0; round < rounds; round++) begin
+      sb.home.hold_wback = 1;
+      idle_miss(port, OP_READ_OWN, lines[WAYS + round]);
+
+      // wait for the victim's write-back
+      victim = -1;
+      start = sb.cycle;
+      while (victim < 0) begin
+        foreach (lines[index]) begin
+          if (sb.model.lines.exists(lines[index]) && sb.model.lines[lines[index]].evicting) victim = lines[index];
+        end
+        if (victim >= 0) break;
+        if (sb.cycle - start > 400) begin
+          sb.fail($sformatf("no dirty victim left set %0d of bank %0d", set, near_column(port)));
+          stop();
+        end
+        cycles(1);
+      end
+
+      read = request((port + 1) % 4, OP_READ, victim);
+      inval = request(HOME_PORT, OP_INVAL, victim);
+      cycles(150);
+      if (read.responded || inval.responded) sb.fail($sformatf("line %h was searched while its WBACK was held", victim));
+      sb.home.hold_wback = 0;
+      drain(3000);
+
+      // a second WBACK for the freed victim entry must be dropped
+      cycles(30);
+      bogus(round % 2, KIND_WBACK, 1, sb.home.head_field(sb.victim_bank, sb.victim_index, sb.victim_epoch));
+      drain(3000);
+    end
+    sb.note($sformatf("dirty_evict: %0d victims from set %0d held for their WBACK, first tag %h", rounds, set, first_tag));
+  endtask
+
   task automatic test_dirty_evict();
     start_cluster();
     sb.home.latency = 8;
     clean_victim(50);
+    held_victims(2, 56, 32'h01FF_FFFF, 5);
+    held_victims(3, 57, $urandom_range(32'h01FF_FFFF), 3);
     inval_behind_wback(51);
     write_back_overtaken(52);
     dirty_set(9, 88, 600);
@@ -1083,6 +1169,65 @@ module l2c_cluster_tb;
                       sb.model.migrations, sb.model.evictions));
   endtask
 
+  // Leave a way invalid while a queued DATA or MIGRATE packet has still to
+  // read it, then migrate a line of the same set into the bank. The install
+  // must not take that way, because it needs no write-back and would land
+  // before the read.
+  task automatic pinned_ways();
+    for (int round = 0; round < 16; round++) begin
+      int port = round % 4;
+      int bank = near_column(port);
+      int far_port = (port + 2) % 4;
+      int set = 48 + round;
+      int base = 32'h01C0_0000 + 64 * round;
+      int ahead = 1 + round * 3 % 5;
+      int mover = make_line(base + 50, set);
+      int found[$];
+      int held[$];
+      l2c_request item;
+      cycles(40);
+      fill_set(port, OP_READ, base, set);
+      sb.model.lines_in_set(set, found);
+      foreach (found[index]) if (sb.model.lines[found[index]].bank == bank) held.push_back(found[index]);
+      held.shuffle();
+      idle_miss((port + 1) % 4, OP_READ, mover);
+      drain(3000);
+      cycles(30);
+
+      // Use up link 0's credits, the bank's buffer in the mesh stop and the
+      // tile's read-ahead with DATA packets, so that the next packet waits in
+      // the queue before its read.
+      sb.hold_credit[0][1] = 1;
+      for (int index = 1; index <= ahead; index++) begin
+        item = sb.add(port, OP_READ, 8 * port + 2 * (index % 3), held[index]);
+        wait_answer(item, 300);
+      end
+
+      // invalidate a line behind its own DATA, or migrate it out behind its DATA
+      if (round / 4 % 2 == 0) begin
+        item = sb.add(port, OP_READ, 8 * port + 6, held[0]);
+        wait_answer(item, 300);
+        item = request(HOME_PORT, OP_INVAL, held[0]);
+      end else begin
+        item = sb.add(far_port, OP_READ, 8 * far_port, held[0]);
+      end
+      wait_answer(item, 300);
+      cycles(20);
+
+      // migrate the mover in, with its DATA on link 1
+      item = sb.add(port, OP_READ, 8 * port + 1, mover);
+      wait_answer(item, 300);
+      cycles(100);
+      sb.hold_credit[0][1] = 0;
+      drain(3000);
+
+      // every line must read back
+      foreach (held[index]) single(port, OP_READ, held[index]);
+      single(port, OP_READ, mover);
+    end
+    sb.note($sformatf("migrate: installs beside ways with queued reads done, %0d migrations", sb.model.migrations));
+  endtask
+
   task automatic test_migrate();
     int line;
     int bank;
@@ -1141,6 +1286,7 @@ module l2c_cluster_tb;
     sb.home.latency = 2;
     migrate_then_miss();
     sb.home.latency = 4;
+    pinned_ways();
 
     // migrations while both links deliver batched fills
     working_set(30, 10, 40, 120);
@@ -1177,6 +1323,60 @@ module l2c_cluster_tb;
     sb.home.out[link].push(packet);
   endfunction
 
+  // Send FILLs that match no live entry of their bank, first while the bank
+  // waits for a FILL and then while the line waits for credits to leave as
+  // DATA. Every one is dropped whole and leaves the bank as it was.
+  task automatic stray_fills();
+    for (int round = 0; round < 8; round++) begin
+      int port = round % 4;
+      int core = 8 * port + 2 * (round / 4);
+      int line = make_line(32'h0150_0000 + 64 * round, 30 + round);
+      int earlier[2];
+      l2c_fill fill;
+      l2c_request item;
+      l2c_request hits[2];
+      for (int index = 0; index < 2; index++) begin
+        earlier[index] = make_line(32'h0150_0000 + 64 * round + index + 1, 30 + round);
+        idle_miss(port, OP_READ, earlier[index]);
+      end
+      drain(3000);
+      cycles(30);
+
+      // hold the FILL of a miss, and send one with the wrong epoch ahead of it
+      sb.home.hold_line = line;
+      item = sb.add(port, OP_READ, core, line);
+      wait_response(item);
+      while (!sb.model.fills[line].requested) cycles(1);
+      fill = sb.model.fills[line];
+      bogus(round % 2, KIND_FILL, 4, sb.home.head_field(fill.bank, fill.index, 1 - fill.epoch));
+
+      // use up link 0's credits and the bank's buffer in the mesh stop with two hits
+      sb.hold_credit[0][1] = 1;
+      foreach (earlier[index]) hits[index] = sb.add(port, OP_READ, core, earlier[index]);
+      foreach (hits[index]) wait_answer(hits[index], 300);
+      cycles(20 + 3 * (round % 4));
+      sb.home.hold_line = -1;
+      while (!sb.model.fills[line].arrived) cycles(1);
+
+      // one with another index and one with the wrong epoch while the line waits
+      bogus(1 - round % 2, KIND_FILL, 4, sb.home.head_field(fill.bank, (fill.index + 1 + round % 7) % ENTRIES, fill.epoch));
+      bogus(round % 2, KIND_FILL, 4, sb.home.head_field(fill.bank, fill.index, 1 - fill.epoch));
+      cycles(80);
+      sb.hold_credit[0][1] = 0;
+      drain(3000);
+
+      // a copy of the FILL after its entry was freed
+      cycles(30);
+      bogus(round % 2, KIND_FILL, 4, sb.home.head_field(fill.bank, fill.index, fill.epoch));
+      drain(3000);
+
+      // read every line back from the bank
+      single(port, OP_READ, line);
+      foreach (earlier[index]) single(port, OP_READ, earlier[index]);
+    end
+    sb.note($sformatf("ahb: %0d stray FILLs dropped around live fills", sb.drops_sent));
+  endtask
+
   task automatic test_ahb();
     logic [31:0] value;
     int line;
@@ -1212,6 +1412,7 @@ module l2c_cluster_tb;
     bogus(0, KIND_WBACK, 1, 10'h03B);
     bogus(1, KIND_FREQ, 1, 10'h050);
     drain(2000);
+    stray_fills();
     check_counters();
     reg_write(REG_CE_COUNT + 12'h10, 32'h0);
     reg_write(REG_CE_COUNT + 12'h0C, 32'h1234_5678);

@@ -116,12 +116,13 @@ package l2c_tb_pkg;
     l2c_queue #(l2c_packet) out[2];
     int latency = 4;
     bit hold_all;
+    bit hold_wback;
     int hold_line = -1;
     bit hold_sync;
     bit sync_owed;
     int next_link;
     int poison_line = -1;
-    int poison_flit;
+    logic [3:0] poison_flits;
 
     // INVALs that the cluster has taken and not answered, and write-backs
     // owed by INVALs answered with wb = 1, by line
@@ -197,7 +198,7 @@ package l2c_tb_pkg;
                                            data[128*index +: 128]));
         end
         if (item.line == poison_line) begin
-          packet.flits[poison_flit][143] = 1;
+          foreach (packet.flits[index]) packet.flits[index][143] = poison_flits[index];
           poison_line = -1;
         end
       end else begin
@@ -218,7 +219,8 @@ package l2c_tb_pkg;
 
     function bit held(l2c_home_item item);
       if (item.rule_held && !blocked(item)) item.rule_held = 0;
-      return hold_all || (item.kind == KIND_FILL && item.line == hold_line) || item.rule_held;
+      return hold_all || (item.kind == KIND_FILL && item.line == hold_line) || (item.kind == KIND_WBACK && hold_wback) ||
+             item.rule_held;
     endfunction
 
     function void open_lines(ref int found[$]);
@@ -311,6 +313,11 @@ package l2c_tb_pkg;
     int entry_line[ENTRIES];
     int grid_origin;
 
+    // victim entry of the last eviction
+    int victim_bank;
+    int victim_index;
+    int victim_epoch;
+
     // port behaviour
     int valid_percent[PORTS];
     int rotate_percent[PORTS];
@@ -335,6 +342,7 @@ package l2c_tb_pkg;
     int drops_sent;
     int cut_packets;
     int waited_for_write_back;
+
     int inval_waited_for_victim;
     int asked_again;
 
@@ -555,6 +563,9 @@ package l2c_tb_pkg;
       if (payload[40]) begin
         if (packet.flits[0][131:128] != {payload[39], payload[38:36]}) fail("WB aux does not match its transit index and epoch");
         claim(index, line, "WB");
+        victim_bank = bank;
+        victim_index = index;
+        victim_epoch = epoch;
         home.request_wback(cycle, line, bank, index, epoch, generation);
       end
     endfunction

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-work=build/bench
+work=${BENCH_WORK:-build/bench}
 jobs=3
 mkdir -p "$work/logs"
 

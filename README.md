@@ -1,0 +1,79 @@
+# Gibbsite-L2C
+
+Gibbsite-L2C is one L2 cache cluster of a 32-core server processor, in ASAP7
+at 850 MHz. It holds eight bank tiles (`l2c_tile`, one hardened partition
+placed eight times, the north row mirrored) and a spine with the search hub,
+the mesh stop and an AHB-Lite register block (`l2c_cluster`). Four L1 miss
+units and the home directory send requests to the hub, which broadcasts each
+one to every bank in a six-cycle search slot; the bank that holds the line
+streams it to the core over the chip mesh, and lines migrate towards the cores
+that use them. The cluster holds 256 KB in 96 SRAM macros.
+
+![Placed cluster, run 012](runs/012_row_grid_cluster.png)
+
+## Targets and results
+
+Every figure below comes from the run named beside it; `runs/runs.csv` has
+them all. Placement timing is at the slow corner with ideal clocks, scan
+flops, clock gates, 5% derates and the uncertainty in. Nothing below is
+signed off yet: only `signoff run` giving SIGNOFF PASS is.
+
+| target | specification | result | run |
+|---|---|---|---|
+| clock `clk_l2` | 1176 ps (850 MHz), worst slack no worse than -59 ps when placed | tile WNS +159.7 ps, cluster WNS -0.4 ps | 012 |
+| search slot | at most 6 cycles | `FIGURE slot_cycles` 6.047 (missed, see Open items) | bench `+test=workload` |
+| line stream | 4 cycles | `FIGURE line_cycles` 4 | bench `+test=workload` |
+| mesh link | 1 flit a cycle | `FIGURE flit_cycles` 1.000 | bench `+test=workload` |
+| placed cells | about 224,000 | 226,171 (8 x 22,143 + 49,027) with `BANKS` = 8 | 012 |
+| tile utilization | 56% at the start | 55.9% | 001 |
+| SRAM macros | 96 | 96 | 012 |
+| SLVT share | at most 25% | tile 4.5%, spine 2.5% | 012 |
+
+## Test command
+
+```
+make ci
+```
+
+It runs, from a clean checkout, in about 15 minutes: `signoff lock`;
+`signoff run --only lock,design,bench,mutants` at both levels; the tile flow
+through global placement, which ends in a placement check that fails on an
+unconstrained port or endpoint, a constraint that matches nothing, an illegal
+macro or an unconnected supply; that check on nine bad inputs, each of which
+it must reject (`make check-place-bad`); the floorplan check on the placed
+tile and on a bad settings file (`make check-floorplan-bad`); the tile's
+views; and `signoff run --early` on the placed tile and on the synthesized
+cluster. `.ci/run` calls it, and its last line counts the steps passed and
+failed.
+
+Other targets: `make bench` runs the eleven bench runs outside signoff,
+`make model` runs both protocol models (about three minutes), and
+`make tile-place` and `make cluster-place` run the flow through global
+placement (`flow/flow.mk`).
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off, and
+Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus Verilog and
+KLayout, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+The protocol models need Debian's `rumur` package and a C compiler.
+
+## Status
+
+Closed: the interface specification and the plan; the protocol models, whose
+nine findings are in the specification; the RTL at full size, which passes
+every bench run; both levels placed at 850 MHz.
+
+Open items stand in `signoff/pending` with their figures. Not yet built:
+scan chain stitching, clock trees, routing, GDS and the whole sign-off run
+(`make signoff`), and the ECO revision.
+
+## Documents
+
+| document | contents |
+|---|---|
+| `doc/interface.rst` | ports, formats, register map and behaviour of both levels |
+| `doc/plan.rst` | units, slot, budgets, floorplan, clocks, power plan |
+| `doc/design_review.rst` | review findings with the test or run that covers each |
+| `doc/protocol_models.rst` | the Murphi models and what they found |
+| `runs/` | the runs table and a record of each run that decided something |
