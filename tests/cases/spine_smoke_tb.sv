@@ -779,7 +779,7 @@ module spine_smoke_tb;
 
     // Send the INVAL at slot phase 0 and start the FILL four cycles later, so
     // that its tail reaches bank 1 two cycles after the INVAL's lookup and
-    // just before the combine. A lead of 3 to 5 cycles lands in that window.
+    // just before the combine. Sending it 3 to 5 cycles early lands in that window.
     while (dut.u_search_hub.phase != 3'd0) begin
       @(negedge clk_l2);
     end
