@@ -83,24 +83,71 @@ tile-floorplan: $(TILE)/2_floorplan.odb
 $(TILE)/3_1_global.odb: $(TILE)/2_floorplan.odb flow/place_global.tcl constraints/l2c_tile.func.sdc constraints/l2c_tile.common.sdc $(TILE_FLOORPLAN_DEPS)
 	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/3_1_global.log flow/place_global.tcl
 
-$(TILE)/3_place.odb: $(TILE)/3_1_global.odb flow/place_repair.tcl
+$(TILE)/3_2_stitch.odb: $(TILE)/3_1_global.odb flow/scan_stitch.tcl $(TILE_FLOORPLAN_DEPS)
+	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/3_2_stitch.log flow/scan_stitch.tcl
+
+$(TILE)/3_place.odb: $(TILE)/3_2_stitch.odb flow/place_repair.tcl
 	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/3_2_repair.log flow/place_repair.tcl
+
+# Stream a level's DEF to GDS with the kit's cells, reading LEFs from a run-time copy of the kit's layer file
+KIT_LEFS = $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram_256x64.lef \
+	$(KIT)/lef/fakeram7_64x256.lef
+KIT_GDS = $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds \
+	$(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# The kit has no GDS for the SRAM models, so their cells stay empty in the stream.
+define stream
+	cp $(KIT)/lef/asap7_tech_1x_201209.lef $(1)/klayout_tech.lef
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt --output $(1)/klayout.lyt \
+		--lef-files $(1)/klayout_tech.lef $(KIT_LEFS) $(3) --reference-dir $(1)
+	cd $(1) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(2) -rd in_def=6_final.def \
+		-rd in_files="$(KIT_GDS) $(4)" -rd seal_file="" -rd out_file=6_final.gds -rd tech_file=klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > logs/6_gds.log 2>&1 || (tail -20 logs/6_gds.log; false)
+	@grep -E "ERROR|Error" $(1)/logs/6_gds.log && exit 1 || true
+endef
+
+# Tile clock tree, routing and layout, repaired at both corners
+TILE_LATE_ENV = $(TILE_ENV) CORNERS="SS FF"
+
+$(TILE)/4_1_tree.odb: $(TILE)/3_place.odb flow/cts.tcl flow/scan_order.tcl $(TILE_SETTINGS)
+	$(TILE_LATE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/4_1_tree.log flow/cts.tcl
+
+$(TILE)/4_cts.odb: $(TILE)/4_1_tree.odb flow/cts_repair.tcl
+	$(TILE_LATE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/4_2_repair.log flow/cts_repair.tcl
+
+$(TILE)/5_1_grt.odb: $(TILE)/4_cts.odb flow/route_global.tcl
+	$(TILE_LATE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/5_1_grt.log flow/route_global.tcl
+
+$(TILE)/5_2_route.odb: $(TILE)/5_1_grt.odb flow/route_detail.tcl
+	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/5_2_route.log flow/route_detail.tcl
+
+$(TILE)/6_final.odb: $(TILE)/5_2_route.odb flow/final.tcl
+	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/6_final.log flow/final.tcl
+
+$(TILE)/6_final.gds: $(TILE)/6_final.odb
+	$(call stream,$(TILE),l2c_tile,)
+
+tile-route: $(TILE)/5_2_route.odb
+tile-final: $(TILE)/6_final.gds
 
 # Check the placed tile's constraints, macros and supplies on every run
 tile-place: $(TILE)/3_place.odb
 	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/3_3_check.log flow/check_place.tcl
 
 # Tile views, one corner a session
+# CI writes them from the placed tile (VIEW_STAGE=3_place) to synthesize and judge the cluster early.
+VIEW_STAGE ?= 6_final
 TILE_VIEWS := $(TILE)
 
-$(TILE)/l2c_tile.lef $(TILE)/l2c_tile_slow.lib: $(TILE)/3_place.odb flow/tile_views.tcl constraints/l2c_tile.func.sdc
-	$(TILE_ENV) CORNER=SS L2C_TIMING_VIEW=1 $(OPENROAD_RUN) -log $(TILE)/logs/4_views_slow.log flow/tile_views.tcl
+$(TILE)/l2c_tile.lef $(TILE)/l2c_tile_slow.lib: $(TILE)/$(VIEW_STAGE).odb flow/tile_views.tcl constraints/l2c_tile.func.sdc
+	$(TILE_ENV) VIEW_STAGE=$(VIEW_STAGE) CORNER=SS L2C_TIMING_VIEW=1 $(OPENROAD_RUN) -log $(TILE)/logs/4_views_slow.log flow/tile_views.tcl
 
-$(TILE)/l2c_tile_typical.lib: $(TILE)/3_place.odb flow/tile_views.tcl constraints/l2c_tile.func.sdc
-	$(TILE_ENV) CORNER=TT L2C_TIMING_VIEW=1 $(OPENROAD_RUN) -log $(TILE)/logs/4_views_typical.log flow/tile_views.tcl
+$(TILE)/l2c_tile_typical.lib: $(TILE)/$(VIEW_STAGE).odb flow/tile_views.tcl constraints/l2c_tile.func.sdc
+	$(TILE_ENV) VIEW_STAGE=$(VIEW_STAGE) CORNER=TT L2C_TIMING_VIEW=1 $(OPENROAD_RUN) -log $(TILE)/logs/4_views_typical.log flow/tile_views.tcl
 
-$(TILE)/l2c_tile_fast.lib: $(TILE)/3_place.odb flow/tile_views.tcl constraints/l2c_tile.func.sdc
-	$(TILE_ENV) CORNER=FF L2C_TIMING_VIEW=1 $(OPENROAD_RUN) -log $(TILE)/logs/4_views_fast.log flow/tile_views.tcl
+$(TILE)/l2c_tile_fast.lib: $(TILE)/$(VIEW_STAGE).odb flow/tile_views.tcl constraints/l2c_tile.func.sdc
+	$(TILE_ENV) VIEW_STAGE=$(VIEW_STAGE) CORNER=FF L2C_TIMING_VIEW=1 $(OPENROAD_RUN) -log $(TILE)/logs/4_views_fast.log flow/tile_views.tcl
 
 tile-views: $(TILE)/l2c_tile.lef $(TILE)/l2c_tile_slow.lib $(TILE)/l2c_tile_typical.lib $(TILE)/l2c_tile_fast.lib
 
@@ -129,7 +176,10 @@ cluster-floorplan: $(CLUSTER)/2_floorplan.odb
 $(CLUSTER)/3_1_global.odb: $(CLUSTER)/2_floorplan.odb flow/place_global.tcl constraints/l2c_cluster.func.sdc constraints/l2c_cluster.common.sdc $(CLUSTER_DEPS)
 	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/3_1_global.log flow/place_global.tcl
 
-$(CLUSTER)/3_place.odb: $(CLUSTER)/3_1_global.odb flow/place_repair.tcl
+$(CLUSTER)/3_2_stitch.odb: $(CLUSTER)/3_1_global.odb flow/scan_stitch.tcl $(CLUSTER_DEPS)
+	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/3_2_stitch.log flow/scan_stitch.tcl
+
+$(CLUSTER)/3_place.odb: $(CLUSTER)/3_2_stitch.odb flow/place_repair.tcl
 	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/3_2_repair.log flow/place_repair.tcl
 
 cluster-place: $(CLUSTER)/3_place.odb

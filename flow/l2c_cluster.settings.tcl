@@ -36,3 +36,20 @@ set scan_exempt {u_reset_tree/u_*sync.first_stage* u_reset_tree/u_*sync.second_s
 # The spine's long buses and link 1's legs are planned on M4 and M6, so their wires are estimated on M4 and M5.
 set place_density 0.60
 set signal_layers {M4 M5}
+
+# Scan chains
+# The spine's four chains take the ports above the tiles' chains, stitched after global placement in serpentine bands.
+set banks [expr {[info exists ::env(BANKS)] ? $::env(BANKS) : 8}]
+set scan_ports [list [expr {4 * $banks}] [expr {4 * $banks + 1}] [expr {4 * $banks + 2}] [expr {4 * $banks + 3}]]
+set scan_band 2.7
+
+# Clock tree
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_options {}
+# The cluster has no SRAMs of its own.
+set sram_clock_root ""
+set hold_margin 10
+
+# Routing
+set routing_adjustment 0.25

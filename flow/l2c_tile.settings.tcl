@@ -33,3 +33,22 @@ set scan_exempt {}
 
 # Placement
 set place_density 0.68
+
+# Scan chains
+# Four chains start at scan_in[0..3], stitched after global placement in serpentine bands of ten rows.
+set scan_ports {0 1 2 3}
+set scan_band 2.7
+
+# Clock tree
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_options {}
+# The SRAMs are clocked from the port through their own trunk.
+set sram_clock_port clk_l2
+set sram_clock_root BUFx12_ASAP7_75t_L
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+# Hold is repaired 10 ps past zero, because flat timing reads a tile's hold some picoseconds worse than the tile alone.
+set hold_margin 10
+
+# Routing
+set routing_adjustment 0.25

@@ -6,7 +6,7 @@ set design $::env(DESIGN)
 set out $::env(OUT_DIR)
 set reports $out/reports
 file mkdir $reports
-read_db $out/3_1_global.odb
+read_db $out/3_2_stitch.odb
 read_sdc constraints/$design.func.sdc
 
 # Free scan_en, which sign-off holds per mode, so that its net to every scan flop is buffered like any other

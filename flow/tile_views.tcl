@@ -4,13 +4,20 @@ source flow/platform.tcl
 source $::env(SETTINGS)
 set out $::env(OUT_DIR)
 set role [dict get {SS slow TT typical FF fast} $corner]
-read_db $out/3_place.odb
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
+read_db $out/$stage.odb
 
-# The SDC leaves out the port drivers for this session
-read_sdc constraints/l2c_tile.func.sdc
-source $kit/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# Time the built tree on extracted wires, or the placed tile on estimated ones, with the SDC leaving out the port drivers
+if {$stage eq "6_final"} {
+  read_spef $out/6_final.spef
+  set ::clock_tree_built 1
+  read_sdc constraints/l2c_tile.func.sdc
+} else {
+  read_sdc constraints/l2c_tile.func.sdc
+  source $kit/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # Write the abstract once, from the slow session
 if {$role eq "slow"} {

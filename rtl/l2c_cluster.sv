@@ -193,8 +193,8 @@ module l2c_cluster
   logic [31:0]                          hrdata_next;
   logic                                 hresp_next;
 
-  // Leave the scan outputs low until the chains are stitched
-  assign scan_out = '0;
+  // Leave the spine's scan outputs low until its chains are stitched
+  assign scan_out[4*BANKS+:4] = '0;
 
   l2c_reset_tree #(
     .BANKS(BANKS)
@@ -498,7 +498,7 @@ module l2c_cluster
       .scan_en(scan_en),
       .test_mode(test_mode),
       .scan_in(scan_in[4*unit+:4]),
-      .scan_out(),
+      .scan_out(scan_out[4*unit+:4]),
       .bcast_slot(bcast_slot[unit]),
       .bcast_valid(bcast_valid[unit]),
       .bcast_op(bcast_op[unit]),

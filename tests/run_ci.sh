@@ -36,6 +36,10 @@ step lock signoff lock
 step function-tile signoff run signoff/l2c_tile.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/signoff-tile
 step function-cluster signoff run signoff/l2c_cluster.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/signoff-cluster
 
+# Measure line and branch coverage of the RTL over every bench run
+step coverage tests/coverage.sh
+step coverage-bad tests/cases/run_coverage_bad.sh
+
 # Build the tile through global placement and check its constraints, macros and supplies
 step tile-place make tile-place THREADS="$jobs"
 step check-place-bad make check-place-bad THREADS="$jobs"
@@ -48,7 +52,7 @@ step check-floorplan-bad make check-floorplan-bad
 step early-tile signoff run signoff/l2c_tile.toml --early build/l2c_tile/3_place.odb -j "$jobs" --out build/ci/early-tile
 
 # Synthesize the cluster on the tile's views and judge its constraints
-step tile-views make tile-views THREADS="$jobs"
+step tile-views make tile-views VIEW_STAGE=3_place THREADS="$jobs"
 step cluster-synth make cluster-synth THREADS="$jobs"
 step early-cluster signoff run signoff/l2c_cluster.toml --early build/l2c_cluster/1_synth.v -j "$jobs" --out build/ci/early-cluster
 

@@ -1,0 +1,44 @@
+# Global route
+
+source flow/platform.tcl
+source $::env(SETTINGS)
+set design $::env(DESIGN)
+set out $::env(OUT_DIR)
+set reports $out/reports
+read_db $out/4_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+unset_case_analysis [get_ports scan_en]
+source $kit/setRC.tcl
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4*}]
+
+# Route on M2 up to the level's top layer, clocks from M4
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer $routing_adjustment
+global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+# Repair on the global routes, then route the changes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+
+# Repair antennas by the technology's rules
+repair_antennas
+check_antennas
+
+# Report
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $reports/5_1_grt.setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 1 > $reports/5_1_grt.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_grt.drv.rpt
+puts [format "grt: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_design_area
+
+write_db $out/5_1_grt.odb
