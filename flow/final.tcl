@@ -17,6 +17,10 @@ write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $out/6_final.v
 
+# Write the chains as routed
+set block [ord::get_db_block]
+source flow/scan_trace.tcl
+
 # Extract and time at the slow corner
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $out/6_final.spef

@@ -83,7 +83,7 @@ tile-floorplan: $(TILE)/2_floorplan.odb
 $(TILE)/3_1_global.odb: $(TILE)/2_floorplan.odb flow/place_global.tcl constraints/l2c_tile.func.sdc constraints/l2c_tile.common.sdc $(TILE_FLOORPLAN_DEPS)
 	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/3_1_global.log flow/place_global.tcl
 
-$(TILE)/3_2_stitch.odb: $(TILE)/3_1_global.odb flow/scan_stitch.tcl $(TILE_FLOORPLAN_DEPS)
+$(TILE)/3_2_stitch.odb: $(TILE)/3_1_global.odb flow/scan_stitch.tcl flow/scan_clock.tcl $(TILE_FLOORPLAN_DEPS)
 	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/3_2_stitch.log flow/scan_stitch.tcl
 
 $(TILE)/3_place.odb: $(TILE)/3_2_stitch.odb flow/place_repair.tcl
@@ -122,7 +122,7 @@ $(TILE)/5_1_grt.odb: $(TILE)/4_cts.odb flow/route_global.tcl
 $(TILE)/5_2_route.odb: $(TILE)/5_1_grt.odb flow/route_detail.tcl
 	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/5_2_route.log flow/route_detail.tcl
 
-$(TILE)/6_final.odb: $(TILE)/5_2_route.odb flow/final.tcl
+$(TILE)/6_final.odb: $(TILE)/5_2_route.odb flow/final.tcl flow/scan_trace.tcl
 	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/6_final.log flow/final.tcl
 
 $(TILE)/6_final.gds: $(TILE)/6_final.odb
@@ -172,15 +172,44 @@ $(CLUSTER)/2_floorplan.odb: $(CLUSTER)/2_4_pins.odb flow/cluster_pdn.tcl $(CLUST
 
 cluster-floorplan: $(CLUSTER)/2_floorplan.odb
 
+# Supply sources at the bumps, which signoff/l2c_cluster.power.toml must equal
+$(CLUSTER)/power.toml: $(CLUSTER)/2_floorplan.odb flow/bumps.tcl $(CLUSTER_SETTINGS)
+	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/2_6_bumps.log flow/bumps.tcl
+
 # Cluster placement
 $(CLUSTER)/3_1_global.odb: $(CLUSTER)/2_floorplan.odb flow/place_global.tcl constraints/l2c_cluster.func.sdc constraints/l2c_cluster.common.sdc $(CLUSTER_DEPS)
 	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/3_1_global.log flow/place_global.tcl
 
-$(CLUSTER)/3_2_stitch.odb: $(CLUSTER)/3_1_global.odb flow/scan_stitch.tcl $(CLUSTER_DEPS)
+$(CLUSTER)/3_2_stitch.odb: $(CLUSTER)/3_1_global.odb flow/scan_stitch.tcl flow/scan_clock.tcl $(CLUSTER_DEPS)
 	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/3_2_stitch.log flow/scan_stitch.tcl
 
 $(CLUSTER)/3_place.odb: $(CLUSTER)/3_2_stitch.odb flow/place_repair.tcl
 	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/3_2_repair.log flow/place_repair.tcl
+
+# Cluster clock trees, routing and layout, on the tile's routed views at both corners
+CLUSTER_LATE_ENV = $(CLUSTER_ENV) CORNERS="SS FF"
+CLUSTER_LATE_DEPS := $(CLUSTER_SETTINGS) $(TILE)/l2c_tile.lef $(TILE)/l2c_tile_slow.lib $(TILE)/l2c_tile_fast.lib
+
+$(CLUSTER)/4_1_tree.odb: $(CLUSTER)/3_place.odb flow/cts.tcl flow/scan_order.tcl $(CLUSTER_LATE_DEPS)
+	$(CLUSTER_LATE_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/4_1_tree.log flow/cts.tcl
+
+$(CLUSTER)/4_cts.odb: $(CLUSTER)/4_1_tree.odb flow/cts_repair.tcl
+	$(CLUSTER_LATE_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/4_2_repair.log flow/cts_repair.tcl
+
+$(CLUSTER)/5_1_grt.odb: $(CLUSTER)/4_cts.odb flow/route_global.tcl
+	$(CLUSTER_LATE_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/5_1_grt.log flow/route_global.tcl
+
+$(CLUSTER)/5_2_route.odb: $(CLUSTER)/5_1_grt.odb flow/route_detail.tcl
+	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/5_2_route.log flow/route_detail.tcl
+
+$(CLUSTER)/6_final.odb: $(CLUSTER)/5_2_route.odb flow/final.tcl flow/scan_trace.tcl
+	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/6_final.log flow/final.tcl
+
+$(CLUSTER)/6_final.gds: $(CLUSTER)/6_final.odb $(TILE)/6_final.gds
+	$(call stream,$(CLUSTER),l2c_cluster,$(abspath $(TILE)/l2c_tile.lef),$(abspath $(TILE)/6_final.gds))
+
+cluster-route: $(CLUSTER)/5_2_route.odb
+cluster-final: $(CLUSTER)/6_final.gds
 
 cluster-place: $(CLUSTER)/3_place.odb
 	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/3_3_check.log flow/check_place.tcl

@@ -46,10 +46,18 @@ set scan_band 2.7
 # Clock tree
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_options {}
+# The trunk takes the tree builder's non-default rule (double spacing), because it runs several hundred microns along the spine.
+set cts_options {-apply_ndr root_only}
 # The cluster has no SRAMs of its own.
 set sram_clock_root ""
 set hold_margin 10
 
 # Routing
 set routing_adjustment 0.25
+
+# Bumps
+# Fourteen columns by six rows of VDD bumps, with VSS bumps between them along each row, fed under a 10 um pad.
+set bump_layer M9
+set bump_columns 14
+set bump_rows 6
+set bump_pad 10.0

@@ -14,14 +14,13 @@ dict for {clock pins} [::clock_arrival::latencies] {
 # Read the placed chains
 set chains {}
 set chain_clock {}
-set handle [open $out/scan_chains.tsv]
+set handle [open $out/scan_chains_placed.tsv]
 gets $handle
 while {[gets $handle line] >= 0} {
   lassign [split $line "\t"] chain position name clock
   dict lappend chains $chain $name
   dict set chain_clock $chain $clock
 }
-close $handle
 
 # Find the pin or port that a net feeds towards scan_out
 proc chain_output {port last_net} {
@@ -40,8 +39,6 @@ proc chain_output {port last_net} {
   error "scan: scan_out\[$port\] is not fed from its chain's last flop"
 }
 
-set handle [open $out/scan_chains.tsv w]
-puts $handle "chain\tposition\tinstance\tclock"
 dict for {port names} $chains {
   set insts {}
   set keyed {}
@@ -90,7 +87,6 @@ dict for {port names} $chains {
     $si disconnect
     $si connect $previous
     set previous [[$inst findITerm QN] getNet]
-    puts $handle "$port\t$position\t[$inst getName]\t[dict get $chain_clock $port]"
     incr position
   }
 
@@ -100,4 +96,3 @@ dict for {port names} $chains {
   set spread [expr {([lindex $ranked 0 1] - [lindex $ranked end 1]) * 1e12}]
   puts [format "scan: chain %s ordered by arrival, %d flops, %.0f ps from first to last" $port $position $spread]
 }
-close $handle

@@ -8,35 +8,7 @@ read_db $out/3_1_global.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Find the clock port behind a clock pin, through clock gates and buffers
-proc clock_source {net} {
-  global clock_of
-  set name [$net getName]
-  if {[info exists clock_of($name)]} {
-    return $clock_of($name)
-  }
-  set source ""
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      set source [$bterm getName]
-    }
-  }
-  if {$source eq ""} {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      foreach pin {CLK A} {
-        set input [$inst findITerm $pin]
-        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-          set source [clock_source [$input getNet]]
-          break
-        }
-      }
-    }
-  }
-  set clock_of($name) $source
-  return $source
-}
+source flow/scan_clock.tcl
 
 # Collect the scan flops by clock
 set domains {}
@@ -157,7 +129,7 @@ proc output_net {inst} {
 }
 
 # Stitch SI to the previous flop's QN, and the last QN to the port
-set chain_file [open $out/scan_chains.tsv w]
+set chain_file [open $out/scan_chains_placed.tsv w]
 puts $chain_file "chain\tposition\tinstance\tclock"
 foreach entry $chains {
   lassign $entry port clock order
