@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 BANKS ?= 8
 
-.PHONY: all ci bench model lock early signoff-function clean-signoff
+.PHONY: all ci bench model lock early signoff signoff-function clean-signoff
 
 all: ci
 
@@ -23,6 +23,10 @@ model:
 # Compare the locked limits
 lock:
 	signoff lock
+
+# Build both levels to GDS, sign them off and run the project's own checks
+signoff:
+	tests/run_signoff.sh
 
 # Judge the function group at both levels
 signoff-function:

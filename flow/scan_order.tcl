@@ -22,21 +22,17 @@ while {[gets $handle line] >= 0} {
   dict set chain_clock $chain $clock
 }
 
-# Find the pin or port that a net feeds towards scan_out
-proc chain_output {port last_net} {
+# Find the port buffer's input, or the port itself, that the chain's last flop feeds
+# Only the buffer that drives the port is moved, because repair buffers between it and the last flop can also feed
+# functional logic.
+proc chain_output {port} {
   global block
   set bterm [$block findBTerm "scan_out\[$port\]"]
-  if {[$bterm getNet] eq $last_net} {
-    return [list bterm $bterm]
-  }
   set driver [[$bterm getNet] getFirstOutput]
-  if {$driver ne "NULL"} {
-    set input [[$driver getInst] findITerm A]
-    if {$input ne "NULL" && [$input getNet] eq $last_net} {
-      return [list iterm $input]
-    }
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return [list iterm [[$driver getInst] findITerm A]]
   }
-  error "scan: scan_out\[$port\] is not fed from its chain's last flop"
+  return [list bterm $bterm]
 }
 
 dict for {port names} $chains {
@@ -78,7 +74,7 @@ dict for {port names} $chains {
   # Restitch
   set first_si [[lindex $insts 0] findITerm SI]
   set input_net [$first_si getNet]
-  set output [chain_output $port [[[lindex $insts end] findITerm QN] getNet]]
+  set output [chain_output $port]
   set previous $input_net
   set position 0
   foreach entry $ranked {

@@ -32,13 +32,9 @@ mkdir -p build/ci
 # Compare the locked limits
 step lock signoff lock
 
-# Judge the sources, the bench and the mutants at both levels
-step function-tile signoff run signoff/l2c_tile.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/signoff-tile
-step function-cluster signoff run signoff/l2c_cluster.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/signoff-cluster
-
-# Measure line and branch coverage of the RTL over every bench run
-step coverage tests/coverage.sh
-step coverage-bad tests/cases/run_coverage_bad.sh
+# Judge the sources, the bench, coverage and the mutants at both levels
+step function-tile signoff run signoff/l2c_tile.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/signoff-tile
+step function-cluster signoff run signoff/l2c_cluster.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/signoff-cluster
 
 # Build the tile through global placement and check its constraints, macros and supplies
 step tile-place make tile-place THREADS="$jobs"

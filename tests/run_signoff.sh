@@ -1,0 +1,53 @@
+#!/bin/bash
+# Build and sign off both levels
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+logs=build/signoff-logs
+passed=0
+failed=0
+failures=()
+mkdir -p "$logs"
+
+step() {
+  local name=$1
+  shift
+  echo "signoff: $name: $*"
+  local start=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "signoff: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "signoff: $name FAILED in $((SECONDS - start)) s; last lines of $logs/$name.log:"
+    tail -n 15 "$logs/$name.log" | sed 's/^/    /'
+  fi
+  grep -h '^SIGNOFF ' "$logs/$name.log" | tail -n 1 | sed 's/^/    /'
+}
+
+# Build the tile to GDS and write its views, one corner a session
+step tile-build make tile-final tile-views THREADS="$threads"
+
+# Sign off the tile, whose report the cluster's levels check reads
+step tile-signoff signoff run signoff/l2c_tile.toml -j "$threads"
+
+# Build the cluster on the tile's views, and its supply sources
+step cluster-build make cluster-final build/l2c_cluster/power.toml THREADS="$threads"
+step cluster-signoff signoff run signoff/l2c_cluster.toml -j "$threads"
+
+# Run the project's own checks on the signed-off layouts
+step scan-tile tests/scan/run_scan_flush.sh l2c_tile
+step scan-cluster tests/scan/run_scan_flush.sh l2c_cluster
+step reset-tile tests/reset/run_reset_x.sh l2c_tile
+step reset-cluster tests/reset/run_reset_x.sh l2c_cluster
+step flat-timing tests/check_flat_timing.sh
+step skew tests/check_skew.sh
+step utilization tests/check_utilization.sh
+step slvt tests/check_slvt.sh
+
+echo "signoff: failed steps: ${failures[*]:-none}"
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -36,17 +36,15 @@ make ci
 ```
 
 It runs, from a clean checkout, in about 15 minutes: `signoff lock`;
-`signoff run --only lock,design,bench,mutants` at both levels; the tile flow
+`signoff run --only lock,design,bench,coverage,mutants` at both levels; the tile flow
 through global placement, which ends in a placement check that fails on an
 unconstrained port or endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply; that check on nine bad inputs, each of which
 it must reject (`make check-place-bad`); the floorplan check on the placed
 tile and on a bad settings file (`make check-floorplan-bad`); the tile's
 views; and `signoff run --early` on the placed tile and on the synthesized
-cluster; and line and branch coverage of the RTL over every bench run,
-which must reach 90% of each (`tests/coverage.sh`), with its check run on
-nine faulty inputs (`tests/cases/run_coverage_bad.sh`). `.ci/run` calls it,
-and its last line counts the steps passed and failed.
+cluster. `.ci/run` calls it, and its last line counts the steps passed and
+failed.
 
 Other targets: `make bench` runs the eleven bench runs outside signoff,
 `make model` runs both protocol models (about three minutes), and
@@ -55,27 +53,9 @@ placement (`flow/flow.mk`).
 
 ## Code coverage
 
-`tests/coverage.sh` builds the testbench with Verilator line coverage, runs
-every bench run listed in `designs/l2c_cluster.json`, three at a time, merges
-them and counts the lines and branches of the RTL under `rtl/`. It fails
-unless both totals reach 90%, and also when a run fails or a figure can't be
-read. It takes about 40 s. The figures for each file are written to
-`build/coverage/coverage.txt`, and `build/coverage/annotated` holds the
-sources with the count of every point (missed points are marked `%000000`).
-A branch is counted as Verilator writes it to its lcov tracefile, as every
-point on a line that holds more than one. Points are merged over the eight
-tiles. Modules with only continuous assignments have no points.
-
-| Measure | Covered | Total | Share |
-|---|---|---|---|
-| Lines | 1435 | 1443 | 99.4% |
-| Branches | 1075 | 1081 | 99.4% |
-
-The misses are the `test_mode` paths (reset bypass and SRAM write block),
-which only the scan simulation drives; the AHB slave's ISSUE state hit by a
-`clk_l2` reset in the one `clk_fab` cycle after an address phase, which no
-bench run reaches (a real gap); and the event counters' saturation, which
-needs 2^32 events.
+Coverage is judged by `signoff run --only coverage` at both levels, which CI
+runs with the function group. Its bar is 90% of the RTL's lines and of its
+branches over all bench runs together.
 
 ## Tools
 
