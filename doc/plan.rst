@@ -481,6 +481,14 @@ insertion delay at SS                                           about 250 ps in 
                                                                 the cluster
 ==============================================================  ======================
 
+Inside the tile the SRAMs lie farthest from the clock pin, and their inputs
+need 50 ps of hold. Their clock pins are therefore taken off the tree while it
+is built and then fed from the clock port through a trunk of their own (one
+BUFx12 at the centre of the SRAMs and a BUFx4 beside each clock pin). This
+clocks the SRAMs about 65 ps ahead of the flip-flops at FF and about 100 ps at
+SS, which the SRAMs' write paths can afford, and it took hold repair from
+over 5,900 buffers (unfinished) to about 1,000.
+
 The two clocks meet only in the AHB handshake. Its request and acknowledge
 each cross through ``l2c_sync``, and the data is held stable while a request
 is in flight. The SDC bounds every crossing to one ``clk_l2`` period
@@ -523,9 +531,20 @@ four in tile ``b``        bits 4b to 4b+3             the tile's flip-flops, fou
 four in the spine         bits 4 BANKS to 4 BANKS+3   the spine's flip-flops
 ========================  ==========================  ===================================
 
-The spine chain that passes the register block crosses from ``clk_fab`` to
-``clk_l2`` registers through a lockup latch (DLLx1 on the launching clock).
-Every clock gate passes the clock while ``scan_en`` is high.
+Each chain stays within one clock, so no chain needs a lockup latch. The
+spine's ``clk_fab`` flip-flops (about 110) form chain 4 BANKS on their own,
+and its ``clk_l2`` flip-flops are cut into three chains of equal length by
+position. The reset synchronizers' flip-flops have an asynchronous reset, for
+which the kit has no scan flip-flop, so they stay off the chains, and
+``test_mode`` bypasses them.
+
+The chains are first stitched in serpentine order within stripes after global
+placement. Once the clock tree is built, each chain is reordered leaf by leaf
+from the latest clock arrival to the earliest, so that every shift path runs
+towards an equal or earlier clock and meets hold without buffers. The flow
+writes the chains as routed to ``scan_chains.tsv`` by tracing each one from
+its ``scan_in`` port. Every clock gate passes the clock while ``scan_en`` is
+high.
 
 =========  ===================  ===================  ===========  =============
 mode       ``clk_l2``           ``clk_fab``          ``scan_en``  ``test_mode``
@@ -534,8 +553,7 @@ func       850 MHz (1,176 ps)   200 MHz (5 ns)       0            0
 shift      100 MHz              100 MHz              1            1
 =========  ===================  ===================  ===========  =============
 
-In ``shift`` both clocks are taken to be in phase, so the lockup latches are
-timed.
+In ``shift`` both clocks are taken to be in phase.
 
 Power
 -----

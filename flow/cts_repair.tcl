@@ -24,7 +24,7 @@ estimate_parasitics -placement
 
 # Repair setup, then hold with a margin for the flat analysis, at both corners
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_connect
 check_placement -verbose

@@ -5,10 +5,10 @@ source $::env(SETTINGS)
 set design $::env(DESIGN)
 set out $::env(OUT_DIR)
 set reports $out/reports
-read_db $out/5_2_route.odb
+read_db $out/5_3_eco.odb
 
 # Fill the rows
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

@@ -122,7 +122,14 @@ $(TILE)/5_1_grt.odb: $(TILE)/4_cts.odb flow/route_global.tcl
 $(TILE)/5_2_route.odb: $(TILE)/5_1_grt.odb flow/route_detail.tcl
 	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/5_2_route.log flow/route_detail.tcl
 
-$(TILE)/6_final.odb: $(TILE)/5_2_route.odb flow/final.tcl flow/scan_trace.tcl
+# Repair hold on the extracted routed layout, as an ECO that routes only the touched nets
+$(TILE)/5_2_route.spef: $(TILE)/5_2_route.odb flow/extract.tcl
+	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/5_3_extract.log flow/extract.tcl
+
+$(TILE)/5_3_eco.odb: $(TILE)/5_2_route.spef flow/eco_hold.tcl
+	$(TILE_LATE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/5_3_eco.log flow/eco_hold.tcl
+
+$(TILE)/6_final.odb: $(TILE)/5_3_eco.odb flow/final.tcl flow/scan_trace.tcl
 	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/6_final.log flow/final.tcl
 
 $(TILE)/6_final.gds: $(TILE)/6_final.odb
@@ -140,7 +147,7 @@ tile-place: $(TILE)/3_place.odb
 VIEW_STAGE ?= 6_final
 TILE_VIEWS := $(TILE)
 
-$(TILE)/l2c_tile.lef $(TILE)/l2c_tile_slow.lib: $(TILE)/$(VIEW_STAGE).odb flow/tile_views.tcl constraints/l2c_tile.func.sdc
+$(TILE)/l2c_tile.lef $(TILE)/l2c_tile_slow.lib &: $(TILE)/$(VIEW_STAGE).odb flow/tile_views.tcl constraints/l2c_tile.func.sdc
 	$(TILE_ENV) VIEW_STAGE=$(VIEW_STAGE) CORNER=SS L2C_TIMING_VIEW=1 $(OPENROAD_RUN) -log $(TILE)/logs/4_views_slow.log flow/tile_views.tcl
 
 $(TILE)/l2c_tile_typical.lib: $(TILE)/$(VIEW_STAGE).odb flow/tile_views.tcl constraints/l2c_tile.func.sdc
@@ -202,7 +209,14 @@ $(CLUSTER)/5_1_grt.odb: $(CLUSTER)/4_cts.odb flow/route_global.tcl
 $(CLUSTER)/5_2_route.odb: $(CLUSTER)/5_1_grt.odb flow/route_detail.tcl
 	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/5_2_route.log flow/route_detail.tcl
 
-$(CLUSTER)/6_final.odb: $(CLUSTER)/5_2_route.odb flow/final.tcl flow/scan_trace.tcl
+# Repair hold on the extracted routed layout, as an ECO that routes only the touched nets
+$(CLUSTER)/5_2_route.spef: $(CLUSTER)/5_2_route.odb flow/extract.tcl
+	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/5_3_extract.log flow/extract.tcl
+
+$(CLUSTER)/5_3_eco.odb: $(CLUSTER)/5_2_route.spef flow/eco_hold.tcl
+	$(CLUSTER_LATE_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/5_3_eco.log flow/eco_hold.tcl
+
+$(CLUSTER)/6_final.odb: $(CLUSTER)/5_3_eco.odb flow/final.tcl flow/scan_trace.tcl
 	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/6_final.log flow/final.tcl
 
 $(CLUSTER)/6_final.gds: $(CLUSTER)/6_final.odb $(TILE)/6_final.gds
@@ -248,3 +262,9 @@ $(TILE)/3_place.png: $(TILE)/3_place.odb flow/save_image.tcl
 
 $(CLUSTER)/3_place.png: $(CLUSTER)/3_place.odb flow/save_image.tcl
 	IMAGE_DB=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.15 TILE_VIEWS=$(TILE_VIEWS) $(IMAGE_RUN) flow/save_image.tcl
+
+$(TILE)/6_final.png: $(TILE)/6_final.odb flow/save_image.tcl
+	IMAGE_DB=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.15 $(IMAGE_RUN) flow/save_image.tcl
+
+$(CLUSTER)/6_final.png: $(CLUSTER)/6_final.odb flow/save_image.tcl
+	IMAGE_DB=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.3 TILE_VIEWS=$(TILE_VIEWS) $(IMAGE_RUN) flow/save_image.tcl

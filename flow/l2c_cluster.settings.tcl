@@ -51,6 +51,8 @@ set cts_options {-apply_ndr root_only}
 # The cluster has no SRAMs of its own.
 set sram_clock_root ""
 set hold_margin 10
+# The spine's tree spreads over about 350 ps at SS, so hold repair may add up to 40% more cells.
+set hold_buffer_percent 40
 
 # Routing
 set routing_adjustment 0.25
@@ -61,3 +63,7 @@ set bump_layer M9
 set bump_columns 14
 set bump_rows 6
 set bump_pad 10.0
+
+# Routed ECO
+# Setup is repaired 5 ps past zero, because sign-off extracts the layout again.
+set eco_setup_margin 5

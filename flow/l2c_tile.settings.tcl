@@ -49,6 +49,12 @@ set sram_clock_root BUFx12_ASAP7_75t_L
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 # Hold is repaired 10 ps past zero, because flat timing reads a tile's hold some picoseconds worse than the tile alone.
 set hold_margin 10
+# Hold buffers may add at most a fifth of the cells.
+set hold_buffer_percent 20
 
 # Routing
 set routing_adjustment 0.25
+
+# Routed ECO
+# Setup is repaired 5 ps past zero, because sign-off extracts the layout again.
+set eco_setup_margin 5

@@ -36,6 +36,11 @@ step lock signoff lock
 step function-tile signoff run signoff/l2c_tile.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/signoff-tile
 step function-cluster signoff run signoff/l2c_cluster.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/signoff-cluster
 
+# Check the reset values in four-state simulation of the RTL, and that the scan and reset checks reject faulty inputs
+step reset-x-rtl tests/reset/run_reset_x.sh l2c_cluster --rtl
+step reset-x-bad tests/cases/run_reset_x_bad.sh
+step scan-flush-bad tests/cases/run_scan_flush_bad.sh
+
 # Build the tile through global placement and check its constraints, macros and supplies
 step tile-place make tile-place THREADS="$jobs"
 step check-place-bad make check-place-bad THREADS="$jobs"
