@@ -31,6 +31,7 @@ proc stop {text} {
   exit 1
 }
 
+# Count the loads on a driver's wire
 proc wire_loads {pin} {
   set count 0
   set edges [[lindex [$pin vertices] 0] out_edge_iterator]
@@ -132,6 +133,7 @@ result [expr {[llength $unknown] == 0}] "[llength $leaves] leaf cells, masters w
 progress "linked l2c_cluster"
 
 # Read the cluster's parasitics, then the tile's into each copy
+# OpenSTA joins a tile port's inner net to the cluster net at the pin, so a driver on either side sees both pieces.
 if {[catch {
   read_spef [dict get $input_files CLUSTER_SPEF]
   foreach name $tile_names {

@@ -25,12 +25,16 @@ proc rise_latency {pin side} {
   return ""
 }
 
-# Find the registers of the clock and the SRAMs' clock pins
-set registers [all_registers -clock $clock_name -clock_pins]
+# Find the registers of the clock, with the SRAMs apart
+# all_registers counts the SRAMs too, because their Liberty models hold setup checks. They are reported but not
+# judged, since the limit is between registers.
+set registers {}
 set sram_pins {}
-foreach sram $sram_masters {
-  foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $sram" *] {
-    lappend sram_pins [$cell find_pin clk]
+foreach pin [all_registers -clock $clock_name -clock_pins] {
+  if {[get_property [$pin instance] ref_name] in $sram_masters} {
+    lappend sram_pins $pin
+  } else {
+    lappend registers $pin
   }
 }
 progress "found [llength $registers] register clock pins and [llength $sram_pins] SRAM clock pins on $clock_name"
@@ -65,15 +69,15 @@ foreach entry $arrivals {
   regexp {^(g_tile\\?\[\d+\\?\]\.u_tile)/} $name -> group
   dict lappend groups $group $time
 }
-puts [format "%-24s %8s %10s %10s %10s" level pins earliest latest spread]
+puts [format "%s %-20s %8s %10s %10s %10s" $session level pins earliest latest spread]
 foreach group [lsort [dict keys $groups]] {
   set times [dict get $groups $group]
   set earliest [tcl::mathfunc::min {*}$times]
   set latest [tcl::mathfunc::max {*}$times]
-  puts [format "%-24s %8d %10.1f %10.1f %10.1f" $group [llength $times] $earliest $latest [expr {$latest - $earliest}]]
+  puts [format "%s %-20s %8d %10.1f %10.1f %10.1f" $session $group [llength $times] $earliest $latest [expr {$latest - $earliest}]]
 }
 
-# Report the SRAMs apart, since they are no registers
+# Report the SRAMs
 foreach pin $sram_pins {
   set early [rise_latency $pin min]
   set late [rise_latency $pin max]
@@ -82,7 +86,7 @@ foreach pin $sram_pins {
   }
 }
 if {[info exists sram_times]} {
-  puts [format "%-24s %8d %10.1f %10.1f %10s" SRAMs [llength $sram_times] \
+  puts [format "%s %-20s %8d %10.1f %10.1f %10s" $session SRAMs [llength $sram_times] \
     [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times] "not judged"]
 }
 

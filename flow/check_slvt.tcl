@@ -19,6 +19,7 @@ proc stop {text} {
   exit 1
 }
 
+# Check the inputs before any is read
 set levels {}
 foreach {level variable} {l2c_tile TILE_DB l2c_cluster CLUSTER_DB} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
@@ -30,9 +31,10 @@ foreach {level variable} {l2c_tile TILE_DB l2c_cluster CLUSTER_DB} {
   lappend levels $level $::env($variable)
 }
 
+# Count and judge each level
 puts [format "slvt: %-12s %8s %8s %8s %8s %7s" level LVT RVT SLVT cells SLVT%]
-foreach {level db} $levels {
-  read_db $db
+foreach {level database} $levels {
+  read_db $database
   if {[info exists ::env(FAULT)] && $::env(FAULT) ne ""} {
     puts "slvt: applying $::env(FAULT) to $level"
     source $::env(FAULT)
@@ -77,13 +79,13 @@ foreach {level db} $levels {
   }
   set cells [expr {[dict get $counts LVT] + [dict get $counts RVT] + [dict get $counts SLVT]}]
   if {$cells == 0} {
-    stop "$db holds no standard cell"
+    stop "$database holds no standard cell"
   }
   set share [expr {100.0 * [dict get $counts SLVT] / $cells}]
   puts [format "slvt: %-12s %8d %8d %8d %8d %6.2f%%" $level [dict get $counts LVT] [dict get $counts RVT] \
     [dict get $counts SLVT] $cells $share]
   result [expr {[llength $unknown] == 0}] "$level: [llength $unknown] cells of no known flavour [lrange [lsort -unique $unknown] 0 3]"
-  result [expr {$share <= $limit}] [format "%s: SLVT %.2f%% of %d cells in %s, limit %.1f%%" $level $share $cells $db $limit]
+  result [expr {$share <= $limit}] [format "%s: SLVT %.2f%% of %d cells in %s, limit %.1f%%" $level $share $cells $database $limit]
   result [expr {[llength $slow_sequential] == 0}] "$level: [llength $slow_sequential] flip-flops, latches or clock gates not in LVT [lrange $slow_sequential 0 1]"
   result [expr {[llength $slow_clock] == 0}] "$level: $clock_buffers clock buffers, [llength $slow_clock] not in LVT [lrange $slow_clock 0 1]"
   odb::dbChip_destroy [[ord::get_db] getChip]

@@ -30,6 +30,7 @@ proc apply_fault {variable} {
   }
 }
 
+# Check the inputs before any is read
 foreach variable {TILE_DB CLUSTER_DB} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     stop "no $variable given"
@@ -43,11 +44,15 @@ foreach path [list $tile_db $cluster_db $tile_settings] {
   }
 }
 
-# Read the flow's setting
-source $tile_settings
-if {![info exists utilization]} {
-  stop "$tile_settings sets no utilization"
+# Read the flow's setting in a scope of its own, so that the settings can't overwrite the limits
+proc read_setting {file name} {
+  source $file
+  if {![info exists $name]} {
+    stop "$file sets no $name"
+  }
+  return [set $name]
 }
+set utilization [read_setting $tile_settings utilization]
 result [expr {$utilization <= $utilization_limit}] "$tile_settings asks for $utilization%, limit $utilization_limit%"
 
 # Sum the tile's cells and SRAMs over its core, leaving out taps and end caps

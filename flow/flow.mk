@@ -268,3 +268,39 @@ $(TILE)/6_final.png: $(TILE)/6_final.odb flow/save_image.tcl
 
 $(CLUSTER)/6_final.png: $(CLUSTER)/6_final.odb flow/save_image.tcl
 	IMAGE_DB=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.3 TILE_VIEWS=$(TILE_VIEWS) $(IMAGE_RUN) flow/save_image.tcl
+
+# Project checks of both levels
+# Each takes its files from $(BUILD), the final databases, netlists and parasitics by default. Name others on the
+# command line, for example TILE_NETLIST, CLUSTER_NETLIST, TILE_SPEF_SLOW, TILE_SPEF_FAST, CLUSTER_SPEF_SLOW,
+# CLUSTER_SPEF_FAST, TILE_DB and CLUSTER_DB. TILE_SPEF and CLUSTER_SPEF name one file for both corners.
+
+.PHONY: check-flat-timing check-flat-timing-bad check-skew check-skew-bad \
+	check-utilization check-utilization-bad check-slvt check-slvt-bad
+
+# Flat timing at SS and FF in func and shift, one sta session each
+check-flat-timing: | $(KIT_LIBS)
+	tests/check_flat_timing.sh BUILD=$(BUILD)
+
+check-flat-timing-bad: | $(KIT_LIBS)
+	BUILD=$(BUILD) tests/cases/check_flat_timing_bad.sh BUILD=$(BUILD)
+
+# clk_l2 skew over every register of both levels, at SS and FF
+check-skew: | $(KIT_LIBS)
+	tests/check_skew.sh BUILD=$(BUILD)
+
+check-skew-bad: | $(KIT_LIBS)
+	BUILD=$(BUILD) tests/cases/check_skew_bad.sh BUILD=$(BUILD)
+
+# Tile starting utilization from its floorplan, and the channels between tiles
+check-utilization:
+	tests/check_utilization.sh BUILD=$(BUILD)
+
+check-utilization-bad:
+	BUILD=$(BUILD) tests/cases/check_utilization_bad.sh BUILD=$(BUILD)
+
+# SLVT share at each level
+check-slvt:
+	tests/check_slvt.sh BUILD=$(BUILD)
+
+check-slvt-bad:
+	BUILD=$(BUILD) tests/cases/check_slvt_bad.sh BUILD=$(BUILD)

@@ -43,10 +43,18 @@ step scan-tile tests/scan/run_scan_flush.sh l2c_tile
 step scan-cluster tests/scan/run_scan_flush.sh l2c_cluster
 step reset-tile tests/reset/run_reset_x.sh l2c_tile
 step reset-cluster tests/reset/run_reset_x.sh l2c_cluster
-step flat-timing tests/check_flat_timing.sh
-step skew tests/check_skew.sh
-step utilization tests/check_utilization.sh
-step slvt tests/check_slvt.sh
+step flat-timing make check-flat-timing
+step skew make check-skew
+step utilization make check-utilization
+step slvt make check-slvt
+
+# See each own check fail on its faulty inputs
+step scan-flush-bad tests/cases/run_scan_flush_bad.sh
+step reset-x-bad tests/cases/run_reset_x_bad.sh
+step flat-timing-bad make check-flat-timing-bad
+step skew-bad make check-skew-bad
+step utilization-bad make check-utilization-bad
+step slvt-bad make check-slvt-bad
 
 echo "signoff: failed steps: ${failures[*]:-none}"
 echo "signoff: $passed passed, $failed failed"
