@@ -2,6 +2,8 @@
 
 set tile_settings [expr {[info exists ::env(TILE_SETTINGS)] ? $::env(TILE_SETTINGS) : "flow/l2c_tile.settings.tcl"}]
 set utilization_limit [expr {[info exists ::env(UTILIZATION_LIMIT)] ? $::env(UTILIZATION_LIMIT) : 56.0}]
+# The core height comes in pairs of rows, so the starting utilization may miss the target by half a point either way.
+set utilization_tolerance 0.5
 set channel_limit [expr {[info exists ::env(CHANNEL_LIMIT)] ? $::env(CHANNEL_LIMIT) : 10.0}]
 set banks [expr {[info exists ::env(BANKS)] ? $::env(BANKS) : 8}]
 set failures 0
@@ -85,7 +87,7 @@ if {$cells == 0 || $core_area <= 0} {
 set starting [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "utilization: tile core %.3f x %.3f um, %.1f um2" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $core_area]
 puts [format "utilization: %d cells %.1f um2, %d SRAMs %.1f um2" $cells $cell_area $macros $macro_area]
-result [expr {$starting <= $utilization_limit}] [format "tile starting utilization %.2f%% in %s, limit %.1f%%" $starting $tile_db $utilization_limit]
+result [expr {abs($starting - $utilization_limit) <= $utilization_tolerance}] [format "tile starting utilization %.2f%% in %s, target %.1f%% within %.1f" $starting $tile_db $utilization_limit $utilization_tolerance]
 odb::dbChip_destroy [[ord::get_db] getChip]
 
 # Measure the channels between neighbouring tiles of each row

@@ -22,6 +22,9 @@ read_sdc constraints/$design.func.sdc
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+# Repair slew on the reordered scan chains and the scan enable first
+repair_design
+
 # Repair setup, then hold with a margin for the flat analysis, at both corners
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

@@ -5,7 +5,8 @@ source $::env(SETTINGS)
 set design $::env(DESIGN)
 set out $::env(OUT_DIR)
 set reports $out/reports
-read_db $out/5_3_eco.odb
+set routed [expr {[info exists ::env(ROUTED)] ? $::env(ROUTED) : "5_3_eco"}]
+read_db $out/$routed.odb
 
 # Fill the rows
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -107,6 +107,11 @@ define stream
 	@grep -E "ERROR|Error" $(1)/logs/6_gds.log && exit 1 || true
 endef
 
+# The routed stage that the final layout is made from, with or without the timing ECO
+# The cluster's ECO reroutes thousands of nets around its hold buffers, so it is left out until its tree is balanced.
+TILE_ROUTED ?= 5_3_eco
+CLUSTER_ROUTED ?= 5_2_route
+
 # Tile clock tree, routing and layout, repaired at both corners
 TILE_LATE_ENV = $(TILE_ENV) CORNERS="SS FF"
 
@@ -129,8 +134,8 @@ $(TILE)/5_2_route.spef: $(TILE)/5_2_route.odb flow/extract.tcl
 $(TILE)/5_3_eco.odb: $(TILE)/5_2_route.spef flow/eco_hold.tcl
 	$(TILE_LATE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/5_3_eco.log flow/eco_hold.tcl
 
-$(TILE)/6_final.odb: $(TILE)/5_3_eco.odb flow/final.tcl flow/scan_trace.tcl
-	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/6_final.log flow/final.tcl
+$(TILE)/6_final.odb: $(TILE)/$(TILE_ROUTED).odb flow/final.tcl flow/scan_trace.tcl
+	$(TILE_ENV) ROUTED=$(TILE_ROUTED) $(OPENROAD_RUN) -log $(TILE)/logs/6_final.log flow/final.tcl
 
 $(TILE)/6_final.gds: $(TILE)/6_final.odb
 	$(call stream,$(TILE),l2c_tile,)
@@ -216,8 +221,8 @@ $(CLUSTER)/5_2_route.spef: $(CLUSTER)/5_2_route.odb flow/extract.tcl
 $(CLUSTER)/5_3_eco.odb: $(CLUSTER)/5_2_route.spef flow/eco_hold.tcl
 	$(CLUSTER_LATE_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/5_3_eco.log flow/eco_hold.tcl
 
-$(CLUSTER)/6_final.odb: $(CLUSTER)/5_3_eco.odb flow/final.tcl flow/scan_trace.tcl
-	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/6_final.log flow/final.tcl
+$(CLUSTER)/6_final.odb: $(CLUSTER)/$(CLUSTER_ROUTED).odb flow/final.tcl flow/scan_trace.tcl
+	$(CLUSTER_ENV) ROUTED=$(CLUSTER_ROUTED) $(OPENROAD_RUN) -log $(CLUSTER)/logs/6_final.log flow/final.tcl
 
 $(CLUSTER)/6_final.gds: $(CLUSTER)/6_final.odb $(TILE)/6_final.gds
 	$(call stream,$(CLUSTER),l2c_cluster,$(abspath $(TILE)/l2c_tile.lef),$(abspath $(TILE)/6_final.gds))

@@ -42,7 +42,9 @@ set scan_band 2.7
 # Clock tree
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_options {}
+# Leaves take at most 12 sinks within 25 um, because wider leaves of 30 sinks over 50 um gave clock pin slews of
+# up to 114 ps at TT, nearly all of it in the wire.
+set cts_options {-sink_clustering_size 12 -sink_clustering_max_diameter 25}
 # The SRAMs are clocked from the port through their own trunk.
 set sram_clock_port clk_l2
 set sram_clock_root BUFx12_ASAP7_75t_L
