@@ -48,8 +48,18 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # The trunk takes the tree builder's non-default rule (double spacing), because it runs several hundred microns along the spine.
 set cts_options {-apply_ndr root_only}
-# The cluster has no SRAMs of its own.
-set sram_clock_root ""
+# The tiles are clocked from the port through a trunk of their own, and the spine's tree is delayed to meet the tiles'
+# flops, one BUFx12 (about 30 ps at SS) at a time.
+set trunk_masters l2c_tile
+set trunk_pin clk_l2
+set trunk_port clk_l2
+set trunk_root BUFx12_ASAP7_75t_L
+set trunk_buffer BUFx8_ASAP7_75t_L
+set trunk_offset_x 0.0
+set trunk_offset_y 0.0
+set trunk_balance 1
+set balance_buffer BUFx12_ASAP7_75t_L
+set balance_step 30.0
 set hold_margin 10
 # The spine's tree spreads over about 350 ps at SS, so hold repair may add up to 40% more cells.
 set hold_buffer_percent 40

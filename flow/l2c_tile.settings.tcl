@@ -45,11 +45,17 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # Leaves take at most 12 sinks within 25 um, because wider leaves of 30 sinks over 50 um gave clock pin slews of
 # up to 114 ps at TT, nearly all of it in the wire.
 set cts_options {-sink_clustering_size 12 -sink_clustering_max_diameter 25}
-# The SRAMs are clocked from the port through their own trunk.
-set sram_clock_port clk_l2
-set sram_clock_root BUFx12_ASAP7_75t_L
-set sram_clock_buffer BUFx4_ASAP7_75t_L
 # Hold is repaired 10 ps past zero, because flat timing reads a tile's hold some picoseconds worse than the tile alone.
+# The SRAMs are clocked from the port through a trunk of their own.
+set trunk_masters fakeram*
+set trunk_pin clk
+set trunk_port clk_l2
+set trunk_root BUFx12_ASAP7_75t_L
+set trunk_buffer BUFx4_ASAP7_75t_L
+set trunk_offset_x -2.0
+set trunk_offset_y 0.0
+# The SRAMs stay ahead of the flops, so the trees are not balanced.
+set trunk_balance 0
 set hold_margin 10
 # Hold buffers may add at most a fifth of the cells.
 set hold_buffer_percent 20

@@ -5,6 +5,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${THREADS:-8}
+
+# Write the tile's views from its placed database, since CI doesn't route
+export VIEW_STAGE=3_place
 passed=0
 failed=0
 failures=()
@@ -53,7 +56,7 @@ step check-floorplan-bad make check-floorplan-bad
 step early-tile signoff run signoff/l2c_tile.toml --early build/l2c_tile/3_place.odb -j "$jobs" --out build/ci/early-tile
 
 # Synthesize the cluster on the tile's views and judge its constraints
-step tile-views make tile-views VIEW_STAGE=3_place THREADS="$jobs"
+step tile-views make tile-views THREADS="$jobs"
 step cluster-synth make cluster-synth THREADS="$jobs"
 step early-cluster signoff run signoff/l2c_cluster.toml --early build/l2c_cluster/1_synth.v -j "$jobs" --out build/ci/early-cluster
 
