@@ -464,11 +464,17 @@ branch feeds the spine registers of its region and the clock pins of its two
 tiles, which sit at the middle of each tile's port edge. Each tile builds its
 own tree from its pin.
 
-The cluster tree is built with the tile's insertion delay from its Liberty
-view, so the spine's registers are delayed to match the tile's registers.
-``clock_tree_synthesis`` does this unless it is given
-``-no_insertion_delay``. ``clk_fab`` enters on the west edge and clocks only
-the AHB side of the register block.
+The tiles' clock pins hang on a trunk of their own from the port, one BUFx12
+at the centre of the tiles' pins and a BUFx8 beside each pin, while the tree
+builder makes the spine's tree. Each trunk branch is then delayed to meet the
+farthest tile, and whichever tree is earlier at SS is delayed, one BUFx12
+(about 30 ps) at a time, until the spine's registers meet the tiles' flops,
+which see the clock the view's insertion delay (310 ps at SS) after the pin.
+Left to itself, the tree builder took the tiles as macro sinks and matched
+their insertion delay with chains of up to 20 delay buffers ahead of the
+spine's clock gates, which spread the spine's registers over 350 ps at SS.
+``clk_fab`` enters on the west edge and clocks only the AHB side of the
+register block.
 
 ==============================================================  ======================
 target                                                          value

@@ -35,21 +35,56 @@ signed off yet: only `signoff run` giving SIGNOFF PASS is.
 make ci
 ```
 
-It runs, from a clean checkout, in about 15 minutes: `signoff lock`;
-`signoff run --only lock,design,bench,coverage,mutants` at both levels; the tile flow
-through global placement, which ends in a placement check that fails on an
-unconstrained port or endpoint, a constraint that matches nothing, an illegal
-macro or an unconnected supply; that check on nine bad inputs, each of which
-it must reject (`make check-place-bad`); the floorplan check on the placed
-tile and on a bad settings file (`make check-floorplan-bad`); the tile's
-views; and `signoff run --early` on the placed tile and on the synthesized
-cluster. `.ci/run` calls it, and its last line counts the steps passed and
-failed.
+It runs, from a clean checkout, in about 18 minutes on four threads (run
+013's trial: 14 steps passed): `signoff lock`;
+`signoff run --only lock,design,bench,coverage,mutants` at both levels; the
+four-state reset check on the RTL (`tests/reset/run_reset_x.sh l2c_cluster
+--rtl`), and the reset and scan flush checks on their faulty inputs
+(`tests/cases/run_reset_x_bad.sh`, `tests/cases/run_scan_flush_bad.sh`); the
+tile flow through global placement and scan stitching, which ends in a
+placement check that fails on an unconstrained port or endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected supply;
+that check on nine bad inputs, each of which it must reject
+(`make check-place-bad`); the floorplan check on the placed tile and on a bad
+settings file (`make check-floorplan-bad`); the tile's views from its placed
+database; and `signoff run --early` on the placed tile and on the
+synthesized cluster. `.ci/run` calls it, and its last line counts the steps
+passed and failed.
 
 Other targets: `make bench` runs the eleven bench runs outside signoff,
 `make model` runs both protocol models (about three minutes), and
 `make tile-place` and `make cluster-place` run the flow through global
 placement (`flow/flow.mk`).
+
+## Sign-off
+
+```
+make signoff
+```
+
+This builds the tile to GDS (`make tile-final`) and writes its views one
+corner a session (`make tile-views`), runs `signoff run signoff/l2c_tile.toml`,
+builds the cluster on those views (`make cluster-final`), runs
+`signoff run signoff/l2c_cluster.toml`, and then runs the project's own
+checks on the final layouts. On eight threads the tile takes about 90 minutes
+to GDS and its sign-off about 13 minutes. The stages are, at each level:
+synthesis, scan flops, floorplan and power grid, global placement, scan
+stitching, placement repair, clock tree with the chains reordered by clock
+arrival, repair after the tree, global route with repair, detailed route, a
+timing ECO on the extracted routed layout (tile only), filler, extraction and
+GDS. Each stage saves its database in `build/LEVEL/`.
+
+The project's own checks, each of which rejects faulty inputs of its own in
+`tests/cases/`:
+
+| check | command | bar |
+|---|---|---|
+| scan flush through every chain | `tests/scan/run_scan_flush.sh LEVEL` | each chain's length, inversion and order |
+| four-state reset | `tests/reset/run_reset_x.sh LEVEL` | no control output unknown after reset |
+| flat timing of both levels | `make check-flat-timing` | setup and hold at SS and FF, func and shift |
+| `clk_l2` skew across both levels | `make check-skew` | 100 ps |
+| tile utilization and channels | `make check-utilization` | 56% at the start, channels of 10 um at most |
+| SLVT share | `make check-slvt` | 25% of the cells at each level |
 
 ## Code coverage
 
