@@ -61,6 +61,43 @@ order) and so did the four-state reset check.
 
 .. image:: 013_tile_routed.png
 
+Run 014 rebuilt the tile from its placement with both fixes. Hold repair after
+the tree took 751 buffers and detailed routing again ended clean. Extracted,
+the routed tile was +3.4 ps in setup and -10.3 ps in hold, which the ECO
+stage repaired with 10 slew buffers, one Vt swap and 56 hold buffers. The
+whole run, with ``--record``, then gave::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst u_ctrl/command_vindex[2]$_DFF_P_/SI 0.328 ns (at most 0.32)
+    FAIL  clocks       8 of 10 items passed
+            fail slew/func/TT: 104.45 ps (at most 60), u_tx/tx_flit[68]$_DFF_P_/CLK; 138 of 4176 pins over
+    SIGNOFF FAIL l2c_tile (not signed off): 25 passed; failed: clocks, electrical
+
+The scan slews are cured but for one pin, 8 ps over. The smaller leaves did
+not cure the clock pin slew, so its cause is not the leaves' size, and it is
+not yet found. Both misses stand in ``signoff/pending``, which makes the
+verdict OPEN.
+
+=======================  ==============  ==============
+figure                   run 013         run 014
+=======================  ==============  ==============
+setup slack, func SS     +20.6 ps        +10.1 ps
+hold slack, func FF      +9.0 ps         +9.4 ps
+clock latency SS         307 ps          305 ps
+clock skew               69 ps           72 ps
+port register skew       34 ps           41 ps
+clock pin slew TT        114 ps          104 ps
+pins over 320 ps slew    25              1
+placed cells             24,483          23,980
+power                    85.9 mW         85.6 mW
+static IR drop           0.43%           0.39%
+=======================  ==============  ==============
+
+The scan flush (four chains of 1,044) and the four-state reset check (21
+outputs) pass on run 014's final netlist.
+
+.. image:: 014_tile_routed.png
+
 Cluster
 -------
 

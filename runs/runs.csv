@@ -16,3 +16,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 011,2026-12-21,l2c_cluster,place,-1.9,-1.9,9.7,0.0996,-,286621,49265,spine RTL of 11:45 (40994 cells at synthesis); link 1 leg; 13 slews up to 31 ps over
 012,2026-12-21,l2c_tile,place,159.7,0.0,9.5,-,-,19286,22143,SRAMs snapped to the row and site grid; repair buffers joined to the supplies; placement check passes
 012,2026-12-21,l2c_cluster,place,-0.4,-0.4,9.7,-,-,286495,49027,tiles on the row grid (4.32 um south and north margins); die 976.752 x 384.480 um; placement check passes
+013,2026-12-21,l2c_tile,signoff,20.6,0.0,9.0,0,0,19381.7,24483,first routed tile with its ECO; SIGNOFF FAIL on clock pin slew (114 ps at TT) and 25 scan pin slews; record not yet written
+013,2026-12-21,l2c_cluster,cts,-94.5,-7051.3,9.8,-,-,288553,-,tiles as macro sinks of the tree; spine registers 720 to 1066 ps at SS; 17589 hold buffers; global route stopped in its overflow iterations
+014,2026-12-21,l2c_cluster,grt,-,-,-,0,-,-,-,tiles on a trunk balanced against the spine; spine 600 to 860 ps and tile flops 734 to 780 ps at SS; 3362 hold buffers; setup -15.0 ps (TNS -49.6 ps) after the tree; global route without overflow after 45 extra iterations
+014,2026-12-21,l2c_tile,signoff,10.1,0.0,9.4,0,0,19325.7,23980,leaves of at most 12 sinks; repair_design after the tree and in the ECO; SIGNOFF OPEN with clock pin slew 104 ps at TT and one scan pin slew 0.328 ns pending

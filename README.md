@@ -9,6 +9,8 @@ one to every bank in a six-cycle search slot; the bank that holds the line
 streams it to the core over the chip mesh, and lines migrate towards the cores
 that use them. The cluster holds 256 KB in 96 SRAM macros.
 
+![Routed tile, run 014](runs/014_tile_routed.png)
+
 ![Placed cluster, run 012](runs/012_row_grid_cluster.png)
 
 ## Targets and results
@@ -21,11 +23,16 @@ signed off yet: only `signoff run` giving SIGNOFF PASS is.
 | target | specification | result | run |
 |---|---|---|---|
 | clock `clk_l2` | 1176 ps (850 MHz), worst slack no worse than -59 ps when placed | tile WNS +159.7 ps, cluster WNS -0.4 ps | 012 |
+| tile sign-off timing | setup and hold met at SS and FF, func and shift | setup +10.1 ps, hold +9.4 ps | 014 |
+| tile clock pin slew | 60 ps at TT | 104 ps (missed, pending) | 014 |
+| cluster after its tree | | setup -15.0 ps (TNS -49.6 ps), hold +9.5 ps | 014 |
+| `clk_l2` skew, both levels | 100 ps | about 260 ps at SS after the tree, estimated (missed) | 014 |
+| tile static IR drop | 1.0% | 0.39% | 014 |
 | search slot | at most 6 cycles | `FIGURE slot_cycles` 6.047 (missed, see Open items) | bench `+test=workload` |
 | line stream | 4 cycles | `FIGURE line_cycles` 4 | bench `+test=workload` |
 | mesh link | 1 flit a cycle | `FIGURE flit_cycles` 1.000 | bench `+test=workload` |
 | placed cells | about 224,000 | 226,171 (8 x 22,143 + 49,027) with `BANKS` = 8 | 012 |
-| tile utilization | 56% at the start | 55.9% | 001 |
+| tile utilization | 56% at the start | 56.1% (540 rows) | 012 |
 | SRAM macros | 96 | 96 | 012 |
 | SLVT share | at most 25% | tile 4.5%, spine 2.5% | 012 |
 
@@ -103,11 +110,18 @@ The protocol models need Debian's `rumur` package and a C compiler.
 
 Closed: the interface specification and the plan; the protocol models, whose
 nine findings are in the specification; the RTL at full size, which passes
-every bench run; both levels placed at 850 MHz.
+every bench run; scan stitching and the clock trees at both levels. The tile
+has been through routing, GDS and the whole sign-off run (run 014), which
+passed 25 checks and is OPEN on two listed slew misses.
 
-Open items stand in `signoff/pending` with their figures. Not yet built:
-scan chain stitching, clock trees, routing, GDS and the whole sign-off run
-(`make signoff`), and the ECO revision.
+Open: the cluster has been taken through its clock tree and global routing
+(no overflow) but not yet through detailed routing, GDS and `signoff run`, so
+`make signoff` has not yet run through at the cluster, and flat timing, the
+cross-level skew and the cluster's scan flush have not been measured on final
+layouts. The spine's registers still spread over about 260 ps at SS after the
+tree (run 013), against the 100 ps skew target across both levels. Open
+items stand in `signoff/pending` with their figures. RTL freeze is not yet
+declared. The ECO revision has not been started.
 
 ## Documents
 
