@@ -495,6 +495,15 @@ clocks the SRAMs about 65 ps ahead of the flip-flops at FF and about 100 ps at
 SS, which the SRAMs' write paths can afford, and it took hold repair from
 over 5,900 buffers (unfinished) to about 1,000.
 
+The tree builder places some leaf buffers of gated branches over an SRAM,
+and legalization then moves them to the SRAM's edge, up to 85 um from their
+registers; at TT these leaves gave clock pin slews of up to 104 ps (run 014).
+On the routed tile, a stage of its own (``flow/eco_clock.tcl``) therefore
+moves each leaf buffer that stands more than 10 um from the centre of its
+sinks to that centre, with the branch's dummy loads, routes again only the
+nets on and beside the moved cells, and extracts the layout for the timing
+ECO that follows.
+
 The two clocks meet only in the AHB handshake. Its request and acknowledge
 each cross through ``l2c_sync``, and the data is held stable while a request
 is in flight. The SDC bounds every crossing to one ``clk_l2`` period

@@ -8,6 +8,23 @@ set reports $out/reports
 set routed [expr {[info exists ::env(ROUTED)] ? $::env(ROUTED) : "5_3_eco"}]
 read_db $out/$routed.odb
 
+# Clock buffers and inverters stay in LVT, as the plan's threshold rule says. Repair before the tree can
+# leave another flavour on a clock net; its LVT twin has the same footprint and pins, so the routing stands.
+set block [ord::get_db_block]
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^((BUF|INV|CKINV)\S*_ASAP7_75t_)(R|SL)$} $name -> stem]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      $inst swapMaster [$db findMaster ${stem}L]
+      puts "final: [$inst getName] $name to ${stem}L on clock net [$net getName]"
+      break
+    }
+  }
+}
+
 # Fill the rows
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect

@@ -124,15 +124,16 @@ $(TILE)/4_cts.odb: $(TILE)/4_1_tree.odb flow/cts_repair.tcl
 $(TILE)/5_1_grt.odb: $(TILE)/4_cts.odb flow/route_global.tcl
 	$(TILE_LATE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/5_1_grt.log flow/route_global.tcl
 
-$(TILE)/5_2_route.odb: $(TILE)/5_1_grt.odb flow/route_detail.tcl
+$(TILE)/5_2_route.odb: $(TILE)/5_1_grt.odb flow/route_detail.tcl flow/eco_common.tcl
 	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/5_2_route.log flow/route_detail.tcl
 
-# Repair hold on the extracted routed layout, as an ECO that routes only the touched nets
-$(TILE)/5_2_route.spef: $(TILE)/5_2_route.odb flow/extract.tcl
-	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/5_3_extract.log flow/extract.tcl
+# Bring the clock leaves back to their sinks and extract, then repair timing on the extracted layout,
+# each as an ECO that routes only the touched nets
+$(TILE)/5_2_leaf.odb $(TILE)/5_2_leaf.spef &: $(TILE)/5_2_route.odb flow/eco_clock.tcl flow/eco_common.tcl
+	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/5_2_leaf.log flow/eco_clock.tcl
 
-$(TILE)/5_3_eco.odb: $(TILE)/5_2_route.spef flow/eco_hold.tcl
-	$(TILE_LATE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/5_3_eco.log flow/eco_hold.tcl
+$(TILE)/5_3_eco.odb: $(TILE)/5_2_leaf.spef flow/eco_hold.tcl flow/eco_common.tcl
+	$(TILE_LATE_ENV) ECO_FROM=5_2_leaf $(OPENROAD_RUN) -log $(TILE)/logs/5_3_eco.log flow/eco_hold.tcl
 
 $(TILE)/6_final.odb: $(TILE)/$(TILE_ROUTED).odb flow/final.tcl flow/scan_trace.tcl
 	$(TILE_ENV) ROUTED=$(TILE_ROUTED) $(OPENROAD_RUN) -log $(TILE)/logs/6_final.log flow/final.tcl
@@ -211,14 +212,14 @@ $(CLUSTER)/4_cts.odb: $(CLUSTER)/4_1_tree.odb flow/cts_repair.tcl
 $(CLUSTER)/5_1_grt.odb: $(CLUSTER)/4_cts.odb flow/route_global.tcl
 	$(CLUSTER_LATE_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/5_1_grt.log flow/route_global.tcl
 
-$(CLUSTER)/5_2_route.odb: $(CLUSTER)/5_1_grt.odb flow/route_detail.tcl
+$(CLUSTER)/5_2_route.odb: $(CLUSTER)/5_1_grt.odb flow/route_detail.tcl flow/eco_common.tcl
 	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/5_2_route.log flow/route_detail.tcl
 
 # Repair hold on the extracted routed layout, as an ECO that routes only the touched nets
 $(CLUSTER)/5_2_route.spef: $(CLUSTER)/5_2_route.odb flow/extract.tcl
 	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/5_3_extract.log flow/extract.tcl
 
-$(CLUSTER)/5_3_eco.odb: $(CLUSTER)/5_2_route.spef flow/eco_hold.tcl
+$(CLUSTER)/5_3_eco.odb: $(CLUSTER)/5_2_route.spef flow/eco_hold.tcl flow/eco_common.tcl
 	$(CLUSTER_LATE_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/5_3_eco.log flow/eco_hold.tcl
 
 $(CLUSTER)/6_final.odb: $(CLUSTER)/$(CLUSTER_ROUTED).odb flow/final.tcl flow/scan_trace.tcl

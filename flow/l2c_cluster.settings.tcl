@@ -65,6 +65,8 @@ set hold_margin 10
 set hold_buffer_percent 40
 
 # Routing
+# Repairs after global routing read estimated wires (see flow/route_global.tcl)
+set grt_repair_wires placement
 set routing_adjustment 0.25
 
 # Bumps
@@ -77,3 +79,6 @@ set bump_pad 10.0
 # Routed ECO
 # Setup is repaired 5 ps past zero, because sign-off extracts the layout again.
 set eco_setup_margin 5
+
+# Clock leaf buffers further than this from the centre of their sinks move to it before detailed routing (um)
+set leaf_move_distance 10

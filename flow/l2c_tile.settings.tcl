@@ -66,3 +66,6 @@ set routing_adjustment 0.25
 # Routed ECO
 # Setup is repaired 5 ps past zero, because sign-off extracts the layout again.
 set eco_setup_margin 5
+# Clock leaf buffers further than this from the centre of their sinks move to it, before detailed routing and
+# again on the routed tile (um)
+set leaf_move_distance 10

@@ -7,6 +7,18 @@ set reports $out/reports
 read_db $out/5_1_grt.odb
 
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# Bring clock leaf buffers that legalization left far from their sinks back to them, and route those nets again
+# globally (see flow/eco_clock.tcl)
+source flow/eco_common.tcl
+set block [ord::get_db_block]
+set cells [eco_cells $block]
+global_route -start_incremental
+set moved [eco_move_leaves $block $leaf_move_distance]
+eco_place $block $cells
+global_route -end_incremental
+puts "route: $moved clock leaf buffers moved to their sinks"
+
 detailed_route -output_drc $reports/5_2_route_drc.rpt -output_maze $reports/5_2_maze.log -save_guide_updates -verbose 1
 check_antennas
 

@@ -17,8 +17,19 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer $routing_adjustment
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
-# Repair on the global routes, then route the changes
-estimate_parasitics -global_routing
+# Repair, then route the changes. With grt_repair_wires placement, the repairs read estimated wires and the
+# changes are routed once at the end: on the cluster, repairing on the global routes re-ran the router's overflow
+# iterations for each inserted buffer, and had not ended after an hour.
+if {[info exists grt_repair_wires] && $grt_repair_wires eq "placement"} {
+  write_db $out/5_1_grt_raw.odb
+  set_wire_rc -clock -layer M5
+  if {[info exists signal_layers]} {
+    set_wire_rc -signal -layers $signal_layers
+  }
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap

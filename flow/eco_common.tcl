@@ -1,0 +1,186 @@
+# Procedures shared by the routed-layout ECO stages
+# Each stage notes the cells and nets first, edits, then places and routes only what changed.
+
+# Each net's pins, by cell, pin and master
+proc eco_net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend names "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Each cell's master and place
+proc eco_cells {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
+  }
+  return $cells
+}
+
+# Legalize the new, resized and moved cells, holding every other cell where it is
+proc eco_place {block cells} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name] &&
+        [dict get $cells $name] eq "[[$inst getMaster] getName] [$inst getLocation]"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+}
+
+# Strip the wires of every net whose pins changed, and of every net on a cell beside a new, resized or moved cell.
+# The router can find no access to a pin beside a newly placed cell while that pin's old wire stays.
+# Returns the number of cells changed and of nets stripped.
+proc eco_strip {block cells pins_before} {
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] || [dict get $cells $name] ne "[[$inst getMaster] getName] [$inst getLocation]"} {
+      lappend changed [$inst getBBox]
+    }
+  }
+  set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+  set stripped {}
+  dict for {name pins} [eco_net_pins $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set stripped $name 1
+    }
+  }
+  set stripped [eco_nets_near $block $changed $reach $stripped]
+  foreach name [dict keys $stripped] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [list [llength $changed] [dict size $stripped]]
+}
+
+# Add to the dict nets the signal nets of every cell within reach of one of the boxes
+proc eco_nets_near {block boxes reach nets} {
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach near $boxes {
+      if {[$box xMax] + $reach < [$near xMin] || [$box xMin] - $reach > [$near xMax] ||
+          [$box yMax] + $reach < [$near yMin] || [$box yMin] - $reach > [$near yMax]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] 1
+        }
+      }
+      break
+    }
+  }
+  return $nets
+}
+
+# Detailed routing of the stripped nets. Where the router stops on a pin with no access point (DRT-1231),
+# the wires of every net on and beside that pin's cell are stripped too and the routing runs again, at most
+# three times; any other error stops the stage.
+proc eco_route {block drc_report} {
+  set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+  for {set round 1} {1} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} err]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins {}
+    foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      lappend pins $pin
+    }
+    if {$err ne "DRT-1231" || $pins eq {} || $round > 3} {
+      error "eco: detailed routing stopped in round $round: $err"
+    }
+    set boxes {}
+    foreach pin $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no cell for pin $pin"
+      }
+      lappend boxes [$inst getBBox]
+    }
+    set nets [eco_nets_near $block $boxes $reach {}]
+    foreach name [dict keys $nets] {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: round $round stopped on [join $pins {, }] with no access point; [dict size $nets] nets beside them stripped"
+  }
+}
+
+# The centre of a clock net's sinks, without the tree's dummy loads; empty unless every sink is a register or clock gate
+proc eco_leaf_centre {net} {
+  set xs 0.0; set ys 0.0; set k 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]]} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+      return {}
+    }
+    set box [$inst getBBox]
+    set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
+    set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr k
+  }
+  if {$k == 0} {
+    return {}
+  }
+  return [list [expr {$xs / $k}] [expr {$ys / $k}]]
+}
+
+# Move each clock leaf buffer that stands more than distance um from the centre of its sinks to that centre,
+# with the branch's dummy loads, for eco_place to legalize. Returns the number moved.
+proc eco_move_leaves {block distance} {
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]] || [$inst isDoNotTouch]} continue
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set centre [eco_leaf_centre $net]
+    if {$centre eq {}} continue
+    lassign $centre cx cy
+    set box [$inst getBBox]
+    set dist [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $cx) + abs(([$box yMin] + [$box yMax]) / 2.0 - $cy)) / $dbu}]
+    if {$dist <= $distance} continue
+    puts [format "eco_clock: %s moves %.1f um to its %s sinks" [$inst getName] $dist [$net getName]]
+    set x [expr {round($cx - [$master getWidth] / 2.0)}]
+    set y [expr {round($cy - [$master getHeight] / 2.0)}]
+    $inst setLocation $x $y
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[string match clkload* [$load getName]]} {
+        $load setLocation $x $y
+      }
+    }
+    incr moved
+  }
+  return $moved
+}

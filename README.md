@@ -77,9 +77,10 @@ checks on the final layouts. On eight threads the tile takes about 90 minutes
 to GDS and its sign-off about 13 minutes. The stages are, at each level:
 synthesis, scan flops, floorplan and power grid, global placement, scan
 stitching, placement repair, clock tree with the chains reordered by clock
-arrival, repair after the tree, global route with repair, detailed route, a
-timing ECO on the extracted routed layout (tile only), filler, extraction and
-GDS. Each stage saves its database in `build/LEVEL/`.
+arrival, repair after the tree, global route with repair, detailed route,
+two ECOs on the routed tile (clock leaf buffers moved to their sinks, then
+timing repair on the extracted layout), filler with clock cells held in LVT,
+extraction and GDS. Each stage saves its database in `build/LEVEL/`.
 
 The project's own checks, each of which rejects faulty inputs of its own in
 `tests/cases/`:
