@@ -68,6 +68,11 @@ set hold_buffer_percent 40
 # Repairs after global routing read estimated wires (see flow/route_global.tcl)
 set grt_repair_wires placement
 set routing_adjustment 0.25
+# M4 to M7 keep 90% of their tracks. The spine's cells fill about a seventh of its band, so these layers carry
+# little pin access; with 0.25 on every layer global routing spent 43 extra iterations (78 minutes) on overflow
+# and cleared it by detours of up to 930 um on 334 nets (setup -3.3 ns after the repair), and with these 17
+# iterations (8 minutes), 107 such nets of up to 400 um and setup -594 ps (run 015).
+set routing_layer_adjustments {M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 
 # Bumps
 # Fourteen columns by six rows of VDD bumps, with VSS bumps between them along each row, fed under a 10 um pad.

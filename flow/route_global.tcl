@@ -15,6 +15,12 @@ set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx
 # Route on M2 up to the level's top layer, clocks from M4
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer $routing_adjustment
+# Layers named in routing_layer_adjustments take their own adjustment
+if {[info exists routing_layer_adjustments]} {
+  dict for {layer adjustment} $routing_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 # Repair, then route the changes. With grt_repair_wires placement, the repairs read estimated wires and the
