@@ -77,8 +77,8 @@ Findings of the first review
      - serious
      - The base places link 1's port registers near x = 300 um on ungated
        leaves; the ECO moves only pins and legs.
-     - base and ECO sign-off runs of the cluster (not yet run; run 013
-       reached the cluster's global route)
+     - base and ECO sign-off runs of the cluster (not yet run; run 015
+       reached the cluster's global route and started its detailed route)
    * - R9
      - Two-entry request buffers can't cover the three-cycle ready loop.
      - moderate
@@ -153,8 +153,8 @@ Findings of the second review
        (``at_mean_arrival`` in the constraints), the timing model states that
        latency, and the chip balances its neighbouring registers to it.
      - sign-off timing of both levels after clock tree synthesis: the tile
-       passes in run 013 (port registers within 34 ps of their mean, setup
-       +20.6 ps); the cluster is not yet signed off
+       passes in run 015 (port registers within 33 ps of their mean, setup
+       +10.2 ps); the cluster is not yet signed off
 
 Findings of the protocol models
 -------------------------------

@@ -39,9 +39,10 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $out/6_final.v
 set block [ord::get_db_block]
 source flow/scan_trace.tcl
 
-# Extract and time at the slow corner
+# Extract, and time at the slow corner on the extracted wires
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $out/6_final.spef
+read_spef $out/6_final.spef
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \

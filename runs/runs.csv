@@ -20,3 +20,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 013,2026-12-21,l2c_cluster,cts,-94.5,-7051.3,9.8,-,-,288553,-,tiles as macro sinks of the tree; spine registers 720 to 1066 ps at SS; 17589 hold buffers; global route stopped in its overflow iterations
 014,2026-12-21,l2c_cluster,grt,-,-,-,0,-,-,-,tiles on a trunk balanced against the spine; spine 600 to 860 ps and tile flops 734 to 780 ps at SS; 3362 hold buffers; setup -15.0 ps (TNS -49.6 ps) after the tree; global route without overflow after 45 extra iterations
 014,2026-12-21,l2c_tile,signoff,10.1,0.0,9.4,0,0,19325.7,23980,leaves of at most 12 sinks; repair_design after the tree and in the ECO; SIGNOFF OPEN with clock pin slew 104 ps at TT and one scan pin slew 0.328 ns pending
+015,2026-12-21,l2c_tile,signoff,10.2,0.0,8.4,0,0,19328.5,24012,clock leaf buffers moved to their sinks on the routed tile (57 moved) and a timing ECO; clock pin slew 58.0 ps at TT; both pending slew rows cured
+015,2026-12-21,l2c_cluster,grt,-593.6,-32841.4,-27.5,0,-,287868,-,adjustment 0.1 on M4 to M7 and 0.25 on M2 and M3; 17 extra iterations in 8 minutes; 107 nets over 200 um of detour; with 0.25 on every layer 43 iterations in 78 minutes and setup -3314.7 ps over 334 detoured nets

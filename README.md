@@ -9,7 +9,7 @@ one to every bank in a six-cycle search slot; the bank that holds the line
 streams it to the core over the chip mesh, and lines migrate towards the cores
 that use them. The cluster holds 256 KB in 96 SRAM macros.
 
-![Routed tile, run 014](runs/014_tile_routed.png)
+![Routed tile, run 015](runs/015_tile_routed.png)
 
 ![Placed cluster, run 012](runs/012_row_grid_cluster.png)
 
@@ -23,11 +23,12 @@ signed off yet: only `signoff run` giving SIGNOFF PASS is.
 | target | specification | result | run |
 |---|---|---|---|
 | clock `clk_l2` | 1176 ps (850 MHz), worst slack no worse than -59 ps when placed | tile WNS +159.7 ps, cluster WNS -0.4 ps | 012 |
-| tile sign-off timing | setup and hold met at SS and FF, func and shift | setup +10.1 ps, hold +9.4 ps | 014 |
-| tile clock pin slew | 60 ps at TT | 104 ps (missed, pending) | 014 |
-| cluster after its tree | | setup -15.0 ps (TNS -49.6 ps), hold +9.5 ps | 014 |
+| tile sign-off timing | setup and hold met at SS and FF, func and shift | setup +10.2 ps, hold +8.4 ps | 015 |
+| tile clock pin slew | 60 ps at TT | 58.0 ps | 015 |
+| cluster after its tree | | setup -15.0 ps (TNS -49.6 ps), hold +9.5 ps | 015 |
+| cluster on its global routes | | setup -594 ps (TNS -32.8 ns), hold -27.5 ps, no overflow | 015 |
 | `clk_l2` skew, both levels | 100 ps | about 260 ps at SS after the tree, estimated (missed) | 014 |
-| tile static IR drop | 1.0% | 0.39% | 014 |
+| tile static IR drop | 1.0% | 0.38% | 015 |
 | search slot | at most 6 cycles | `FIGURE slot_cycles` 6.047 (missed, see Open items) | bench `+test=workload` |
 | line stream | 4 cycles | `FIGURE line_cycles` 4 | bench `+test=workload` |
 | mesh link | 1 flit a cycle | `FIGURE flit_cycles` 1.000 | bench `+test=workload` |
@@ -112,17 +113,21 @@ The protocol models need Debian's `rumur` package and a C compiler.
 Closed: the interface specification and the plan; the protocol models, whose
 nine findings are in the specification; the RTL at full size, which passes
 every bench run; scan stitching and the clock trees at both levels. The tile
-has been through routing, GDS and the whole sign-off run (run 014), which
-passed 25 checks and is OPEN on two listed slew misses.
+has been through routing, two routed ECOs, GDS and the whole sign-off run:
+`signoff run signoff/l2c_tile.toml` gave SIGNOFF PASS on run 015's layout
+(28 checks passed, none pending). That layout was built stage by stage from
+the committed scripts, not yet by one clean `make signoff`.
 
 Open: the cluster has been taken through its clock tree and global routing
-(no overflow) but not yet through detailed routing, GDS and `signoff run`, so
-`make signoff` has not yet run through at the cluster, and flat timing, the
-cross-level skew and the cluster's scan flush have not been measured on final
-layouts. The spine's registers still spread over about 260 ps at SS after the
-tree (run 013), against the 100 ps skew target across both levels. Open
-items stand in `signoff/pending` with their figures. RTL freeze is not yet
-declared. The ECO revision has not been started.
+(no overflow, setup -594 ps on the global routes, run 015) but not yet
+through detailed routing, GDS and `signoff run`, so `make signoff` has not
+yet run through at the cluster, and flat timing, the cross-level skew and the
+cluster's scan flush have not been measured on final layouts. The spine's
+registers still spread over about 260 ps at SS after the tree (run 013),
+against the 100 ps skew target across both levels, and the core port nets
+take detours of up to 400 um on the global routes. Open items stand in
+`signoff/pending` with their figures. RTL freeze is not yet declared. The ECO
+revision has not been started.
 
 ## Documents
 
