@@ -119,9 +119,15 @@ setup TNS                         -1810 ns        -32.8 ns
 hold WNS                          -4102 ps        -27.5 ps
 ================================  ==============  ==============
 
-The worst remaining detours are on the core ports (``core_req_*``), which
-rise 154 um over tiles 1 and 2 on M7 and took up to 400 um more, and on two
-mesh stop nets of over 100 pins. The core port nets also carry the worst
+The worst remaining detours are on the core ports (``core_req_*``) and on two
+mesh stop nets of over 100 pins. The plan has the core ports rise 154 um over
+tiles 1 and 2 on M7. On these global routes they instead run east along the
+south margin on M2 to M6 and rise through the channel between tiles 1 and 2
+on M3, up to 400 um beyond their bounding box. Over the south row of tiles the
+guides of the whole cluster hold no M7 at all, apart from 62 boxes in the
+channel at x = 480 um, although the tile's abstract blocks only M1 to M6 and
+the cluster's M7 straps take about a tenth of the tracks. Why global routing
+does not use M7 over the tiles is not yet found. The core port nets also carry the worst
 setup paths: ``core_req_valid[1]`` reached its hold buffer with 2.2 ns of
 slew, because the repair had judged it on the estimated 154 um. Detailed
 routing of this third global route was started and had not finished when
