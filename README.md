@@ -17,8 +17,9 @@ that use them. The cluster holds 256 KB in 96 SRAM macros.
 
 Every figure below comes from the run named beside it; `runs/runs.csv` has
 them all. Placement timing is at the slow corner with ideal clocks, scan
-flops, clock gates, 5% derates and the uncertainty in. Nothing below is
-signed off yet: only `signoff run` giving SIGNOFF PASS is.
+flops, clock gates, 5% derates and the uncertainty in. The tile's run 015
+figures come from a `signoff run` that gave SIGNOFF PASS; the cluster is not
+signed off yet.
 
 | target | specification | result | run |
 |---|---|---|---|
