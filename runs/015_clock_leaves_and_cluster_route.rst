@@ -126,13 +126,26 @@ south margin on M2 to M6 and rise through the channel between tiles 1 and 2
 on M3, up to 400 um beyond their bounding box. Over the south row of tiles the
 guides of the whole cluster hold no M7 at all, apart from 62 boxes in the
 channel at x = 480 um, although the tile's abstract blocks only M1 to M6 and
-the cluster's M7 straps take about a tenth of the tracks. Three scratch sessions on the
-tree's database routed only 14 of the core port nets (``core_req_valid``
-and ``core_req_data[0]`` to ``[9]``). Global routing still needed 15 extra
-iterations and still took the margin and the channel, with 15 units of M7 in
-use. It did the same with every supply shape on M7 to M9 removed, and with
-the tile abstract's M6 obstruction removed. Why global routing does not use
-M7 over the tiles is not yet found. The core port nets also carry the worst
+the cluster's M7 straps take about a tenth of the tracks. Scratch sessions on the tree's database then routed only 14 of the core
+port nets (``core_req_valid`` and ``core_req_data[0]`` to ``[9]``):
+
+===============================================  ============  =====================
+change in the scratch session                    M7 resources  ``core_req_valid[1]``
+===============================================  ============  =====================
+none                                             2,429,425     margin and channel
+every supply shape removed                       2,734,426     margin and channel
+tiles unplaced                                   2,429,425     margin and channel
+tile abstract without obstructions               2,429,425     margin and channel
+tile abstract without obstructions or pins       2,429,425     margin and channel
+tile instances deleted                           9,121,240     straight up on M7
+===============================================  ============  =====================
+
+Every variant but the last still needed 15 extra iterations for these 14 nets.
+Global routing therefore takes every layer up to M7 away over each tile
+instance, whatever its abstract holds; M7's resources fall to about a quarter,
+which matches the share of the die outside the tiles. The plan's route of the
+core legs over tiles 1 and 2 on M7 is not available to the global router as it
+is set up, and how to open M7 over the tiles is not yet found. The core port nets also carry the worst
 setup paths: ``core_req_valid[1]`` reached its hold buffer with 2.2 ns of
 slew, because the repair had judged it on the estimated 154 um. Detailed
 routing of this third global route was started and had not finished when
