@@ -138,14 +138,19 @@ tiles unplaced                                   2,429,425     margin and channe
 tile abstract without obstructions               2,429,425     margin and channel
 tile abstract without obstructions or pins       2,429,425     margin and channel
 tile instances deleted                           9,121,240     straight up on M7
+tile abstract's class changed from BLOCK to CORE 9,121,240     straight up on M7
 ===============================================  ============  =====================
 
-Every variant but the last still needed 15 extra iterations for these 14 nets.
-Global routing therefore takes every layer up to M7 away over each tile
-instance, whatever its abstract holds; M7's resources fall to about a quarter,
-which matches the share of the die outside the tiles. The plan's route of the
-core legs over tiles 1 and 2 on M7 is not available to the global router as it
-is set up, and how to open M7 over the tiles is not yet found. The core port nets also carry the worst
+Every variant that kept the tiles as blocks still needed 15 extra iterations
+for these 14 nets. Global routing therefore takes every layer up to M7 away
+over each instance of a BLOCK class, whatever its abstract holds; M7's
+resources fall to about a quarter, which matches the share of the die outside
+the tiles. With the tile's class read as CORE, M2 to M6 kept their resources
+over the tiles (3,886,752 on M2, as with the blocks), so the abstract's
+obstructions were still honoured, and M7 opened. The plan's route of the core
+legs over tiles 1 and 2 on M7 is thus not available to the global router while
+the tile is a BLOCK. Changing the class for the global route alone has not
+been tried in the flow, nor has its effect on detailed routing and sign-off. The core port nets also carry the worst
 setup paths: ``core_req_valid[1]`` reached its hold buffer with 2.2 ns of
 slew, because the repair had judged it on the estimated 154 um. Detailed
 routing of this third global route was started and had not finished when
