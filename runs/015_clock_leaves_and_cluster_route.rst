@@ -138,7 +138,7 @@ tiles unplaced                                   2,429,425     margin and channe
 tile abstract without obstructions               2,429,425     margin and channel
 tile abstract without obstructions or pins       2,429,425     margin and channel
 tile instances deleted                           9,121,240     straight up on M7
-tile abstract's class changed from BLOCK to CORE 9,121,240     straight up on M7
+tile abstract's class read as CORE, not BLOCK    9,121,240     straight up on M7
 ===============================================  ============  =====================
 
 Every variant that kept the tiles as blocks still needed 15 extra iterations
