@@ -184,3 +184,19 @@ proc eco_move_leaves {block distance} {
   }
   return $moved
 }
+
+# Read the masters named in grt_core_masters as CORE, or as BLOCK again. The global router takes every layer away
+# over an instance of a BLOCK class, whatever its abstract holds, which closed M7 over the tiles (run 015); read as
+# CORE, only the abstract's obstructions block it. Placement and detailed routing see the masters as BLOCK.
+proc grt_master_class {type} {
+  if {![info exists ::grt_core_masters]} {
+    return
+  }
+  foreach name $::grt_core_masters {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+      error "grt_master_class: no master $name"
+    }
+    $master setType $type
+  }
+}

@@ -121,7 +121,7 @@ $(TILE)/4_1_tree.odb: $(TILE)/3_place.odb flow/cts.tcl flow/scan_order.tcl $(TIL
 $(TILE)/4_cts.odb: $(TILE)/4_1_tree.odb flow/cts_repair.tcl
 	$(TILE_LATE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/4_2_repair.log flow/cts_repair.tcl
 
-$(TILE)/5_1_grt.odb: $(TILE)/4_cts.odb flow/route_global.tcl
+$(TILE)/5_1_grt.odb: $(TILE)/4_cts.odb flow/route_global.tcl flow/eco_common.tcl
 	$(TILE_LATE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/5_1_grt.log flow/route_global.tcl
 
 $(TILE)/5_2_route.odb: $(TILE)/5_1_grt.odb flow/route_detail.tcl flow/eco_common.tcl
@@ -209,7 +209,7 @@ $(CLUSTER)/4_1_tree.odb: $(CLUSTER)/3_place.odb flow/cts.tcl flow/cts_balance.tc
 $(CLUSTER)/4_cts.odb: $(CLUSTER)/4_1_tree.odb flow/cts_repair.tcl
 	$(CLUSTER_LATE_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/4_2_repair.log flow/cts_repair.tcl
 
-$(CLUSTER)/5_1_grt.odb: $(CLUSTER)/4_cts.odb flow/route_global.tcl
+$(CLUSTER)/5_1_grt.odb: $(CLUSTER)/4_cts.odb flow/route_global.tcl flow/eco_common.tcl
 	$(CLUSTER_LATE_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/5_1_grt.log flow/route_global.tcl
 
 $(CLUSTER)/5_2_route.odb: $(CLUSTER)/5_1_grt.odb flow/route_detail.tcl flow/eco_common.tcl

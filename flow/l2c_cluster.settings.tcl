@@ -73,6 +73,11 @@ set routing_adjustment 0.25
 # and cleared it by detours of up to 930 um on 334 nets (setup -3.3 ns after the repair), and with these 17
 # iterations (8 minutes), 107 such nets of up to 400 um and setup -594 ps (run 015).
 set routing_layer_adjustments {M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+# The global router reads the tile as CORE, so that M7 over the tiles is open to it and only the abstract's
+# M1 to M6 obstructions block it (see grt_master_class in flow/eco_common.tcl). As a BLOCK it closed M7 over the
+# tiles, and the core ports' legs went round them (setup -594 ps on the global routes); read as CORE, global
+# routing took 3 extra iterations (2 minutes) and setup was -233 ps, on link 1's output leg (run 015).
+set grt_core_masters l2c_tile
 
 # Bumps
 # Fourteen columns by six rows of VDD bumps, with VSS bumps between them along each row, fed under a 10 um pad.

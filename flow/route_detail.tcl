@@ -13,10 +13,14 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 source flow/eco_common.tcl
 set block [ord::get_db_block]
 set cells [eco_cells $block]
+grt_master_class CORE
 global_route -start_incremental
 set moved [eco_move_leaves $block $leaf_move_distance]
+grt_master_class BLOCK
 eco_place $block $cells
+grt_master_class CORE
 global_route -end_incremental
+grt_master_class BLOCK
 puts "route: $moved clock leaf buffers moved to their sinks"
 
 detailed_route -output_drc $reports/5_2_route_drc.rpt -output_maze $reports/5_2_maze.log -save_guide_updates -verbose 1

@@ -21,7 +21,10 @@ if {[info exists routing_layer_adjustments]} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
+source flow/eco_common.tcl
+grt_master_class CORE
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+grt_master_class BLOCK
 
 # Repair, then route the changes. With grt_repair_wires placement, the repairs read estimated wires and the
 # changes are routed once at the end: on the cluster, repairing on the global routes re-ran the router's overflow

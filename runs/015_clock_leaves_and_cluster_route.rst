@@ -149,8 +149,33 @@ the tiles. With the tile's class read as CORE, M2 to M6 kept their resources
 over the tiles (3,886,752 on M2, as with the blocks), so the abstract's
 obstructions were still honoured, and M7 opened. The plan's route of the core
 legs over tiles 1 and 2 on M7 is thus not available to the global router while
-the tile is a BLOCK. Changing the class for the global route alone has not
-been tried in the flow, nor has its effect on detailed routing and sign-off. The core port nets also carry the worst
+the tile is a BLOCK.
+
+The flow now reads the tile as CORE while the global router builds its grid
+(``grt_core_masters``), and as BLOCK for every other step. A fourth global
+route of the same tree, with the adjustments of the third, gave:
+
+================================  ==============  ==============
+figure (cluster global route)     tile as BLOCK   tile as CORE
+================================  ==============  ==============
+M7 resources                      2,429,425       9,121,240
+extra iterations                  17              3
+global routing time               8 min           2 min
+wire length                       1.90 m          1.85 m
+setup WNS on the global routes    -594 ps         -233 ps
+setup TNS                         -32.8 ns        -23.5 ns
+hold WNS                          -27.5 ps        -40.9 ps
+================================  ==============  ==============
+
+Over 200 um of guides beyond one and a half times the bounding box now remain
+only on nets of 78 to 113 pins in the mesh stop, whose trees are long by
+nature. The worst setup paths are link 1's output leg, from the port
+registers near x = 300 um to the east pins (-233 ps on ``mesh1_tx_flit[74]``),
+and the worst hold paths are core port inputs (-40.9 ps on
+``core_req_data[69]``), whose wires are now shorter than the placement's
+estimate that their hold buffers were sized on. This global route was not
+taken on to detailed routing; the detailed route that was running at the end
+of this record is the third one's, with the tile as BLOCK. The core port nets also carry the worst
 setup paths: ``core_req_valid[1]`` reached its hold buffer with 2.2 ns of
 slew, because the repair had judged it on the estimated 154 um. Detailed
 routing of this third global route was started and had not finished when

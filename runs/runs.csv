@@ -22,3 +22,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 014,2026-12-21,l2c_tile,signoff,10.1,0.0,9.4,0,0,19325.7,23980,leaves of at most 12 sinks; repair_design after the tree and in the ECO; SIGNOFF OPEN with clock pin slew 104 ps at TT and one scan pin slew 0.328 ns pending
 015,2026-12-21,l2c_tile,signoff,10.2,0.0,8.4,0,0,19328.5,24012,clock leaf buffers moved to their sinks on the routed tile (57 moved) and a timing ECO; clock pin slew 58.0 ps at TT; both pending slew rows cured
 015,2026-12-21,l2c_cluster,grt,-593.6,-32841.4,-27.5,0,-,287868,-,adjustment 0.1 on M4 to M7 and 0.25 on M2 and M3; 17 extra iterations in 8 minutes; 107 nets over 200 um of detour; with 0.25 on every layer 43 iterations in 78 minutes and setup -3314.7 ps over 334 detoured nets
+015,2026-12-21,l2c_cluster,grt,-233.4,-23466.6,-40.9,0,-,287877,-,tile read as CORE by the global router so that M7 over the tiles is open; 3 extra iterations in 2 minutes; worst setup on link 1's output leg

@@ -27,7 +27,7 @@ signed off yet.
 | tile sign-off timing | setup and hold met at SS and FF, func and shift | setup +10.2 ps, hold +8.4 ps | 015 |
 | tile clock pin slew | 60 ps at TT | 58.0 ps | 015 |
 | cluster after its tree | | setup -15.0 ps (TNS -49.6 ps), hold +9.5 ps | 015 |
-| cluster on its global routes | | setup -594 ps (TNS -32.8 ns), hold -27.5 ps, no overflow | 015 |
+| cluster on its global routes | | setup -233 ps (TNS -23.5 ns), hold -40.9 ps, no overflow | 015 |
 | `clk_l2` skew, both levels | 100 ps | about 260 ps at SS after the tree, estimated (missed) | 014 |
 | tile static IR drop | 1.0% | 0.38% | 015 |
 | search slot | at most 6 cycles | `FIGURE slot_cycles` 6.047 (missed, see Open items) | bench `+test=workload` |
@@ -120,13 +120,13 @@ has been through routing, two routed ECOs, GDS and the whole sign-off run:
 the committed scripts, not yet by one clean `make signoff`.
 
 Open: the cluster has been taken through its clock tree and global routing
-(no overflow, setup -594 ps on the global routes, run 015) but not yet
+(no overflow, setup -233 ps on the global routes, run 015) but not yet
 through detailed routing, GDS and `signoff run`, so `make signoff` has not
 yet run through at the cluster, and flat timing, the cross-level skew and the
 cluster's scan flush have not been measured on final layouts. The spine's
 registers still spread over about 260 ps at SS after the tree (run 013),
-against the 100 ps skew target across both levels, and the core port nets
-take detours of up to 400 um on the global routes. Open items stand in
+against the 100 ps skew target across both levels, and link 1's output leg
+misses setup by 233 ps on the global routes. Open items stand in
 `signoff/pending` with their figures. RTL freeze is not yet declared. The ECO
 revision has not been started.
 
