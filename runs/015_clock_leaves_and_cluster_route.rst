@@ -126,8 +126,13 @@ south margin on M2 to M6 and rise through the channel between tiles 1 and 2
 on M3, up to 400 um beyond their bounding box. Over the south row of tiles the
 guides of the whole cluster hold no M7 at all, apart from 62 boxes in the
 channel at x = 480 um, although the tile's abstract blocks only M1 to M6 and
-the cluster's M7 straps take about a tenth of the tracks. Scratch sessions on the tree's database then routed only 14 of the core
-port nets (``core_req_valid`` and ``core_req_data[0]`` to ``[9]``):
+the cluster's M7 straps take about a tenth of the tracks. The core port nets
+also carry the worst setup paths: ``core_req_valid[1]`` reached its hold
+buffer with 2.2 ns of slew, because the repair had judged it on the estimated
+154 um. Detailed routing of this third global route was started (see below).
+
+Scratch sessions on the tree's database then routed only 14 of the core port
+nets (``core_req_valid`` and ``core_req_data[0]`` to ``[9]``):
 
 ===============================================  ============  =====================
 change in the scratch session                    M7 resources  ``core_req_valid[1]``
@@ -167,19 +172,16 @@ setup TNS                         -32.8 ns        -23.5 ns
 hold WNS                          -27.5 ps        -40.9 ps
 ================================  ==============  ==============
 
-Over 200 um of guides beyond one and a half times the bounding box now remain
-only on nets of 78 to 113 pins in the mesh stop, whose trees are long by
-nature. The worst setup paths are link 1's output leg, from the port
+60 nets keep over 200 um of guides beyond one and a half times their
+bounding box; the seven longest are mesh stop nets of 78 to 113 pins, whose
+trees are long by nature, and the rest were not looked at. The worst setup paths are link 1's output leg, from the port
 registers near x = 300 um to the east pins (-233 ps on ``mesh1_tx_flit[74]``),
 and the worst hold paths are core port inputs (-40.9 ps on
 ``core_req_data[69]``), whose wires are now shorter than the placement's
 estimate that their hold buffers were sized on. This global route was not
-taken on to detailed routing; the detailed route that was running at the end
-of this record is the third one's, with the tile as BLOCK. The core port nets also carry the worst
-setup paths: ``core_req_valid[1]`` reached its hold buffer with 2.2 ns of
-slew, because the repair had judged it on the estimated 154 um. Detailed
-routing of this third global route was started and had not finished when
-this record was written.
+taken on to detailed routing. The third global route's detailed route had
+ended its first pass with 44,624 violations and was stopped in its second,
+once the fourth global route had replaced it.
 
 Not run
 -------
