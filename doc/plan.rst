@@ -382,6 +382,10 @@ north                ``mesh1_*`` (ECO)                                     x 0 t
 
 The core pins are kept near the centre so that their legs rise over tiles 1
 and 2 on M7 straight to the hub, and do not add to the spine's busiest cut.
+OpenROAD's global router takes every layer away over an instance of a BLOCK
+class, whatever its abstract holds, so the flow reads the tile as CORE while
+the router builds its grid; otherwise the core legs go round the tiles through
+the south margin and the channel between tiles 1 and 2 (run 015).
 
 The spine holds, from west to east:
 
