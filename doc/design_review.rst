@@ -233,3 +233,55 @@ the counterexample again (``make -C model/murphi counterexamples``).
      - serious
      - A way named by a queued tag write is in use for victim choice.
      - tag-pipeline model (``cex_pending_write``); ``+test=migrate``
+
+Findings of the seed survey
+---------------------------
+
+Every bench test was run from 100 seeds of the simulator's random stream
+(``tests/cases/run_bench_seeds.sh``, seeds 1 to 100). The listed bench runs use
+seed 1 only. The survey found the cases below; the last three still fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The reference model keyed its fill records by line, so the DATA of a
+       freed fill that left late under back-pressure stamped the next miss of
+       the same line, and that miss's FREQ was reported as unexpected
+       (``backpressure`` from 10 seeds, among them 18, 32 and 36,
+       ``same_set`` from seed 30, and the gate-level run of ``backpressure``
+       from seed 2).
+     - serious (testbench)
+     - The model stamps only the fill that the DATA belongs to.
+     - ``run_bench_seeds.sh``: these 11 runs now pass
+   * - V2
+     - A MARK for a fill entry also hits an older fill buffer of the same
+       entry and epoch that was installed and reported but still waits to
+       send its DATA under back-pressure. That DATA then leaves with aux[0]
+       set although no invalidation marked its fill (``backpressure`` seed
+       98, ``l2c_tile_ctrl.sv`` ``mark_hit``).
+     - serious
+     - None yet. Ignoring reported buffers would break an invalidation
+       combined in the slot of the done report, so the rule needs a bounded
+       window after the report or a wider epoch.
+     - ``run_bench_seeds.sh`` (fails)
+   * - V3
+     - When the only fill owed at a ``clk_l2`` reset is a FREQ held by the
+       home, it is dropped at SYNC as the integration rules require, and
+       ``+test=reset_l2`` then fails its own check that an old packet is
+       delivered (seeds 4 and 30).
+     - moderate (testbench)
+     - None yet. The test should accept a dropped FREQ as the old packet.
+     - ``run_bench_seeds.sh`` (fails)
+   * - V4
+     - ``+test=migrate`` from seed 26 counts 725 fill flits in 726 cycles on
+       the receive side with both links loaded.
+     - moderate
+     - Not yet traced to the RTL or the test.
+     - ``run_bench_seeds.sh`` (fails)

@@ -498,7 +498,7 @@ package l2c_tb_pkg;
       end
       expect_data = expected[tag];
       request = by_tag[tag];
-      if (expect_data.from_fill) model.fill_forwarded(expect_data.line, cycle);
+      if (expect_data.from_fill) model.fill_forwarded(expect_data, cycle);
 
       // aux[0] marks the line of a marked fill, and the rest of aux is 0
       if (packet.flits[0][131:129] != 0) fail($sformatf("DATA for tag %0d has aux %h, only aux[0] may be set", tag, packet.flits[0][131:128]));

@@ -554,8 +554,10 @@ package l2c_ref_pkg;
     endfunction
 
     // DATA of a fill has left, so the bank's report follows within the window
-    function void fill_forwarded(int line, int now);
-      if (fills.exists(line)) fills[line].data_left_at = now;
+    // Stamp only the fill that the DATA belongs to, because under back-pressure
+    // the DATA of a freed fill can leave after the next miss of its line.
+    function void fill_forwarded(l2c_data_expect data, int now);
+      if (fills.exists(data.line) && fills[data.line].data == data) fills[data.line].data_left_at = now;
     endfunction
 
     // WB leaving for the home
