@@ -74,7 +74,35 @@ set_output_delay {*}$fab_outside -max 2500 $ahb_outputs
 set_output_delay {*}$fab_outside -min 0 $ahb_outputs
 
 # Scan data, which carries nothing in use, with most of the cycle inside for its 1 mm legs
-set_input_delay {*}$l2_outside -max 100 [get_ports scan_in*]
-set_input_delay {*}$l2_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$l2_outside -max 100 [get_ports scan_out*]
-set_output_delay {*}$l2_outside -min 0 [get_ports scan_out*]
+# Scan stitching gives the clock with the fewest flops, clk_fab, the first of the spine's four chains (port
+# 4 x BANKS, after the tiles' chains), so that chain's ports are timed on clk_fab and the rest on clk_l2.
+set scan_fab_index [expr {[llength [get_ports scan_in*]] - 4}]
+set scan_fab_in {}
+set scan_l2_in {}
+foreach port [get_ports scan_in*] {
+  if {[get_name $port] eq "scan_in\[$scan_fab_index\]"} {
+    lappend scan_fab_in $port
+  } else {
+    lappend scan_l2_in $port
+  }
+}
+set scan_fab_out {}
+set scan_l2_out {}
+foreach port [get_ports scan_out*] {
+  if {[get_name $port] eq "scan_out\[$scan_fab_index\]"} {
+    lappend scan_fab_out $port
+  } else {
+    lappend scan_l2_out $port
+  }
+}
+if {[llength $scan_fab_in] != 1 || [llength $scan_fab_out] != 1} {
+  error "no scan port pair $scan_fab_index for the clk_fab chain"
+}
+set_input_delay {*}$l2_outside -max 100 $scan_l2_in
+set_input_delay {*}$l2_outside -min 0 $scan_l2_in
+set_output_delay {*}$l2_outside -max 100 $scan_l2_out
+set_output_delay {*}$l2_outside -min 0 $scan_l2_out
+set_input_delay {*}$fab_outside -max 100 $scan_fab_in
+set_input_delay {*}$fab_outside -min 0 $scan_fab_in
+set_output_delay {*}$fab_outside -max 100 $scan_fab_out
+set_output_delay {*}$fab_outside -min 0 $scan_fab_out

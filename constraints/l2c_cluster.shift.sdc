@@ -31,16 +31,37 @@ set_input_delay {*}$fab_outside -min 0 $ahb_inputs
 set_output_delay {*}$fab_outside -max 4000 $ahb_outputs
 set_output_delay {*}$fab_outside -min 0 $ahb_outputs
 
+# Scan stitching gives the clock with the fewest flops, clk_fab, the first of the spine's four chains (port
+# 4 x BANKS, after the tiles' chains), so that chain's ports are timed on clk_fab.
+set scan_fab_index [expr {[llength [get_ports scan_in*]] - 4}]
+set scan_fab_ports [list "scan_in\[$scan_fab_index\]" "scan_out\[$scan_fab_index\]"]
+set scan_fab_in {}
+set scan_fab_out {}
+foreach port [get_ports {scan_in* scan_out*}] {
+  if {[get_name $port] eq [lindex $scan_fab_ports 0]} {
+    lappend scan_fab_in $port
+  } elseif {[get_name $port] eq [lindex $scan_fab_ports 1]} {
+    lappend scan_fab_out $port
+  }
+}
+if {[llength $scan_fab_in] != 1 || [llength $scan_fab_out] != 1} {
+  error "no scan port pair $scan_fab_index for the clk_fab chain"
+}
+set_input_delay {*}$fab_outside -max 4000 $scan_fab_in
+set_input_delay {*}$fab_outside -min 0 $scan_fab_in
+set_output_delay {*}$fab_outside -max 4000 $scan_fab_out
+set_output_delay {*}$fab_outside -min 0 $scan_fab_out
+
 # Every other data port on clk_l2
 set inputs {}
 foreach port [all_inputs -no_clocks] {
-  if {![string match ahb_* [get_name $port]]} {
+  if {![string match ahb_* [get_name $port]] && [get_name $port] ni $scan_fab_ports} {
     lappend inputs $port
   }
 }
 set outputs {}
 foreach port [all_outputs] {
-  if {![string match ahb_* [get_name $port]]} {
+  if {![string match ahb_* [get_name $port]] && [get_name $port] ni $scan_fab_ports} {
     lappend outputs $port
   }
 }
