@@ -127,9 +127,12 @@ proc eco_route {block drc_report} {
   }
 }
 
-# The centre of a clock net's sinks, without the tree's dummy loads; empty unless every sink is a register or clock gate
+# The centre of the box around a clock net's sinks, without the tree's dummy loads; empty unless every sink is a
+# register or clock gate. The box's centre, not the sinks' mean, shortens the wire to the farthest sink, whose slew is
+# what the limit judges: with the mean, a leaf of seven flops kept its buffer 24 um from one of them and that
+# pin had 64 ps of slew at TT (run 016, tile built clean).
 proc eco_leaf_centre {net} {
-  set xs 0.0; set ys 0.0; set k 0
+  set x0 {}; set x1 {}; set y0 {}; set y1 {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
@@ -139,18 +142,19 @@ proc eco_leaf_centre {net} {
       return {}
     }
     set box [$inst getBBox]
-    set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
-    set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0}]
-    incr k
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    if {$x0 eq {}} {
+      set x0 $x; set x1 $x; set y0 $y; set y1 $y
+    }
+    set x0 [expr {min($x0, $x)}]; set x1 [expr {max($x1, $x)}]
+    set y0 [expr {min($y0, $y)}]; set y1 [expr {max($y1, $y)}]
   }
-  if {$k == 0} {
+  if {$x0 eq {}} {
     return {}
   }
-  return [list [expr {$xs / $k}] [expr {$ys / $k}]]
+  return [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
 }
-
-# Move each clock leaf buffer that stands more than distance um from the centre of its sinks to that centre,
-# with the branch's dummy loads, for eco_place to legalize. Returns the number moved.
 proc eco_move_leaves {block distance} {
   set dbu [$block getDbUnitsPerMicron]
   set moved 0

@@ -30,7 +30,10 @@ set cells [eco_cells $block]
 # over the limit after this repair had met it (run 014); then setup, then hold with the flow's margin
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4*}]
+# The global router builds its grid with the masters of grt_core_masters read as CORE (see flow/route_global.tcl)
+grt_master_class CORE
 global_route -start_incremental
+grt_master_class BLOCK
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
@@ -39,7 +42,9 @@ repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 eco_place $block $cells
 lassign [eco_strip $block $cells $before] n_cells n_nets
 puts "eco: $n_cells cells added or resized, $n_nets nets routed again"
+grt_master_class CORE
 global_route -end_incremental
+grt_master_class BLOCK
 eco_route $block $reports/5_3_eco_drc.rpt
 
 write_db $out/5_3_eco.odb

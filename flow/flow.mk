@@ -108,9 +108,9 @@ define stream
 endef
 
 # The routed stage that the final layout is made from, with or without the timing ECO
-# The cluster's ECO reroutes thousands of nets around its hold buffers, so it is left out until its tree is balanced.
+# The cluster's ECO repairs setup on link 1's output leg and hold on the core ports, on the extracted routed layout.
 TILE_ROUTED ?= 5_3_eco
-CLUSTER_ROUTED ?= 5_2_route
+CLUSTER_ROUTED ?= 5_3_eco
 
 # Tile clock tree, routing and layout, repaired at both corners
 TILE_LATE_ENV = $(TILE_ENV) CORNERS="SS FF"
