@@ -23,3 +23,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 015,2026-12-21,l2c_tile,signoff,10.2,0.0,8.4,0,0,19328.5,24012,clock leaf buffers moved to their sinks on the routed tile (57 moved) and a timing ECO; clock pin slew 58.0 ps at TT; both pending slew rows cured
 015,2026-12-21,l2c_cluster,grt,-593.6,-32841.4,-27.5,0,-,287868,-,adjustment 0.1 on M4 to M7 and 0.25 on M2 and M3; 17 extra iterations in 8 minutes; 107 nets over 200 um of detour; with 0.25 on every layer 43 iterations in 78 minutes and setup -3314.7 ps over 334 detoured nets
 015,2026-12-21,l2c_cluster,grt,-233.4,-23466.6,-40.9,0,-,287877,-,tile read as CORE by the global router so that M7 over the tiles is open; 3 extra iterations in 2 minutes; worst setup on link 1's output leg
+016,2026-12-22,l2c_cluster,route,-229.4,-34624.8,-56.1,0,0,287877,60586,detailed route of run 015's fourth global route in 3 h 35 min on 8 threads; final stage's own timing at SS on extracted wires; routed ECO not run
+016,2026-12-22,l2c_cluster,signoff,-229.4,-,-81.5,0,-,-,-,signoff run killed by the kernel for memory in its DRC step after 59 min; printed checks failed: gatesim rtl crossings macros electrical slack ir; flat timing func setup -227.3 hold -100.1; skew 310.4 ps SS
+016,2026-12-22,l2c_tile,signoff,24.9,0.0,8.8,0,0,-,24033,clean build of commit 93ac506 in 158 min on 6 threads; SIGNOFF FAIL on one clock pin at 64.0 ps at TT (limit 60)

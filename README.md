@@ -11,15 +11,16 @@ that use them. The cluster holds 256 KB in 96 SRAM macros.
 
 ![Routed tile, run 015](runs/015_tile_routed.png)
 
-![Placed cluster, run 012](runs/012_row_grid_cluster.png)
+![Routed cluster, run 016](runs/016_cluster_routed.png)
 
 ## Targets and results
 
 Every figure below comes from the run named beside it; `runs/runs.csv` has
 them all. Placement timing is at the slow corner with ideal clocks, scan
 flops, clock gates, 5% derates and the uncertainty in. The tile's run 015
-figures come from a `signoff run` that gave SIGNOFF PASS; the cluster is not
-signed off yet.
+figures come from a `signoff run` that gave SIGNOFF PASS. The cluster's run
+016 figures come from a `signoff run` that gave SIGNOFF FAIL, on a layout
+without its routed timing ECO.
 
 | target | specification | result | run |
 |---|---|---|---|
@@ -28,15 +29,18 @@ signed off yet.
 | tile clock pin slew | 60 ps at TT | 58.0 ps | 015 |
 | cluster after its tree | | setup -15.0 ps (TNS -49.6 ps), hold +9.5 ps | 015 |
 | cluster on its global routes | | setup -233 ps (TNS -23.5 ns), hold -40.9 ps, no overflow | 015 |
-| `clk_l2` skew, both levels | 100 ps | about 260 ps at SS after the tree, estimated (missed) | 014 |
+| cluster sign-off timing, without its routed ECO | setup and hold met at SS and FF, func and shift | setup -229 ps (SS), hold -81 ps (FF) (missed) | 016 |
+| flat timing of both levels | setup and hold met at SS and FF, func and shift | func: setup -227 ps, hold -100 ps; shift: hold -494 ps (missed) | 016 |
+| `clk_l2` skew, both levels | 100 ps | 310 ps at SS, 166 ps at FF (missed) | 016 |
 | tile static IR drop | 1.0% | 0.38% | 015 |
+| cluster static IR drop | 2.0% | VDD 5.3%, VSS 11.7% (missed) | 016 |
 | search slot | at most 6 cycles | `FIGURE slot_cycles` 6.047 (missed, see Open items) | bench `+test=workload` |
 | line stream | 4 cycles | `FIGURE line_cycles` 4 | bench `+test=workload` |
 | mesh link | 1 flit a cycle | `FIGURE flit_cycles` 1.000 | bench `+test=workload` |
 | placed cells | about 224,000 | 226,171 (8 x 22,143 + 49,027) with `BANKS` = 8 | 012 |
 | tile utilization | 56% at the start | 56.1% (540 rows) | 012 |
 | SRAM macros | 96 | 96 | 012 |
-| SLVT share | at most 25% | tile 4.5%, spine 2.5% | 012 |
+| SLVT share | at most 25% | tile 4.5% (run 012), cluster 3.19% | 016 |
 
 ## Test command
 
@@ -61,6 +65,8 @@ synthesized cluster. `.ci/run` calls it, and its last line counts the steps
 passed and failed.
 
 Other targets: `make bench` runs the eleven bench runs outside signoff,
+`tests/cases/run_bench_seeds.sh` runs every test from seeds 1 to 100 of the
+simulator's random stream after `make bench` (four runs fail, outside CI),
 `make model` runs both protocol models (about three minutes), and
 `make tile-place` and `make cluster-place` run the flow through global
 placement (`flow/flow.mk`).
@@ -75,8 +81,12 @@ This builds the tile to GDS (`make tile-final`) and writes its views one
 corner a session (`make tile-views`), runs `signoff run signoff/l2c_tile.toml`,
 builds the cluster on those views (`make cluster-final`), runs
 `signoff run signoff/l2c_cluster.toml`, and then runs the project's own
-checks on the final layouts. On eight threads the tile takes about 90 minutes
-to GDS and its sign-off about 13 minutes. The stages are, at each level:
+checks on the final layouts. From a clean checkout the tile took 158 minutes
+to GDS and views on six threads (run 016), and its sign-off about 13 minutes.
+The cluster's detailed route alone took 3 h 35 min on eight threads, and its
+sign-off runs over an hour, most of it in DRC. Run the project's own checks
+after the cluster's sign-off, not beside it: together they need more than the
+machine's 47 GB. The stages are, at each level:
 synthesis, scan flops, floorplan and power grid, global placement, scan
 stitching, placement repair, clock tree with the chains reordered by clock
 arrival, repair after the tree, global route with repair, detailed route,
@@ -113,22 +123,26 @@ The protocol models need Debian's `rumur` package and a C compiler.
 
 Closed: the interface specification and the plan; the protocol models, whose
 nine findings are in the specification; the RTL at full size, which passes
-every bench run; scan stitching and the clock trees at both levels. The tile
-has been through routing, two routed ECOs, GDS and the whole sign-off run:
-`signoff run signoff/l2c_tile.toml` gave SIGNOFF PASS on run 015's layout
-(28 checks passed, none pending). That layout was built stage by stage from
-the committed scripts, not yet by one clean `make signoff`.
+every listed bench run; scan stitching and the clock trees at both levels. The
+tile has been through routing, two routed ECOs, GDS and the whole sign-off
+run: `signoff run signoff/l2c_tile.toml` gave SIGNOFF PASS on run 015's
+layout (28 checks passed, none pending). That layout was built stage by stage
+from the committed scripts. A clean build of the tile (run 016) missed the
+clock pin slew on one pin (64.0 ps at TT), and the leaf move was changed for
+it.
 
-Open: the cluster has been taken through its clock tree and global routing
-(no overflow, setup -233 ps on the global routes, run 015) but not yet
-through detailed routing, GDS and `signoff run`, so `make signoff` has not
-yet run through at the cluster, and flat timing, the cross-level skew and the
-cluster's scan flush have not been measured on final layouts. The spine's
-registers still spread over about 260 ps at SS after the tree (run 013),
-against the 100 ps skew target across both levels, and link 1's output leg
-misses setup by 233 ps on the global routes. Open items stand in
-`signoff/pending` with their figures. RTL freeze is not yet declared. The ECO
-revision has not been started.
+Open: the cluster has been routed, streamed and taken through one whole
+`signoff run` (run 016, SIGNOFF FAIL), without its routed timing ECO and on a
+database that holds run 014's tile abstract. It misses setup by 229 ps and
+hold by 81 ps, the slew limit on 1,244 pins, the IR drop limit (VSS 11.7%,
+because the spine's edge rails lie on the tiles' halo and get almost no vias
+to M5), and the `rtl` equivalence check on the AHB slave, whose cause is not
+found. Flat timing, the cross-level skew (310 ps against 100 ps) and the seed
+survey of the bench (four failing runs, one of them an RTL fault in the tile,
+see the design review) are open too. Each miss stands in `signoff/pending`
+with its figure. `make signoff` has not yet run through from a clean
+checkout at the cluster, and RTL freeze is not declared. The ECO revision has
+not been started.
 
 ## Documents
 
