@@ -89,7 +89,9 @@ The ``rtl`` check lists the AHB slave's state, ``hrdata``, ``hreadyout``,
 ``hresp``, the handshake's request and its held address and write bit as
 differing, and five bits of ``write_data`` as unmatched. A new synthesis of
 the current RTL gave a netlist identical to the one that was laid out, so the
-layout is not older than the RTL. The cause was not found.
+layout is not older than the RTL. The gate-level runs of ``+test=ahb``
+pass on both netlists from every start, so the difference has not shown in
+simulation. The cause was not found.
 
 The crossings are the register block's handshake, which had no
 ``[[crossing]]`` entries, and ``scan_out`` of the spine's ``clk_fab`` chain,

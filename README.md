@@ -91,8 +91,10 @@ synthesis, scan flops, floorplan and power grid, global placement, scan
 stitching, placement repair, clock tree with the chains reordered by clock
 arrival, repair after the tree, global route with repair, detailed route,
 two ECOs on the routed tile (clock leaf buffers moved to their sinks, then
-timing repair on the extracted layout), filler with clock cells held in LVT,
-extraction and GDS. Each stage saves its database in `build/LEVEL/`.
+timing repair on the extracted layout) and one on the routed cluster (timing
+repair), filler with clock cells held in LVT, extraction and GDS. Each stage
+saves its database in `build/LEVEL/`. The cluster's routed ECO has not yet
+run; run 016's cluster was made without it (`CLUSTER_ROUTED=5_2_route`).
 
 The project's own checks, each of which rejects faulty inputs of its own in
 `tests/cases/`:
