@@ -74,7 +74,19 @@ routing, the constraint checks, levels and goals had not printed. After the
 fixes below, ``--only crossings,gatesim,rtl`` passed crossings (6 of 6) and
 gatesim (22 of 22) and failed rtl as before.
 
-REST_RUN
+A second partial run, ``--only
+clocks,routing,sdc,exceptions,constrained,levels,goals,layout,faults``, then
+gave (with the checks it needs)::
+
+    FAIL  clocks       11 of 16 items passed
+            fail port_skew/func/SS/clk_l2: 0.15941 ns (at most 0.0588), u_register_block/read_data[20]$_SDFF_PN0_/CLK at 0.5554, mean 0.7148; 295 of 1089 port registers over
+            fail slew/func/TT: 60.375 ps (at most 60), u_search_hub/cap_sharers[181]$_DFF_P_/CLK; 1 of 14761 pins over
+    PASS  sdc          23 of 23 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+
+Its routing, layout, levels and goals checks had not finished when this
+record was written, and their results are not known, nor is the DRC's.
 
 The gate-level failure was traced to the reference model. It keyed its fill
 records by line, so the DATA of a fill whose entry had already been freed,

@@ -136,7 +136,8 @@ it.
 Open: the cluster has been routed, streamed and taken through one whole
 `signoff run` (run 016, SIGNOFF FAIL), without its routed timing ECO and on a
 database that holds run 014's tile abstract. It misses setup by 229 ps and
-hold by 81 ps, the slew limit on 1,244 pins, the IR drop limit (VSS 11.7%,
+hold by 81 ps, the slew limit on 1,244 pins, the port register skew (159 ps
+against 58.8 ps), the IR drop limit (VSS 11.7%,
 because the spine's edge rails lie on the tiles' halo and get almost no vias
 to M5), and the `rtl` equivalence check on the AHB slave, whose cause is not
 found. Flat timing, the cross-level skew (310 ps against 100 ps) and the seed
