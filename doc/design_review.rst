@@ -269,10 +269,16 @@ seed 1 only. The survey found the cases below; the last three still fail.
        set although no invalidation marked its fill (``backpressure`` seed
        98, ``l2c_tile_ctrl.sv`` ``mark_hit``).
      - serious
-     - None yet. Ignoring reported buffers would break an invalidation
-       combined in the slot of the done report, so the rule needs a bounded
-       window after the report or a wider epoch.
-     - ``run_bench_seeds.sh`` (fails)
+     - Fixed. A fill buffer stops matching a MARK once the slot after its
+       done report has passed, since the hub combines a report with the
+       search of the same acknowledge and can only mark the entry in the next
+       broadcast. The seed survey then passed ``backpressure`` on seeds 1 to
+       1500. A probe over 400 seeds of five tests saw no MARK arrive in that
+       window, because the search of the report's slot already hits the
+       installed line, and a variant that stops matching at the report passed
+       the same seeds. The window is kept for a line installed invalid
+       (poison), which the search misses, and no test reaches it.
+     - ``run_bench_seeds.sh``
    * - V3
      - When the only fill owed at a ``clk_l2`` reset is a FREQ held by the
        home, it is dropped at SYNC as the integration rules require, and

@@ -202,9 +202,14 @@ module l2c_tile_ctrl
   assign allocate_record = victim_live[0];
 
   // Mark a fill that is still to be forwarded even once it is installed,
-  // because its DATA must then carry the mark
+  // because its DATA must then carry the mark. A MARK can follow the done
+  // report by one slot only, so a buffer is retired from matching after that
+  // slot, when its index and epoch may already name a later fill.
+  logic [1:0] fill_reported;
+  logic [1:0] fill_retired;
+
   for (genvar b = 0; b < 2; b++) begin : g_mark
-    assign mark_hit[b] = fill_live[b] & fill_index[b] == cmd_index & fill_epoch[b] == cmd_epoch;
+    assign mark_hit[b] = fill_live[b] & ~fill_retired[b] & fill_index[b] == cmd_index & fill_epoch[b] == cmd_epoch;
     assign mark_match[b] = mark_hit[b] & ~fill_installed[b];
   end
 
@@ -666,6 +671,8 @@ module l2c_tile_ctrl
         fill_installed[b] <= 1'b0;
         fill_queued[b] <= 1'b0;
         fill_forwarded[b] <= 1'b0;
+        fill_reported[b] <= 1'b0;
+        fill_retired[b] <= 1'b0;
         fill_flit_poison[b] <= '0;
       end else if (reserve_here) begin
         fill_live[b] <= 1'b1;
@@ -674,8 +681,16 @@ module l2c_tile_ctrl
         fill_installed[b] <= 1'b0;
         fill_queued[b] <= 1'b0;
         fill_forwarded[b] <= 1'b0;
+        fill_reported[b] <= 1'b0;
+        fill_retired[b] <= 1'b0;
         fill_flit_poison[b] <= '0;
       end else begin
+        if (phase1 && done_pending != '0 && done_first == fill_index[b] && fill_installed[b]) begin
+          fill_reported[b] <= 1'b1;
+        end
+        if (slot && fill_reported[b]) begin
+          fill_retired[b] <= 1'b1;
+        end
         if (release_here) begin
           fill_live[b] <= 1'b0;
         end
