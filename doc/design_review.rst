@@ -285,11 +285,26 @@ seed 1 only. The survey found the cases below; the last three still fail.
        ``+test=reset_l2`` then fails its own check that an old packet is
        delivered (seeds 4 and 30).
      - moderate (testbench)
-     - None yet. The test should accept a dropped FREQ as the old packet.
-     - ``run_bench_seeds.sh`` (fails)
+     - Fixed in the testbench. The test resets only once the home owes a
+       packet that it will deliver, and then expects exactly that many old
+       packets after the reset, while DROP_COUNT shows that the cluster
+       dropped them. The seed survey passes ``reset_l2`` on seeds 1 to 1500,
+       and a home that delivers nothing old fails it on every seed of 1 to
+       40.
+     - ``run_bench_seeds.sh``
    * - V4
      - ``+test=migrate`` from seed 26 counts 725 fill flits in 726 cycles on
        the receive side with both links loaded.
      - moderate
-     - Not yet traced to the RTL or the test.
-     - ``run_bench_seeds.sh`` (fails)
+     - Traced to the testbench. Each empty cycle was a head flit waiting for
+       a tile whose one receive port was taking a packet from the other link
+       or a MIGRATE, as the wormhole locks require, and the link's five
+       buffers leave no slack in its credit loop. The test now leaves out
+       such cycles, when another packet fed the blocking flit's bank in the
+       10 cycles before it was sent. Over seeds 1 to 1500 it left out 15
+       cycles, all in ``migrate``, and none in 100 seeds of ``workload``, so
+       ``FIGURE flit_cycles`` is unchanged. An RTL variant that waits one
+       cycle at every packet head fails on every seed of 1 to 40. A real
+       one-cycle bubble that coincides with such a conflict would also be
+       left out.
+     - ``run_bench_seeds.sh``

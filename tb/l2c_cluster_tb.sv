@@ -567,7 +567,8 @@ module l2c_cluster_tb;
       $display("FIGURE slot_cycles %0.4f", real'(sb.grant_last - sb.grant_first) / real'(sb.grant_count - 1));
       $display("FIGURE line_cycles %0d", sb.line_span_max);
       $display("FIGURE flit_cycles %0.4f", real'(loaded) / real'(flits));
-      sb.note($sformatf("workload: %0d fill flits in %0d loaded link cycles", flits, loaded));
+      sb.note($sformatf("workload: %0d fill flits in %0d loaded link cycles, and %0d cycles waiting for a busy bank", flits, loaded,
+                        sb.rx_waited[0] + sb.rx_waited[1]));
     end
     if (sb.model.misses == 0 || sb.model.hits == 0 || sb.model.migrations == 0 || sb.model.evictions == 0) begin
       sb.fail("workload did not reach hits, misses, migrations and dirty evictions");
@@ -582,6 +583,8 @@ module l2c_cluster_tb;
 
   task automatic test_reset_l2();
     int old_fills;
+    int old_packets;
+    int drops_before;
     int open_lines[$];
     reset_transfers = 0;
     start_cluster();
@@ -595,14 +598,16 @@ module l2c_cluster_tb;
     cycles(1500);
 
     // Look between edges, where every process of the last edge has run, for
-    // packets half sent both ways, fills owed by the home and an INVAL that
-    // the cluster has taken and not answered.
+    // packets half sent both ways, an INVAL that the cluster has taken and not
+    // answered, and a packet that the home still owes and will deliver. A FREQ
+    // that the home holds behind an INVAL does not count, because the home
+    // drops it at the SYNC and the cluster never sees it.
     sb.note("reset_l2: waiting for packets in flight on both links");
     begin
       int start = sb.cycle;
       while (!(u_link0.open_vc >= 0 && u_link1.open_vc >= 0 &&
                ((u_link0.sending != null && u_link0.send_index > 0) || (u_link1.sending != null && u_link1.send_index > 0)) &&
-               sb.home.waiting.size() > 0 && open_lines.size() > 0)) begin
+               sb.home.owed_packets() > 0 && open_lines.size() > 0)) begin
         @(negedge clk_l2);
         sb.home.open_lines(open_lines);
         if (sb.cycle - start > 20000) begin
@@ -611,14 +616,17 @@ module l2c_cluster_tb;
         end
       end
     end
-    old_fills = sb.home.waiting.size();
     traffic(0, 0);
 
     // reset clk_l2 alone between two edges, after the state seen at this falling edge
     #0.1;
+    old_fills = sb.home.waiting.size();
+    old_packets = sb.home.owed_packets();
+    drops_before = sb.drops_sent;
     rst_l2_n = 1'b0;
     sb.reset_l2();
-    sb.note($sformatf("reset_l2: rst_l2_n low, %0d fills owed by the home", old_fills));
+    sb.note($sformatf("reset_l2: rst_l2_n low, %0d fills and WBACKs owed by the home, %0d old packets still to deliver",
+                      old_fills, old_packets));
     for (int port = 0; port < 4; port++) void'(request(port, OP_READ_OWN, lines_all[port]));
     void'(request(HOME_PORT, OP_INVAL, lines_all[4]));
 
@@ -674,7 +682,9 @@ module l2c_cluster_tb;
                       sb.synced_at - released_at, sb.cut_packets, reset_transfers, sb.drops_sent));
     if (reset_transfers == 0) sb.fail("no AHB transfer was made during the reset");
     if (sb.cut_packets < 3) sb.fail("the reset did not cut packets on both links in both directions");
-    if (sb.drops_sent == 0) sb.fail("the home delivered no old packet after the reset");
+    if (old_packets == 0 || sb.drops_sent - drops_before != old_packets) begin
+      sb.fail($sformatf("the home delivered %0d old packets after the reset, expected %0d", sb.drops_sent - drops_before, old_packets));
+    end
 
     // the requests held at the ports go in the first ready cycle
     for (int port = 0; port < PORTS; port++) begin
@@ -1306,7 +1316,8 @@ module l2c_cluster_tb;
     drain(20000);
     loaded = sb.rx_loaded[0] + sb.rx_loaded[1];
     flits = sb.rx_flits[0] + sb.rx_flits[1];
-    sb.note($sformatf("migrate: %0d flits in %0d loaded link cycles, %0d migrations", flits, loaded, sb.model.migrations));
+    sb.note($sformatf("migrate: %0d flits in %0d loaded link cycles, %0d cycles waiting for a busy bank, %0d migrations", flits, loaded,
+                      sb.rx_waited[0] + sb.rx_waited[1], sb.model.migrations));
     if (flits == 0 || loaded > flits) sb.fail($sformatf("fill flits did not move one a cycle (%0d in %0d cycles)", flits, loaded));
     if (sb.model.migrations < 24) sb.fail("too few migrations");
     end_run();

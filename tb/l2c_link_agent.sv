@@ -25,6 +25,10 @@ module l2c_link_agent #(
   int used[2];
   int owed[2];
   int credits[2];
+  int returned[2];
+  l2c_queue #(l2c_sent) unreturned[2];
+  l2c_sent last_returned[2];
+  int packet_number;
   int open_vc;
   l2c_packet building[2];
   l2c_packet sending;
@@ -39,6 +43,7 @@ module l2c_link_agent #(
     rx_vc = 1'b0;
     rx_flit = '0;
     open_vc = -1;
+    foreach (unreturned[vc]) unreturned[vc] = new;
   end
 
   // Deliver a packet that the cluster has ended, or close a cut one with a poisoned tail
@@ -65,6 +70,19 @@ module l2c_link_agent #(
     sb.from_cluster(packet, truncated);
   endtask
 
+  // The cluster may hold this link back while the bank of the flit at the
+  // head of its buffer takes another packet, because a tile has one receive
+  // port. That flit is the oldest one not returned, or the last one returned
+  // when the cluster moves it on to a staging register before its bank is free.
+  function automatic bit waits_for_bank(int vc);
+    l2c_sent head;
+    if (credits[vc] > 0 || unreturned[vc].size() == 0) return 0;
+    head = unreturned[vc].front();
+    if (sb.bank_contended(head.bank, head.packet, head.cycle - FEED_WINDOW)) return 1;
+    head = last_returned[vc];
+    return head != null && sb.bank_contended(head.bank, head.packet, head.cycle - FEED_WINDOW);
+  endfunction
+
   always @(posedge clk) begin
     tx_credit <= '0;
     rx_valid <= 1'b0;
@@ -90,6 +108,9 @@ module l2c_link_agent #(
         used = '{0, 0};
         owed = '{0, 0};
         credits = '{0, 0};
+        returned = '{0, 0};
+        foreach (unreturned[vc]) unreturned[vc] = new;
+        last_returned = '{null, null};
         advertise = 1;
       end else begin
         // advertise the router's buffers
@@ -142,6 +163,10 @@ module l2c_link_agent #(
         for (int vc = 0; vc < 2; vc++) begin
           if (rx_credit[vc]) begin
             credits[vc]++;
+
+            // Credits after the first five return flits in the order sent.
+            returned[vc]++;
+            if (returned[vc] > LINK_BUFFERS && unreturned[vc].size() > 0) last_returned[vc] = unreturned[vc].pop();
             if (credits[vc] > LINK_BUFFERS) sb.fail($sformatf("link %0d: more than five credits on virtual channel %0d", LINK, vc));
           end
         end
@@ -152,9 +177,20 @@ module l2c_link_agent #(
           send_index = 0;
         end
         if (sending != null) begin
-          if (sb.measure) sb.rx_loaded[LINK]++;
+          if (sb.measure && waits_for_bank(sending.vc)) sb.rx_waited[LINK]++;
+          else if (sb.measure) sb.rx_loaded[LINK]++;
           if (credits[sending.vc] > 0) begin
-            if (send_index == 0) sending.first_cycle = sb.cycle;
+            l2c_sent record;
+            if (send_index == 0) begin
+              sending.first_cycle = sb.cycle;
+              packet_number = ++sb.packets_in;
+            end
+            record = new;
+            record.bank = int'(sending.flits[0][134:132]);
+            record.packet = packet_number;
+            record.cycle = sb.cycle;
+            unreturned[sending.vc].push(record);
+            sb.feed(packet_number, record.bank, sb.cycle);
             rx_valid <= 1'b1;
             rx_vc <= 1'(sending.vc);
             rx_flit <= sending.flits[send_index];

@@ -10,6 +10,15 @@ package l2c_tb_pkg;
   localparam int NODE_HOME = 63;
   localparam int ENTRIES = 8;
 
+  // A flit at the head of a link's receive buffer can wait for a packet
+  // that reached its bank up to FEED_WINDOW cycles before the flit was sent,
+  // until the tile's four buffers come back. A MIGRATE can reach its bank up
+  // to MIGRATE_MARGIN cycles after its DATA has left the cluster, and counts
+  // as open until then.
+  localparam int FEED_WINDOW = 10;
+  localparam int MIGRATE_MARGIN = 12;
+  localparam int FEED_OPEN = 32'h7FFF_FFFF;
+
   // Give rst_l2_n this many edges to reach the port registers through the
   // synchronizer and the registered reset tree before a port must be closed.
   localparam int RESET_GRACE = 8;
@@ -85,6 +94,13 @@ package l2c_tb_pkg;
     flit[127:0] = payload;
     return flit;
   endfunction
+
+  // Flit handed to the cluster whose buffer has not come back
+  class l2c_sent;
+    int bank;
+    int packet;
+    int cycle;
+  endclass
 
   // Request of a core or of the home
   class l2c_request;
@@ -223,6 +239,21 @@ package l2c_tb_pkg;
              item.rule_held;
     endfunction
 
+    // A FREQ still held behind an INVAL or its write-back when the SYNC
+    // arrives is dropped there, so nothing answers it
+    function bit dropped_at_sync(l2c_home_item item);
+      return item.rule_held && blocked(item);
+    endfunction
+
+    // Count the packets that the cluster will still be sent, queued ones included
+    function int owed_packets();
+      int owed = out[0].size() + out[1].size();
+      foreach (waiting[index]) begin
+        if (!dropped_at_sync(waiting[index])) owed++;
+      end
+      return owed;
+    endfunction
+
     function void open_lines(ref int found[$]);
       found.delete();
       foreach (open_invals[line]) begin
@@ -265,7 +296,7 @@ package l2c_tb_pkg;
       foreach (open_invals[line]) ended_invals += open_invals[line];
       foreach (owed_write_backs[line]) ended_invals += owed_write_backs[line];
       foreach (waiting[index]) begin
-        if (waiting[index].rule_held && blocked(waiting[index])) dropped_requests++;
+        if (dropped_at_sync(waiting[index])) dropped_requests++;
         else send(waiting[index]);
       end
       open_invals.delete();
@@ -338,6 +369,13 @@ package l2c_tb_pkg;
     int line_span_max;
     longint rx_loaded[2];
     longint rx_flits[2];
+    longint rx_waited[2];
+
+    // packets that fed each bank lately, keyed by packet number for links
+    // and by -1 - tag for migrations, with the last cycle each could hold it
+    int feed_bank[int];
+    int feed_until[int];
+    int packets_in;
     int data_packets;
     int drops_sent;
     int cut_packets;
@@ -364,6 +402,28 @@ package l2c_tb_pkg;
 
     function void note(string text);
       $display("[%0d] %s", cycle, text);
+    endfunction
+
+    // Note that a packet feeds a bank until a cycle, and forget old ones
+    function void feed(int packet, int bank, int last);
+      int stale[$];
+      feed_bank[packet] = bank;
+      feed_until[packet] = last;
+      foreach (feed_until[key]) begin
+        if (feed_until[key] < cycle - 4 * FEED_WINDOW) stale.push_back(key);
+      end
+      foreach (stale[index]) begin
+        feed_bank.delete(stale[index]);
+        feed_until.delete(stale[index]);
+      end
+    endfunction
+
+    // Check for another packet that fed a bank from a cycle on
+    function bit bank_contended(int bank, int packet, int since);
+      foreach (feed_bank[key]) begin
+        if (key != packet && feed_bank[key] == bank && feed_until[key] >= since) return 1;
+      end
+      return 0;
     endfunction
 
     // Queue a request on a port; null when every tag is taken
@@ -432,12 +492,16 @@ package l2c_tb_pkg;
       l2c_request request;
       l2c_data_expect expect_data;
       string problem;
+      int migrations_before = model.migrations;
       if (trace) note($sformatf("port %0d response tag %0d hit %0d error %0d bank %0d sharers %h", port, tag, hit, error, bank, sharers));
       request = responded(port, tag);
       if (request == null) return;
       problem = model.core_response(port, request.core, request.op, request.line, hit, error, bank, sharers, tag, cycle,
                                     expected, expect_data);
       if (problem != "") fail($sformatf("port %0d tag %0d: %s", port, tag, problem));
+
+      // hold the destination bank for the MIGRATE until its DATA has left
+      if (model.migrations != migrations_before) feed(-1 - tag, bank, FEED_OPEN);
       if (!hit && model.lines.exists(request.line) && model.lines[request.line].wb_seen_at > request.accepted_at) begin
         waited_for_write_back++;
       end
@@ -499,6 +563,7 @@ package l2c_tb_pkg;
       expect_data = expected[tag];
       request = by_tag[tag];
       if (expect_data.from_fill) model.fill_forwarded(expect_data, cycle);
+      if (feed_until.exists(-1 - tag) && feed_until[-1 - tag] == FEED_OPEN) feed_until[-1 - tag] = packet.last_cycle + MIGRATE_MARGIN;
 
       // aux[0] marks the line of a marked fill, and the rest of aux is 0
       if (packet.flits[0][131:129] != 0) fail($sformatf("DATA for tag %0d has aux %h, only aux[0] may be set", tag, packet.flits[0][131:128]));
@@ -661,6 +726,8 @@ package l2c_tb_pkg;
       synced = 0;
       foreach (first_accept[port]) first_accept[port] = -1;
       foreach (entry_line[index]) entry_line[index] = -1;
+      feed_bank.delete();
+      feed_until.delete();
       grid_origin = -1;
     endfunction
 
