@@ -34,7 +34,10 @@ add_pdn_connect -grid cluster -layers {M7 M8}
 add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles join the M7 straps at their M6 supply pins
-define_pdn_grid -name tiles -macro -cells l2c_tile -voltage_domains CORE -halo [list $halo $halo $halo $halo]
+# The spine's outer rails lie exactly at the row keep-out, so a grid halo as wide as the keep-out cuts the M5 straps
+# short of them and leaves those rails with almost no vias. Half of it keeps them fed.
+set grid_halo [expr {$halo / 2}]
+define_pdn_grid -name tiles -macro -cells l2c_tile -voltage_domains CORE -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen

@@ -26,3 +26,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 016,2026-12-22,l2c_cluster,route,-229.4,-34624.8,-56.1,0,0,287877,60586,detailed route of run 015's fourth global route in 3 h 35 min on 8 threads; final stage's own timing at SS on extracted wires; routed ECO not run
 016,2026-12-22,l2c_cluster,signoff,-229.4,-,-81.5,0,-,-,-,signoff run killed by the kernel for memory in its DRC step after 59 min; printed checks failed: gatesim rtl crossings macros electrical slack ir; flat timing func setup -227.3 hold -100.1; skew 310.4 ps SS
 016,2026-12-22,l2c_tile,signoff,24.9,0.0,8.8,0,0,-,24033,clean build of commit 93ac506 in 158 min on 6 threads; SIGNOFF FAIL on one clock pin at 64.0 ps at TT (limit 60)
+017,2026-12-22,l2c_tile,signoff,20.6,0.0,8.8,0,0,-,21621,rebuilt from synthesis after the MARK fix in about 145 min on 8 threads; SIGNOFF PASS (27 checks); cells are synthesized cells
