@@ -36,6 +36,9 @@ module l2c_ahb_slave (
     ERROR
   } state_t;
 
+  // Keep the state in its own two bits. It has no reset, so a machine that
+  // synthesis recodes would start in codes that the RTL does not have.
+  (* fsm_encoding = "none" *)
   state_t state;
   state_t state_next;
   logic   acknowledge_sync;
