@@ -22,6 +22,14 @@ set_case_analysis 1 [get_ports test_mode]
 
 source constraints/l2c_cluster.common.sdc
 
+# Asynchronous resets
+# The tester holds both resets inactive while shifting, and they reach the reset tree directly, so they are bounded
+# as in func and have no hold check.
+set reset_ports [get_ports {rst_l2_n rst_fab_n}]
+set_max_delay 1176 -ignore_clock_latency -from $reset_ports
+# Hold is meaningless for an input with no clock.
+set_false_path -hold -from $reset_ports
+
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set l2_outside [at_mean_arrival clk_l2]
@@ -59,7 +67,7 @@ set_output_delay {*}$fab_outside -min 0 $scan_fab_out
 # Every other data port on clk_l2
 set inputs {}
 foreach port [all_inputs -no_clocks] {
-  if {![string match ahb_* [get_name $port]] && [get_name $port] ni $scan_fab_ports} {
+  if {![string match ahb_* [get_name $port]] && ![string match rst_* [get_name $port]] && [get_name $port] ni $scan_fab_ports} {
     lappend inputs $port
   }
 }

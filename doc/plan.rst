@@ -590,12 +590,16 @@ tile     M6      horizontal  0.288 um  4.32 um        straps, which are the tile
 spine    M1, M2  along rows  as tile   as tile        rails
 spine    M5      vertical    as tile   as tile        straps
 spine    M6      horizontal  0.288 um  20 um          four pairs that tie M5 to M7
-cluster  M7      vertical    0.544 um  10.8 um        over everything, onto the tiles' M6 pins
+cluster  M7      vertical    0.544 um  10.612 um      over everything, onto the tiles' M6 pins
 cluster  M8      horizontal  2.0 um    8 um           bump mesh
 cluster  M9      vertical    2.0 um    8 um           bump mesh, where the bumps land
 =======  ======  ==========  ========  =============  ===========================================
 
-The pitch is that of one VDD and VSS pair of straps.
+The pitch is that of one VDD and VSS pair of straps. In M7 the two straps of a
+pair lie 2.712 um apart, centre to centre, and 23 pairs span a tile column
+(244.08 um), so that every tile's centre lies midway between a VDD and a VSS
+strap. The drop analysis feeds a tile's current into the middle of its M6 pins,
+and a strap there keeps that current off the pins' length.
 
 The static drop limit of 3% is split into 1.0% inside the tile (from its M6
 pins) and 2.0% at the cluster (from the bumps to every pin, tile pins
@@ -651,6 +655,8 @@ single strap (r = 2 um).
 The plan uses a same-net pitch of 70 um. VDD bumps form 14 columns by 6 rows
 (about 70 x 65 um), with the outer bumps half a pitch from the edges, and VSS
 bumps sit halfway between them along each row. Each bump carries about 11 mA.
+A pad joins the M9 straps under it along its whole length, so the sign-off
+sources feed each such strap at a point every 2 um under the 10 um pad.
 
 ======================================  ===========  =================
 part of the drop                        10 um pad    single-strap feed

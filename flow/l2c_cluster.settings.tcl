@@ -49,7 +49,7 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # The trunk takes the tree builder's non-default rule (double spacing), because it runs several hundred microns along the spine.
 set cts_options {-apply_ndr root_only}
 # The tiles are clocked from the port through a trunk of their own, and the spine's tree is delayed to meet the tiles'
-# flops, one BUFx12 (about 30 ps at SS) at a time.
+# flops, one BUFx2 (about 20 ps at SS) at a time.
 set trunk_masters l2c_tile
 set trunk_pin clk_l2
 set trunk_port clk_l2
@@ -58,8 +58,14 @@ set trunk_buffer BUFx8_ASAP7_75t_L
 set trunk_offset_x 0.0
 set trunk_offset_y 0.0
 set trunk_balance 1
-set balance_buffer BUFx12_ASAP7_75t_L
-set balance_step 30.0
+set balance_buffer BUFx2_ASAP7_75t_L
+set balance_step 20.0
+# Early branches of the spine's tree are padded towards its latest register, because the tree builder leaves its gated
+# branches up to 300 ps apart. A BUFx2 into a buffer's input takes 19 to 23 ps at SS, and the step is taken long, so
+# that a pass falls short of the latest register rather than past it and the next pass measures again.
+set pad_buffer BUFx2_ASAP7_75t_L
+set pad_step 22.0
+set pad_passes 3
 set hold_margin 10
 # The spine's tree spreads over about 350 ps at SS, so hold repair may add up to 40% more cells.
 set hold_buffer_percent 40
@@ -79,12 +85,22 @@ set routing_layer_adjustments {M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 # routing took 3 extra iterations (2 minutes) and setup was -233 ps, on link 1's output leg (run 015).
 set grt_core_masters l2c_tile
 
+# Power grid
+# M7 pairs repeat 23 times over a tile column (244.08 um, to within 4 nm), so that every tile's centre lies midway
+# between a VDD and a VSS strap. The analysis feeds each tile's current into the middle of its M6 pins, and with a
+# 10.8 um pitch the nearest VDD strap lay up to 5.8 um away along those pins (VDD drop 5.3% in run 016).
+set m7_width 0.544
+set m7_pair 2.712
+set m7_pitch 10.612
+
 # Bumps
-# Fourteen columns by six rows of VDD bumps, with VSS bumps between them along each row, fed under a 10 um pad.
+# Fourteen columns by six rows of VDD bumps, with VSS bumps between them along each row. A 10 um pad joins the M9
+# straps under it along its whole length, so each strap is fed at a point every 2 um under the pad.
 set bump_layer M9
 set bump_columns 14
 set bump_rows 6
 set bump_pad 10.0
+set bump_feed_step 2.0
 
 # Routed ECO
 # Setup is repaired 5 ps past zero, because sign-off extracts the layout again.
