@@ -91,6 +91,35 @@ estimate_parasitics -placement
 report_clock_skew > $reports/4_1_tree.skew.rpt
 report_clock_latency > $reports/4_1_tree.latency.rpt
 
+# Chain delay buffers ahead of the given inputs, all fed from one net
+proc delay_chain {inputs from_net count prefix master_name} {
+  global block
+  set master [[ord::get_db] findMaster $master_name]
+  lassign [[[lindex $inputs 0] getInst] getLocation] x y
+  set net $from_net
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    set next [odb::dbNet_create $block ${prefix}_net_$index]
+    $next setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $next
+  }
+  if {$count} {
+    foreach input $inputs {
+      $input disconnect
+      $input connect $net
+    }
+  }
+}
+
+# Pad the register tree's early branches to its latest register
+if {[info exists pad_buffer]} {
+  source flow/cts_pad.tcl
+}
+
 # Balance the register tree against the macros behind the trunk
 if {$trunk_balance && [dict size $trunk_clocks]} {
   source flow/cts_balance.tcl

@@ -53,30 +53,6 @@ proc macro_arrivals {} {
   return $found
 }
 
-# Chain delay buffers ahead of the given inputs, all fed from one net
-proc delay_chain {inputs from_net count prefix} {
-  global block balance_buffer
-  set master [[ord::get_db] findMaster $balance_buffer]
-  lassign [[[lindex $inputs 0] getInst] getLocation] x y
-  set net $from_net
-  for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
-    set next [odb::dbNet_create $block ${prefix}_net_$index]
-    $next setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $next
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net $next
-  }
-  if {$count} {
-    foreach input $inputs {
-      $input disconnect
-      $input connect $net
-    }
-  }
-}
-
 # Delay the nearer macros' branches to meet the farthest one, since the trunk reaches them over unequal wires
 set arrivals [macro_arrivals]
 set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
@@ -84,7 +60,7 @@ set added 0
 dict for {name time} $arrivals {
   set count [expr {int(round(($latest - $time) / $balance_step))}]
   set input [[[[[[$block findInst $name] findITerm $trunk_pin] getNet] getFirstOutput] getInst] findITerm A]
-  delay_chain [list $input] [$input getNet] $count clk_branch_[llength [$block getInsts]]
+  delay_chain [list $input] [$input getNet] $count clk_branch_[llength [$block getInsts]] $balance_buffer
   incr added $count
 }
 puts [format "cts: %d delay buffers on the macro branches, which spread over %.0f ps" $added \
@@ -112,7 +88,7 @@ set gap [expr {abs($macros - $registers)}]
 set count [expr {int(round($gap / $balance_step))}]
 
 # Chain delay buffers beside the earlier tree's root
-delay_chain $delayed $port_net $count clk_balance
+delay_chain $delayed $port_net $count clk_balance $balance_buffer
 puts [format "cts: %d balance buffers ahead of %s for a gap of %.0f ps" $count \
   [lmap input $delayed {[$input getInst] getName}] $gap]
 

@@ -203,7 +203,7 @@ $(CLUSTER)/3_place.odb: $(CLUSTER)/3_2_stitch.odb flow/place_repair.tcl
 CLUSTER_LATE_ENV = $(CLUSTER_ENV) CORNERS="SS FF"
 CLUSTER_LATE_DEPS := $(CLUSTER_SETTINGS) $(TILE)/l2c_tile.lef $(TILE)/l2c_tile_slow.lib $(TILE)/l2c_tile_fast.lib
 
-$(CLUSTER)/4_1_tree.odb: $(CLUSTER)/3_place.odb flow/cts.tcl flow/cts_balance.tcl flow/scan_order.tcl $(CLUSTER_LATE_DEPS)
+$(CLUSTER)/4_1_tree.odb: $(CLUSTER)/3_place.odb flow/cts.tcl flow/cts_balance.tcl flow/cts_pad.tcl flow/scan_order.tcl $(CLUSTER_LATE_DEPS)
 	$(CLUSTER_LATE_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/4_1_tree.log flow/cts.tcl
 
 $(CLUSTER)/4_cts.odb: $(CLUSTER)/4_1_tree.odb flow/cts_repair.tcl
