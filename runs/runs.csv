@@ -27,3 +27,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 016,2026-12-22,l2c_cluster,signoff,-229.4,-,-81.5,0,-,-,-,signoff run killed by the kernel for memory in its DRC step after 59 min; printed checks failed: gatesim rtl crossings macros electrical slack ir; flat timing func setup -227.3 hold -100.1; skew 310.4 ps SS
 016,2026-12-22,l2c_tile,signoff,24.9,0.0,8.8,0,0,-,24033,clean build of commit 93ac506 in 158 min on 6 threads; SIGNOFF FAIL on one clock pin at 64.0 ps at TT (limit 60)
 017,2026-12-22,l2c_tile,signoff,20.6,0.0,8.8,0,0,-,21621,rebuilt from synthesis after the MARK fix in about 145 min on 8 threads; SIGNOFF PASS (27 checks); cells are synthesized cells
+018,2026-12-22,l2c_tile,signoff,20.6,0.0,8.8,0,0,-,21621,clean build of commit cb2eb9f in 120 min on 12 threads; same figures as run 017 (wire 307744 um); SIGNOFF PASS (27 checks) in 25 min
+018,2026-12-22,l2c_cluster,cts,-0.3,-0.8,5.8,-,-,288148,-,spine clock branches padded (914 BUFx2) from 574-818 ps to 777-821 ps at SS; 8837 hold buffers; tiles balanced 24 ps early against the spine's mean
+018,2026-12-22,l2c_cluster,grt,-273.4,-24623.3,-35.9,0,-,288152,-,M7 pairs every 10.612 um centred on the tiles; no overflow; worst setup on link 1's output leg (615 ps slew on an estimated-wire buffer)

@@ -9,7 +9,7 @@ one to every bank in a six-cycle search slot; the bank that holds the line
 streams it to the core over the chip mesh, and lines migrate towards the cores
 that use them. The cluster holds 256 KB in 96 SRAM macros.
 
-![Routed tile, run 015](runs/015_tile_routed.png)
+![Routed tile, run 017](runs/017_tile_routed.png)
 
 ![Routed cluster, run 016](runs/016_cluster_routed.png)
 
@@ -17,22 +17,25 @@ that use them. The cluster holds 256 KB in 96 SRAM macros.
 
 Every figure below comes from the run named beside it; `runs/runs.csv` has
 them all. Placement timing is at the slow corner with ideal clocks, scan
-flops, clock gates, 5% derates and the uncertainty in. The tile's run 015
-figures come from a `signoff run` that gave SIGNOFF PASS. The cluster's run
-016 figures come from a `signoff run` that gave SIGNOFF FAIL, on a layout
-without its routed timing ECO.
+flops, clock gates, 5% derates and the uncertainty in. The tile's run 018
+figures come from a `signoff run` that gave SIGNOFF PASS on a clean build,
+whose layout equals run 017's. The cluster's run 016 figures come from a
+`signoff run` that gave SIGNOFF FAIL, on a layout without its routed timing
+ECO and with an older tile. Run 018 rebuilt the cluster on the run 017 tile
+and has reached detailed routing.
 
 | target | specification | result | run |
 |---|---|---|---|
 | clock `clk_l2` | 1176 ps (850 MHz), worst slack no worse than -59 ps when placed | tile WNS +159.7 ps, cluster WNS -0.4 ps | 012 |
-| tile sign-off timing | setup and hold met at SS and FF, func and shift | setup +10.2 ps, hold +8.4 ps | 015 |
-| tile clock pin slew | 60 ps at TT | 58.0 ps | 015 |
-| cluster after its tree | | setup -15.0 ps (TNS -49.6 ps), hold +9.5 ps | 015 |
-| cluster on its global routes | | setup -233 ps (TNS -23.5 ns), hold -40.9 ps, no overflow | 015 |
+| tile sign-off timing | setup and hold met at SS and FF, func and shift | setup +20.6 ps, hold +8.8 ps | 018 |
+| tile clock pin slew | 60 ps at TT | 48.4 ps | 018 |
+| cluster after its tree | | setup -0.3 ps (TNS -0.8 ps), hold +5.8 ps | 018 |
+| cluster on its global routes | | setup -273 ps (TNS -24.6 ns), hold -35.9 ps, no overflow | 018 |
 | cluster sign-off timing, without its routed ECO | setup and hold met at SS and FF, func and shift | setup -229 ps (SS), hold -81 ps (FF) (missed) | 016 |
 | flat timing of both levels | setup and hold met at SS and FF, func and shift | func: setup -227 ps, hold -100 ps; shift: hold -494 ps (missed) | 016 |
 | `clk_l2` skew, both levels | 100 ps | 310 ps at SS, 166 ps at FF (missed) | 016 |
-| tile static IR drop | 1.0% | 0.38% | 015 |
+| spine registers after the tree, estimated wires | | 777 to 821 ps at SS (574 to 818 ps before padding) | 018 |
+| tile static IR drop | 1.0% | 0.45% | 018 |
 | cluster static IR drop | 2.0% | VDD 5.3%, VSS 11.7% (missed) | 016 |
 | search slot | at most 6 cycles | `FIGURE slot_cycles` 6.047 (missed, see Open items) | bench `+test=workload` |
 | line stream | 4 cycles | `FIGURE line_cycles` 4 | bench `+test=workload` |
@@ -48,8 +51,10 @@ without its routed timing ECO.
 make ci
 ```
 
-It runs, from a clean checkout, in about 18 minutes on four threads (run
-013's trial: 14 steps passed): `signoff lock`;
+It runs, from a clean checkout, in about 28 minutes on three threads (a
+trial of commit cb2eb9f with the changes of commit 7ea9472 applied: 14 steps
+passed):
+`signoff lock`;
 `signoff run --only lock,design,bench,coverage,mutants` at both levels; the
 four-state reset check on the RTL (`tests/reset/run_reset_x.sh l2c_cluster
 --rtl`), and the reset and scan flush checks on their faulty inputs
@@ -66,7 +71,8 @@ passed and failed.
 
 Other targets: `make bench` runs the eleven bench runs outside signoff,
 `tests/cases/run_bench_seeds.sh` runs every test from seeds 1 to 100 of the
-simulator's random stream after `make bench` (four runs fail, outside CI),
+simulator's random stream after `make bench` (outside CI; every run passed
+after the fixes of findings V2 to V4 of the design review),
 `make model` runs both protocol models (about three minutes), and
 `make tile-place` and `make cluster-place` run the flow through global
 placement (`flow/flow.mk`).
@@ -81,10 +87,11 @@ This builds the tile to GDS (`make tile-final`) and writes its views one
 corner a session (`make tile-views`), runs `signoff run signoff/l2c_tile.toml`,
 builds the cluster on those views (`make cluster-final`), runs
 `signoff run signoff/l2c_cluster.toml`, and then runs the project's own
-checks on the final layouts. From a clean checkout the tile took 158 minutes
-to GDS and views on six threads (run 016), and its sign-off about 13 minutes.
-The cluster's detailed route alone took 3 h 35 min on eight threads, and its
-sign-off runs over an hour, most of it in DRC. Run the project's own checks
+checks on the final layouts. From a clean checkout the tile took 120 minutes
+to GDS and views on twelve threads (run 018), and its sign-off 25 minutes on
+three jobs. The cluster took 55 minutes from synthesis to its global route on
+twelve threads (run 018). Its detailed route alone took 3 h 35 min on eight
+threads in run 016, and its sign-off runs over an hour, most of it in DRC. Run the project's own checks
 after the cluster's sign-off, not beside it: together they need more than the
 machine's 47 GB. The stages are, at each level:
 synthesis, scan flops, floorplan and power grid, global placement, scan
@@ -125,27 +132,23 @@ The protocol models need Debian's `rumur` package and a C compiler.
 
 Closed: the interface specification and the plan; the protocol models, whose
 nine findings are in the specification; the RTL at full size, which passes
-every listed bench run; scan stitching and the clock trees at both levels. The
-tile has been through routing, two routed ECOs, GDS and the whole sign-off
-run: `signoff run signoff/l2c_tile.toml` gave SIGNOFF PASS on run 015's
-layout (28 checks passed, none pending). That layout was built stage by stage
-from the committed scripts. A clean build of the tile (run 016) missed the
-clock pin slew on one pin (64.0 ps at TT), and the leaf move was changed for
-it.
+every listed bench run and the seed survey; scan stitching and the clock
+trees at both levels. The tile has been built from a clean checkout through
+routing, two routed ECOs, GDS and views, and `signoff run
+signoff/l2c_tile.toml` gave SIGNOFF PASS on it (run 018, 27 checks passed,
+none pending).
 
-Open: the cluster has been routed, streamed and taken through one whole
-`signoff run` (run 016, SIGNOFF FAIL), without its routed timing ECO and on a
-database that holds run 014's tile abstract. It misses setup by 229 ps and
-hold by 81 ps, the slew limit on 1,244 pins, the port register skew (159 ps
-against 58.8 ps), the IR drop limit (VSS 11.7%,
-because the spine's edge rails lie on the tiles' halo and get almost no vias
-to M5), and the `rtl` equivalence check on the AHB slave, whose cause is not
-found. Flat timing, the cross-level skew (310 ps against 100 ps) and the seed
-survey of the bench (four failing runs, one of them an RTL fault in the tile,
-see the design review) are open too. Each miss stands in `signoff/pending`
-with its figure. `make signoff` has not yet run through from a clean
-checkout at the cluster, and RTL freeze is not declared. The ECO revision has
-not been started.
+Open: the cluster. Its last whole `signoff run` (run 016, SIGNOFF FAIL) was
+on an older tile, without its routed timing ECO. Since then the AHB slave
+keeps its state encoding (the cause of the `rtl` mismatch), the M7 straps are
+centred on the tiles and the bumps feed each strap along the pad (the IR
+drop), the shift mode bounds the reset pins as asynchronous inputs, and the
+spine's early clock branches are padded towards its latest register. Run 018
+took the cluster through its global route with these changes. None of them
+has yet been judged by a sign-off run, so every cluster row stays in
+`signoff/pending` with its run 016 figure. `make signoff` has not yet run
+through from a clean checkout at the cluster, and RTL freeze is not
+declared. The ECO revision has not been started.
 
 ## Documents
 
