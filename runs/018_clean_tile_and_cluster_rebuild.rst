@@ -91,13 +91,33 @@ The worst setup path on the global routes is link 1's output leg, with
     place26142/A (BUFx12f_ASAP7_75t_SL)  slew 615.8  wire 205.4
     -273.4   slack (VIOLATED)
 
-The routed ECO of the cluster is meant to repair this. Detailed routing
-started on fourteen threads.
+The routed ECO of the cluster is meant to repair this.
+
+Cluster: detailed route
+-----------------------
+
+Detailed routing ran on fourteen threads from 19:20 to 22:03, about 2 h 43 min,
+with 23 GB at its peak. It ended with no violations and no antenna
+violation. The wire is 1.83 m long, with 976,189 vias.
+
+=========  ==========  ===========
+iteration  run 016     run 018
+=========  ==========  ===========
+0          50,258      51,427
+1          14,502      15,106
+3          1,256       1,488
+5          303         252
+10         9           35
+final      0           0 (16)
+=========  ==========  ===========
+
+The extraction followed, and the routed ECO was running at the end of the
+session, so it has no result here.
 
 Not done
 --------
 
-The cluster has not been routed in detail, streamed or signed off, so the IR
-drop and the skew on the routed cluster are not known. No
+The cluster's routed ECO, final stage and GDS have not run, and it has not
+been signed off, so its skew and timing on routed wires are not known. No
 layout picture of the cluster was made, because the placed picture does not
 show the spine's cells at this size.

@@ -30,3 +30,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 018,2026-12-22,l2c_tile,signoff,20.6,0.0,8.8,0,0,-,21621,clean build of commit cb2eb9f in 120 min on 12 threads; same figures as run 017 (wire 307744 um); SIGNOFF PASS (27 checks) in 25 min
 018,2026-12-22,l2c_cluster,cts,-0.3,-0.8,5.8,-,-,288148,-,spine clock branches padded (914 BUFx2) from 574-818 ps to 777-821 ps at SS; 8837 hold buffers; tiles balanced 24 ps early against the spine's mean
 018,2026-12-22,l2c_cluster,grt,-273.4,-24623.3,-35.9,0,-,288152,-,M7 pairs every 10.612 um centred on the tiles; no overflow; worst setup on link 1's output leg (615 ps slew on an estimated-wire buffer)
+018,2026-12-22,l2c_cluster,route,-,-,-,0,0,-,-,detailed route in 2 h 43 min on 14 threads (51427 violations after the first pass; 0 after 17 passes); 1.83 m of wire and 976189 vias; routed ECO not finished in the session

@@ -22,7 +22,8 @@ figures come from a `signoff run` that gave SIGNOFF PASS on a clean build,
 whose layout equals run 017's. The cluster's run 016 figures come from a
 `signoff run` that gave SIGNOFF FAIL, on a layout without its routed timing
 ECO and with an older tile. Run 018 rebuilt the cluster on the run 017 tile
-and has reached detailed routing.
+and routed it in detail without violations, but its routed ECO, GDS and
+sign-off have not run.
 
 | target | specification | result | run |
 |---|---|---|---|
@@ -90,8 +91,8 @@ builds the cluster on those views (`make cluster-final`), runs
 checks on the final layouts. From a clean checkout the tile took 120 minutes
 to GDS and views on twelve threads (run 018), and its sign-off 25 minutes on
 three jobs. The cluster took 55 minutes from synthesis to its global route on
-twelve threads (run 018). Its detailed route alone took 3 h 35 min on eight
-threads in run 016, and its sign-off runs over an hour, most of it in DRC. Run the project's own checks
+twelve threads, and its detailed route 2 h 43 min on fourteen (run 018). Its
+sign-off runs over an hour, most of it in DRC. Run the project's own checks
 after the cluster's sign-off, not beside it: together they need more than the
 machine's 47 GB. The stages are, at each level:
 synthesis, scan flops, floorplan and power grid, global placement, scan
@@ -144,7 +145,8 @@ keeps its state encoding (the cause of the `rtl` mismatch), the M7 straps are
 centred on the tiles and the bumps feed each strap along the pad (the IR
 drop), the shift mode bounds the reset pins as asynchronous inputs, and the
 spine's early clock branches are padded towards its latest register. Run 018
-took the cluster through its global route with these changes. None of them
+took the cluster through detailed routing with these changes (no
+violations, 2 h 43 min on fourteen threads). None of them
 has yet been judged by a sign-off run, so every cluster row stays in
 `signoff/pending` with its run 016 figure. `make signoff` has not yet run
 through from a clean checkout at the cluster, and RTL freeze is not
