@@ -114,6 +114,20 @@ final      0           0 (16)
 The extraction followed, and the routed ECO was running at the end of the
 session, so it has no result here.
 
+Cluster: IR drop on the detailed route
+--------------------------------------
+
+A scratch configuration that reads ``5_2_route.odb`` ran
+``signoff run ... --only power,ir`` (power passed, 704.5 mW)::
+
+    FAIL  ir  drop/VDD: 3.424 % (at most 2), 24 mV at g_tile[1].u_tile (366.336, 79.353)
+    FAIL  ir  drop/VSS: 3.6163 % (at most 2), 25.3 mV at g_tile[6].u_tile (610.416, 307.287)
+
+Run 016 read VDD 5.3% and VSS 11.7%. The worst points are still at the
+tiles' centres, where the analysis feeds each tile's current, so the strap
+beside the centre did not remove the drop there. The rest of its path
+(the M6 to M7 vias over the tile and the M7 to M9 mesh) is not yet traced.
+
 Not done
 --------
 

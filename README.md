@@ -37,7 +37,7 @@ sign-off have not run.
 | `clk_l2` skew, both levels | 100 ps | 310 ps at SS, 166 ps at FF (missed) | 016 |
 | spine registers after the tree, estimated wires | | 777 to 821 ps at SS (574 to 818 ps before padding) | 018 |
 | tile static IR drop | 1.0% | 0.45% | 018 |
-| cluster static IR drop | 2.0% | VDD 5.3%, VSS 11.7% (missed) | 016 |
+| cluster static IR drop | 2.0% | VDD 3.42%, VSS 3.62% on the detailed route before its ECO (missed) | 018 |
 | search slot | at most 6 cycles | `FIGURE slot_cycles` 6.047 (missed, see Open items) | bench `+test=workload` |
 | line stream | 4 cycles | `FIGURE line_cycles` 4 | bench `+test=workload` |
 | mesh link | 1 flit a cycle | `FIGURE flit_cycles` 1.000 | bench `+test=workload` |
