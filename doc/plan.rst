@@ -596,10 +596,12 @@ cluster  M9      vertical    2.0 um    8 um           bump mesh, where the bumps
 =======  ======  ==========  ========  =============  ===========================================
 
 The pitch is that of one VDD and VSS pair of straps. In M7 the two straps of a
-pair lie 2.712 um apart, centre to centre, and 23 pairs span a tile column
-(244.08 um), so that every tile's centre lies midway between a VDD and a VSS
-strap. The drop analysis feeds a tile's current into the middle of its M6 pins,
-and a strap there keeps that current off the pins' length.
+pair lie 0.616 um apart, centre to centre, which is the 0.072 um spacing that
+wide M7 needs, and 23 pairs span a tile column (244.08 um), so that a pair sits
+on every tile's centre. The drop analysis draws a tile's whole current from the
+middle of its M6 pins, and the straps there take it up at once. The V6 cuts
+between M6 and M7 are pitched at 78 nm by 80 nm, which puts 21 cuts (7 by 3)
+where an M6 pin crosses an M7 strap.
 
 The static drop limit of 3% is split into 1.0% inside the tile (from its M6
 pins) and 2.0% at the cluster (from the bumps to every pin, tile pins
@@ -632,7 +634,7 @@ The tile draws 70 mW over 35,134 um2, which is 2.0 W/mm2 or 3.2 A/mm2 at
 0.63 V. The cluster's mean is 2.4 A/mm2, and the bump plan takes the tile's
 density everywhere.
 
-Bump pitch
+Bump array
 ~~~~~~~~~~
 
 The kit states no resistance for M8 and M9, because its layer RC stops at
@@ -641,38 +643,47 @@ M7. The plan takes 0.40 ohm/sq, the sheet resistance of M7 (12.5 ohm/um at
 every 8 um), which gives each net an effective sheet resistance R of
 1.6 ohm/sq.
 
-For a square array of bumps at pitch p, the worst drop lies halfway between
-bumps. Replace each cell of the array by a disc of the same area, with radius
-a = p / sqrt(pi), fed at the centre through a pad of radius r::
+For a uniform current density J and a square array of bumps at pitch p, the
+worst drop lies halfway between bumps. Replace each cell of the array by a
+disc of the same area, with radius a = p / sqrt(pi), fed at the centre
+through a pad of radius r::
 
    drop = (J R a^2 / 4) (2 ln(a / r) - 1)
 
-With J = 3.2 A/mm2, the mesh may take 10.8 mV, after 1.8 mV for the M7
-straps, the tiles' M6 pin segments and the vias. That allows a pitch of
-86 um for a 10 um pad (r = 5 um), or 72 um if the pad feeds the mesh at a
-single strap (r = 2 um).
+With J = 3.2 A/mm2 and a 10 um pad (r = 5 um), a same-net pitch of 86 um
+keeps the mesh within 10.8 mV.
 
-The plan uses a same-net pitch of 70 um. VDD bumps form 14 columns by 6 rows
-(about 70 x 65 um), with the outer bumps half a pitch from the edges, and VSS
-bumps sit halfway between them along each row. Each bump carries about 11 mA.
-A pad joins the M9 straps under it along its whole length, so the sign-off
-sources feed each such strap at a point every 2 um under the 10 um pad.
+The drop analysis does not spread a tile's current over the tile, however. It
+draws the whole current (about 122 mA at the tile's 85.6 mW) from the middle
+of the tile's M6 pins, which is a line 148 um long through the tile's centre.
+On that line the current crosses to the nearest bumps through the M8 straps
+alone, because M7 and M9 run the other way. An array of 14 by 6 VDD bumps at
+70 um, which left each centre line 17.5 um from the nearest bump of either
+net, read 3.42% (VDD) and 3.62% (VSS) in run 018.
 
-======================================  ===========  =================
-part of the drop                        10 um pad    single-strap feed
-======================================  ===========  =================
-M8 and M9 mesh between bumps            6.2 mV       9.8 mV
-M7 straps and vias V6 to V8             1.5 mV       1.5 mV
-tile M6 pin segments between M7 straps  0.3 mV       0.3 mV
-cluster total                           8.0 mV       11.6 mV
-share of 0.63 V                         1.27%        1.84%
-======================================  ===========  =================
+The array therefore puts a bump column on every tile's centre line. There are
+four columns to a tile column (61.02 um) and twelve rows (32.04 um), and VDD
+and VSS alternate along every column and every row. Each centre line then has a
+bump of each net every 64 um. No pad may cross the die's edge, which leaves 15
+columns and 180 bumps, 90 of each net, and each bump carries about 11 mA.
+
+=================================================  =====  =====  ===========
+M7 pair, V6 pitch and bump array                   VDD    VSS    source
+=================================================  =====  =====  ===========
+2.712 um, 340 nm, 70 um array                      3.42%  3.62%  run 018
+2.712 um, 340 nm, tile-centred array (17 columns)  2.50%  2.85%  run 019 trial
+0.616 um, 78 nm, tile-centred array                1.45%  1.62%  run 019 trial
+=================================================  =====  =====  ===========
+
+The trials of run 019 analysed the floorplan with the tiles' current only. Their
+figures are estimates, and the ir figure of the next sign-off run replaces
+them. A pad joins the M9 straps under it along its whole length, so the
+sign-off sources feed each such strap at a point every 2 um under the 10 um
+pad. The chip must provide this bump array over the cluster.
 
 Inside the tile, the M6 pins are fed along their whole length, so the drop
 comes from the M5 and rail segments and the vias, which is well under 1 mV of
-the tile's 6.3 mV. All figures in this section are estimates. Replace them
-with the ir figure of the sign-off run. The chip must provide this bump array
-over the cluster.
+the tile's 6.3 mV.
 
 Late change
 -----------

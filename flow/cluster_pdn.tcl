@@ -22,7 +22,7 @@ add_pdn_stripe -grid cluster -layer M2 -width 0.018 -pitch 0.54 -offset 0 -follo
 add_pdn_stripe -grid cluster -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.3
 add_pdn_stripe -grid cluster -layer M6 -width 0.288 -spacing 9.712 -pitch 20.0 -offset 5.0
 
-# Centre each M7 pair on the tiles' middle, where the analysis feeds a tile's current into its M6 pins
+# Centre an M7 pair on each tile's middle, where the analysis draws a tile's current from its M6 pins
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
@@ -44,8 +44,10 @@ add_pdn_stripe -grid cluster -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offse
 add_pdn_connect -grid cluster -layers {M1 M2}
 add_pdn_connect -grid cluster -layers {M2 M5}
 add_pdn_connect -grid cluster -layers {M5 M6}
-# The kit's via rule puts V6 cuts closer than its deck allows, so pitch them apart.
-add_pdn_connect -grid cluster -layers {M6 M7} -cut_pitch {0.34 0.08}
+# The kit's via rule puts V6 cuts closer than its deck allows (45 nm), so pitch them apart. A pitch of 78 nm still
+# fits seven columns under a wide M7 strap, where 340 nm fitted two, and the tiles' pins take all their current
+# through these vias.
+add_pdn_connect -grid cluster -layers {M6 M7} -cut_pitch {0.078 0.08}
 add_pdn_connect -grid cluster -layers {M7 M8}
 # The kit's via rule puts V8 cuts closer than its deck allows, so pitch them apart.
 add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch 0.114
@@ -55,7 +57,7 @@ add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch 0.114
 # short of them and leaves those rails with almost no vias. Half of it keeps them fed.
 set grid_halo [expr {$halo / 2}]
 define_pdn_grid -name tiles -macro -cells l2c_tile -voltage_domains CORE -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
-add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.08}
 
 pdngen
 check_power_grid -net VDD

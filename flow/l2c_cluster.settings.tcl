@@ -86,19 +86,21 @@ set routing_layer_adjustments {M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 set grt_core_masters l2c_tile
 
 # Power grid
-# M7 pairs repeat 23 times over a tile column (244.08 um, to within 4 nm), so that every tile's centre lies midway
-# between a VDD and a VSS strap. The analysis feeds each tile's current into the middle of its M6 pins, and with a
-# 10.8 um pitch the nearest VDD strap lay up to 5.8 um away along those pins (VDD drop 5.3% in run 016).
+# M7 pairs repeat 23 times over a tile column (244.08 um, to within 4 nm), and a pair sits on every tile's centre.
+# The analysis draws each tile's current from the middle of its M6 pins, so the two straps of a pair lie as close
+# as M7's spacing allows (0.072 um), 0.308 um either side of that middle. With 1.356 um there, the drop on the
+# pins and their vias took about 5 mV (run 018).
 set m7_width 0.544
-set m7_pair 2.712
+set m7_pair 0.616
 set m7_pitch 10.612
 
 # Bumps
-# Fourteen columns by six rows of VDD bumps, with VSS bumps between them along each row. A 10 um pad joins the M9
-# straps under it along its whole length, so each strap is fed at a point every 2 um under the pad.
+# Four bump columns to a tile column (61.02 um), one on each tile's centre, and twelve rows (32.05 um), with
+# VDD and VSS alternating along both. A 10 um pad joins the M9 straps under it along its whole length, so each
+# strap is fed at a point every 2 um under the pad.
 set bump_layer M9
-set bump_columns 14
-set bump_rows 6
+set bump_tile_columns 4
+set bump_rows 12
 set bump_pad 10.0
 set bump_feed_step 2.0
 
