@@ -399,6 +399,43 @@ module l2c_cluster_tb;
     end
   endtask
 
+  // Wait until a request has been answered and its DATA has left
+  task automatic wait_done(l2c_request item, int limit = 2000);
+    int start = sb.cycle;
+    while (item.accepted_at < 0 || sb.by_tag.exists(item.tag)) begin
+      cycles(1);
+      if (sb.cycle - start > limit) begin
+        sb.fail($sformatf("request for line %h on port %0d not finished in %0d cycles", item.line, item.port, limit));
+        stop();
+      end
+    end
+  endtask
+
+  // Wait until no more than some requests are open and link 0 has all its credits back
+  task automatic settle_link0(int open);
+    int start = sb.cycle;
+    while (sb.by_tag.size() > open || u_link0.used[1] != 0) begin
+      cycles(1);
+      if (sb.cycle - start > 2000) begin
+        sb.fail($sformatf("link 0 did not settle: %0d requests open, %0d credits out", sb.by_tag.size(), u_link0.used[1]));
+        stop();
+      end
+    end
+  endtask
+
+  // Hold link 0's DATA credits, then read lines of one bank from even cores.
+  // The first DATA takes four of the router's five credits, the second waits
+  // in the mesh stop and the next two in the tile's read stages, so a fifth
+  // packet of the bank waits in the tile's queue before its row is read.
+  task automatic stall_bank(int port, int lines[$]);
+    sb.hold_credit[0][1] = 1;
+    foreach (lines[index]) begin
+      l2c_request item = sb.add(port, OP_READ, 8 * port + 2 * (index % 4), lines[index]);
+      wait_response(item);
+      cycles(12);
+    end
+  endtask
+
   // Give a request time to be answered where a stall may rightly hold it
   task automatic wait_answer(l2c_request item, int limit);
     int start = sb.cycle;
@@ -767,6 +804,57 @@ module l2c_cluster_tb;
     end_run();
   endtask
 
+  // Make bank 0 take a miss into its second fill buffer. The first fill is
+  // installed while its DATA waits in the tile behind a stall on link 0, so
+  // its buffer is still in use when the second miss reserves one. The
+  // second line's FILL is held by the home, and link 0 stays stalled.
+  task automatic second_buffer(int first, int second, int op, logic [3:0] poison, int ahead[$]);
+    l2c_request item;
+    drain(3000);
+    cycles(30);
+
+    // the first miss, with its FILL held until its FREQ has left
+    sb.home.hold_line = first;
+    item = sb.add(0, OP_READ, 2, first);
+    wait_response(item);
+    while (!sb.model.fills[first].requested) cycles(1);
+    stall_bank(0, ahead);
+    sb.home.hold_line = -1;
+    while (!sb.model.fills[first].arrived) cycles(1);
+    cycles(40);
+
+    // the second miss
+    sb.home.hold_line = second;
+    sb.home.poison_line = poison != 0 ? second : -1;
+    sb.home.poison_flits = poison;
+    item = sb.add(0, op, 0, second);
+    wait_response(item);
+    if (sb.model.lines[second].bank != 0) sb.fail($sformatf("miss of line %h went to bank %0d while bank 0 had a fill buffer free",
+                                                           second, sb.model.lines[second].bank));
+  endtask
+
+  // Poison FILLs that land in bank 0's second fill buffer
+  task automatic poisoned_second_buffer();
+    logic [3:0] masks[2] = '{4'b1010, 4'b0001};
+    int ahead[$];
+    for (int index = 0; index < 2; index++) begin
+      ahead.push_back(make_line(32'h01E0_0200 + index, 12 + index));
+      idle_miss(0, OP_READ, ahead[index]);
+    end
+    for (int round = 0; round < 2; round++) begin
+      int line = make_line(32'h01E0_0300 + round, 16 + round);
+      second_buffer(make_line(32'h01E0_0310 + round, 18 + round), line, round ? OP_READ_OWN : OP_READ, masks[round], ahead);
+
+      // release both, then fill the line again
+      sb.home.hold_line = -1;
+      sb.hold_credit[0][1] = 0;
+      drain(3000);
+      idle_miss(0, OP_READ, line);
+      single(0, OP_READ_OWN, line);
+    end
+    sb.note("ecc: poisoned FILLs into bank 0's second fill buffer installed invalid");
+  endtask
+
   // Poison the FILLs of one bank on different flits. Each line is installed
   // invalid, so the next read misses and the line comes back clean through a
   // fill buffer that held poison before.
@@ -836,6 +924,7 @@ module l2c_cluster_tb;
     sb.note("ecc: tag parity errors answered, scrubbed and refilled");
 
     poisoned_fills();
+    poisoned_second_buffer();
     check_counters();
 
     // operations that a port does not take
@@ -1055,6 +1144,58 @@ module l2c_cluster_tb;
     end_run();
   endtask
 
+  // Keep the DATA of an installed fill in bank 0's second buffer waiting
+  // while its transit entry is freed and taken twice more, the second time
+  // by a miss into bank 0 that an INVAL then marks. The MARK names the
+  // index and epoch of the waiting fill, whose DATA must still leave
+  // unmarked.
+  task automatic mark_after_reuse();
+    int ahead[$];
+    int first = make_line(32'h01D0_0100, 24);
+    int second = make_line(32'h01D0_0101, 25);
+    int elsewhere = make_line(32'h01D0_0102, 26);
+    int third = make_line(32'h01D0_0103, 27);
+    l2c_request other;
+    l2c_request inval;
+    for (int index = 0; index < 2; index++) begin
+      ahead.push_back(make_line(32'h01D0_0000 + index, 28 + index));
+      idle_miss(0, OP_READ, ahead[index]);
+    end
+    second_buffer(first, second, OP_READ, 4'b0000, ahead);
+
+    // let the first fill's DATA and the second FREQ leave, then stall link 0 again
+    sb.hold_credit[0][1] = 0;
+    while (!sb.model.fills[second].requested) cycles(1);
+    settle_link0(1);
+    stall_bank(0, ahead);
+    sb.home.hold_line = -1;
+    while (!sb.model.fills[second].arrived) cycles(1);
+    cycles(40);
+
+    // a miss into bank 2 takes the freed entry, DATA on link 1
+    other = sb.add(2, OP_READ, 17, elsewhere);
+    wait_done(other);
+    cycles(40);
+
+    // a miss into bank 0, marked by an INVAL while its FILL is held
+    sb.home.hold_line = third;
+    other = sb.add(0, OP_READ, 2, third);
+    wait_response(other);
+    inval = sb.add(HOME_PORT, OP_INVAL, 0, third);
+    wait_response(inval);
+    cycles(20);
+    sb.hold_credit[0][1] = 0;
+    sb.home.hold_line = -1;
+    drain(3000);
+    if (sb.model.fills.exists(third) && sb.model.fills.exists(second)) begin
+      sb.note($sformatf("inval_race: MARK with index %0d epoch %0d while the fill of index %0d epoch %0d waited to leave",
+                        sb.model.fills[third].index, sb.model.fills[third].epoch, sb.model.fills[second].index,
+                        sb.model.fills[second].epoch));
+    end
+    single(1, OP_READ, third);
+    single(0, OP_READ, second);
+  endtask
+
   task automatic test_inval_race();
     int line;
     int bank;
@@ -1103,6 +1244,7 @@ module l2c_cluster_tb;
                       sb.model.inval_fill_answers, sb.model.inval_late_fills, sb.model.marked_data));
     if (sb.model.inval_late_fills == 0) sb.fail("no INVAL was answered from a fill entry after its FILL had arrived");
     if (sb.model.marked_data == 0) sb.fail("no DATA of a marked fill carried aux[0]");
+    mark_after_reuse();
 
     // INVAL against a migration
     for (int round = 0; round < 6; round++) begin
@@ -1129,9 +1271,30 @@ module l2c_cluster_tb;
     end_run();
   endtask
 
+  // Miss on a line from port 0, then ask for it from port 1 at each offset
+  // over two slots, so that the second request also reaches port 1's empty
+  // queue in the cycle before the grant that follows the first one. It must
+  // wait for the first one's fill and then hit.
+  task automatic consecutive_requests();
+    for (int offset = 0; offset < 12; offset++) begin
+      int line = make_line(32'h0180_0000 + offset, 40 + offset);
+      l2c_request first;
+      l2c_request second;
+      drain(3000);
+      cycles(20);
+      first = sb.add(0, OP_READ, 1, line);
+      while (first.accepted_at < 0) cycles(1);
+      cycles(offset);
+      second = sb.add(1, OP_READ, 9, line);
+      wait_done(second);
+    end
+    sb.note($sformatf("same_set: second requests for a line at every offset of the first one's slot done, %0d hits", sb.model.hits));
+  endtask
+
   task automatic test_same_set();
     int line;
     start_cluster();
+    consecutive_requests();
     working_set(12, 2, 70, 24);
     hot_percent = 40;
     own_percent = 25;
@@ -1238,6 +1401,101 @@ module l2c_cluster_tb;
     sb.note($sformatf("migrate: installs beside ways with queued reads done, %0d migrations", sb.model.migrations));
   endtask
 
+  // Migrate a line out of bank 0 while its MIGRATE packet waits in the
+  // tile's queue, then migrate a line of the same set into bank 0. The
+  // line that left sat alone in way 0, so the install must not take that
+  // invalid way before the waiting packet has read it.
+  task automatic queued_migrate(int pad);
+    int leaving = make_line(32'h0170_0000, 20);
+    int arriving = make_line(32'h0170_0001, 20);
+    int ahead[$];
+    l2c_request item;
+    idle_miss(0, OP_READ, leaving);
+    idle_miss(1, OP_READ, arriving);
+    for (int index = 0; index < 4; index++) begin
+      ahead.push_back(make_line(32'h0170_0010 + index, 21 + index));
+      idle_miss(0, OP_READ, ahead[index]);
+    end
+    for (int index = 0; index < pad; index++) single(0, OP_READ, ahead[0]);
+    drain(3000);
+    cycles(30);
+    stall_bank(0, ahead);
+
+    // out to bank 2 with its DATA on link 0, then in from bank 1 with its DATA on link 1
+    item = sb.add(2, OP_READ, 16, leaving);
+    wait_response(item);
+    cycles(12);
+    item = sb.add(0, OP_READ, 1, arriving);
+    wait_response(item);
+    cycles(100);
+    sb.hold_credit[0][1] = 0;
+    drain(3000);
+    if (sb.model.lines[arriving].bank != 0) sb.fail($sformatf("line %h did not migrate into bank 0", arriving));
+    single(2, OP_READ, leaving);
+    single(0, OP_READ, arriving);
+  endtask
+
+  // Invalidate a line of bank 6 while its DATA waits in the tile's queue,
+  // then migrate a line of the same set into bank 6. Bank 2 is kept waiting
+  // for a FILL, so that the misses and the migration of port 2 go to bank 6.
+  task automatic queued_data(int pad);
+    int held = make_line(32'h0171_0000, 30);
+    int arriving = make_line(32'h0171_0001, 30);
+    int blockers[2] = '{make_line(32'h0171_0002, 31), make_line(32'h0171_0003, 31)};
+    int ahead[$];
+    l2c_request item;
+    idle_miss(0, OP_READ, arriving);
+    sb.home.hold_line = blockers[0];
+    item = sb.add(2, OP_READ, 17, blockers[0]);
+    wait_response(item);
+    item = sb.add(2, OP_READ, 19, held);
+    wait_done(item);
+    for (int index = 0; index < 4; index++) begin
+      ahead.push_back(make_line(32'h0171_0010 + index, 32 + index));
+      item = sb.add(2, OP_READ, 19, ahead[index]);
+      wait_done(item);
+    end
+    sb.home.hold_line = -1;
+    drain(3000);
+    if (sb.model.lines[held].bank != 6) sb.fail($sformatf("miss of line %h from port 2 went to bank %0d while bank 2 was busy",
+                                                         held, sb.model.lines[held].bank));
+    for (int index = 0; index < pad; index++) single(2, OP_READ, ahead[0]);
+    drain(3000);
+    cycles(30);
+    sb.home.hold_line = blockers[1];
+    item = sb.add(2, OP_READ, 17, blockers[1]);
+    wait_response(item);
+    stall_bank(2, ahead);
+
+    // a read whose DATA waits, the INVAL behind it, then the migration in with its DATA on link 1
+    item = sb.add(2, OP_READ, 16, held);
+    wait_response(item);
+    item = sb.add(HOME_PORT, OP_INVAL, 0, held);
+    wait_response(item);
+    item = sb.add(2, OP_READ, 21, arriving);
+    wait_response(item);
+    cycles(100);
+    sb.hold_credit[0][1] = 0;
+    sb.home.hold_line = -1;
+    drain(3000);
+    if (sb.model.lines[arriving].bank != 6) sb.fail($sformatf("line %h did not migrate into bank 6", arriving));
+    single(2, OP_READ, arriving);
+    single(1, OP_READ, held);
+  endtask
+
+  // Repeat both from a reset with 0 to 7 extra reads first, so that the
+  // waiting packet is stored in each entry of the tile's queue in turn
+  task automatic queued_reads();
+    for (int pad = 0; pad < 8; pad++) begin
+      drain(3000);
+      start_cluster();
+      sb.home.latency = 4;
+      queued_migrate(pad);
+      queued_data(pad);
+    end
+    sb.note("migrate: installs beside packets waiting in every queue entry of banks 0 and 6 done");
+  endtask
+
   task automatic test_migrate();
     int line;
     int bank;
@@ -1320,6 +1578,7 @@ module l2c_cluster_tb;
                       sb.rx_waited[0] + sb.rx_waited[1], sb.model.migrations));
     if (flits == 0 || loaded > flits) sb.fail($sformatf("fill flits did not move one a cycle (%0d in %0d cycles)", flits, loaded));
     if (sb.model.migrations < 24) sb.fail("too few migrations");
+    queued_reads();
     end_run();
   endtask
 
@@ -1334,10 +1593,24 @@ module l2c_cluster_tb;
     sb.home.out[link].push(packet);
   endfunction
 
+  // Send a WBACK of every index and epoch to every bank of an idle cluster,
+  // where no victim entry is live, so each one is dropped and counted
+  task automatic stray_wbacks();
+    int drops_before = sb.drops_sent;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int index = 0; index < 2 * ENTRIES; index++) begin
+        bogus(index % 2, KIND_WBACK, 1, sb.home.head_field(bank, index % ENTRIES, index / ENTRIES));
+      end
+      drain(2000);
+    end
+    sb.note($sformatf("ahb: %0d stray WBACKs dropped in an idle cluster", sb.drops_sent - drops_before));
+  endtask
+
   // Send FILLs that match no live entry of their bank, first while the bank
   // waits for a FILL and then while the line waits for credits to leave as
   // DATA. Every one is dropped whole and leaves the bank as it was.
   task automatic stray_fills();
+    int drops_before = sb.drops_sent;
     for (int round = 0; round < 8; round++) begin
       int port = round % 4;
       int core = 8 * port + 2 * (round / 4);
@@ -1385,7 +1658,7 @@ module l2c_cluster_tb;
       single(port, OP_READ, line);
       foreach (earlier[index]) single(port, OP_READ, earlier[index]);
     end
-    sb.note($sformatf("ahb: %0d stray FILLs dropped around live fills", sb.drops_sent));
+    sb.note($sformatf("ahb: %0d stray FILLs dropped around live fills", sb.drops_sent - drops_before));
   endtask
 
   task automatic test_ahb();
@@ -1423,6 +1696,7 @@ module l2c_cluster_tb;
     bogus(0, KIND_WBACK, 1, 10'h03B);
     bogus(1, KIND_FREQ, 1, 10'h050);
     drain(2000);
+    stray_wbacks();
     stray_fills();
     check_counters();
     reg_write(REG_CE_COUNT + 12'h10, 32'h0);
