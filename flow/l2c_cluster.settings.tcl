@@ -71,17 +71,20 @@ set hold_margin 10
 set hold_buffer_percent 40
 
 # Routing
-# Repairs after global routing read estimated wires (see flow/route_global.tcl)
-set grt_repair_wires placement
+# Repairs after global routing read the global routes, and the whole cluster is routed again after them (see
+# flow/route_global.tcl). With estimated wires the repair left setup at -147 ps and hold at -18 ps, and the
+# routed layout had 4,260 hold misses at FF (run 019).
+set grt_repair_wires routes
 set routing_adjustment 0.25
 # M4 to M7 keep 90% of their tracks. The spine's cells fill about a seventh of its band, so these layers carry
 # little pin access; with 0.25 on every layer global routing spent 43 extra iterations (78 minutes) on overflow
 # and cleared it by detours of up to 930 um on 334 nets (setup -3.3 ns after the repair), and with these 17
 # iterations (8 minutes), 107 such nets of up to 400 um and setup -594 ps (run 015).
-# M2 keeps 40% of its tracks and M3 60%. With 75% on both, the router ran link 1's legs on M2 (212 um of one
-# 215 um leg, at 46 ohm/um against M4's 20), where the repair had estimated them on M4 and M5 and sized their
-# buffers for it (615 ps of slew and setup -273 ps on the global routes of run 018).
-set routing_layer_adjustments {M2 0.6 M3 0.4 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+# The router gives its 10% most critical nets the layers of least resistance. Without that, it ran link 1's legs on
+# M2 (212 um of one 215 um leg, at 46 ohm/um against M4's 20) where the repair had estimated them on M4 and M5,
+# and setup was -273 ps on the global routes (run 018). Keeping 40% of M2 instead took over 20 overflow passes.
+set grt_critical_percent 10
+set routing_layer_adjustments {M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 # The global router reads the tile as CORE, so that M7 over the tiles is open to it and only the abstract's
 # M1 to M6 obstructions block it (see grt_master_class in flow/eco_common.tcl). As a BLOCK it closed M7 over the
 # tiles, and the core ports' legs went round them (setup -594 ps on the global routes); read as CORE, global

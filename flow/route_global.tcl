@@ -22,14 +22,26 @@ if {[info exists routing_layer_adjustments]} {
   }
 }
 source flow/eco_common.tcl
+# Estimate wires for the router's critical nets, which take the layers of least resistance
+set grt_options {}
+if {[info exists grt_critical_percent]} {
+  set_wire_rc -clock -layer M5
+  if {[info exists signal_layers]} {
+    set_wire_rc -signal -layers $signal_layers
+  }
+  estimate_parasitics -placement
+  set grt_options [list -critical_nets_percentage $grt_critical_percent -resistance_aware]
+}
 grt_master_class CORE
-global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+global_route {*}$grt_options -congestion_report_file $reports/5_1_congestion.rpt -verbose
 grt_master_class BLOCK
 
 # Repair, then route the changes. With grt_repair_wires placement, the repairs read estimated wires and the
 # changes are routed once at the end: on the cluster, repairing on the global routes re-ran the router's overflow
-# iterations for each inserted buffer, and had not ended after an hour.
-if {[info exists grt_repair_wires] && $grt_repair_wires eq "placement"} {
+# iterations for each inserted buffer, and had not ended after an hour. With grt_repair_wires routes, the repairs
+# read the global routes as they stand, and the whole design is routed again after them.
+set repair_wires [expr {[info exists grt_repair_wires] ? $grt_repair_wires : "incremental"}]
+if {$repair_wires eq "placement"} {
   write_db $out/5_1_grt_raw.odb
   set_wire_rc -clock -layer M5
   if {[info exists signal_layers]} {
@@ -39,13 +51,21 @@ if {[info exists grt_repair_wires] && $grt_repair_wires eq "placement"} {
 } else {
   estimate_parasitics -global_routing
 }
-global_route -start_incremental
+if {$repair_wires ne "routes"} {
+  global_route -start_incremental
+}
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_connect
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+if {$repair_wires eq "routes"} {
+  grt_master_class CORE
+  global_route {*}$grt_options -congestion_report_file $reports/5_1_congestion_repair.rpt -verbose
+  grt_master_class BLOCK
+} else {
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+}
 
 # Repair antennas by the technology's rules
 repair_antennas
