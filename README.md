@@ -21,9 +21,9 @@ flops, clock gates, 5% derates and the uncertainty in. The tile's run 018
 figures come from a `signoff run` that gave SIGNOFF PASS on a clean build,
 whose layout equals run 017's. The cluster's run 016 figures come from a
 `signoff run` that gave SIGNOFF FAIL, on a layout without its routed timing
-ECO and with an older tile. Run 018 rebuilt the cluster on the run 017 tile
-and routed it in detail without violations, but its routed ECO, GDS and
-sign-off have not run.
+ECO and with an older tile. Run 019's cluster figures come from a scratch
+`signoff run` of run 018's detailed route, also without its routed ECO, whose
+DRC, LVS and routing checks had not finished when they were recorded.
 
 | target | specification | result | run |
 |---|---|---|---|
@@ -32,12 +32,14 @@ sign-off have not run.
 | tile clock pin slew | 60 ps at TT | 48.4 ps | 018 |
 | cluster after its tree | | setup -0.3 ps (TNS -0.8 ps), hold +5.8 ps | 018 |
 | cluster on its global routes | | setup -273 ps (TNS -24.6 ns), hold -35.9 ps, no overflow | 018 |
-| cluster sign-off timing, without its routed ECO | setup and hold met at SS and FF, func and shift | setup -229 ps (SS), hold -81 ps (FF) (missed) | 016 |
+| cluster on its global routes, repaired on them | | setup -48.0 ps (TNS -3.2 ns), hold +4.8 ps, no overflow | 019 |
+| cluster sign-off timing, without its routed ECO | setup and hold met at SS and FF, func and shift | setup -242 ps (SS), hold -88 ps (FF), shift setup -187 ps (missed) | 019 |
 | flat timing of both levels | setup and hold met at SS and FF, func and shift | func: setup -227 ps, hold -100 ps; shift: hold -494 ps (missed) | 016 |
 | `clk_l2` skew, both levels | 100 ps | 310 ps at SS, 166 ps at FF (missed) | 016 |
 | spine registers after the tree, estimated wires | | 777 to 821 ps at SS (574 to 818 ps before padding) | 018 |
 | tile static IR drop | 1.0% | 0.45% | 018 |
-| cluster static IR drop | 2.0% | VDD 3.42%, VSS 3.62% on the detailed route before its ECO (missed) | 018 |
+| cluster static IR drop | 2.0% | VDD 2.65%, VSS 2.82% with the tile-centred bumps on run 018's grid (missed) | 019 |
+| cluster port skew | 58.8 ps | 79.5 ps at SS, 7 of 1,088 port registers over (missed) | 019 |
 | search slot | at most 6 cycles | `FIGURE slot_cycles` 6.047 (missed, see Open items) | bench `+test=workload` |
 | line stream | 4 cycles | `FIGURE line_cycles` 4 | bench `+test=workload` |
 | mesh link | 1 flit a cycle | `FIGURE flit_cycles` 1.000 | bench `+test=workload` |
@@ -101,8 +103,12 @@ arrival, repair after the tree, global route with repair, detailed route,
 two ECOs on the routed tile (clock leaf buffers moved to their sinks, then
 timing repair on the extracted layout) and one on the routed cluster (timing
 repair), filler with clock cells held in LVT, extraction and GDS. Each stage
-saves its database in `build/LEVEL/`. The cluster's routed ECO has not yet
-run; run 016's cluster was made without it (`CLUSTER_ROUTED=5_2_route`).
+saves its database in `build/LEVEL/`. On run 018's layout the cluster's
+routed ECO stripped 67,059 nets and was stopped after two hours, so runs 016
+and 019 were made without it (`CLUSTER_ROUTED=5_2_route`). The cluster's
+global route stage now repairs on the global routes and routes again, which
+took 41 minutes on six threads (run 019). Its sign-off DRC covers 765 windows,
+about 270 an hour on four jobs.
 
 The project's own checks, each of which rejects faulty inputs of its own in
 `tests/cases/`:
@@ -116,11 +122,29 @@ The project's own checks, each of which rejects faulty inputs of its own in
 | tile utilization and channels | `make check-utilization` | 56% at the start, channels of 10 um at most |
 | SLVT share | `make check-slvt` | 25% of the cells at each level |
 
-## Code coverage
+## Code coverage and mutants
 
 Coverage is judged by `signoff run --only coverage` at both levels, which CI
 runs with the function group. Its bar is 90% of the RTL's lines and of its
-branches over all bench runs together.
+branches over all bench runs together. The bench reaches 99.3% of the lines
+and 99.2% of the branches.
+
+`signoff run --only mutants` catches 27 of 30 drawn mutants and 20 of 20 in
+control logic at the tile, and 27 of 30 and 19 of 20 at the cluster. These
+survivors are left, because no bench run that drives only the cluster's ports
+can show them:
+
+| level | survivor | reason |
+|---|---|---|
+| tile 4, cluster 6 | a SEC-DED decoder of data lanes 1 to 7 that does not correct | `INJECT` flips only bits 0 and 1 of word 0, so only lane 0 ever sees an error |
+| tile 20 | lane 0's single-error flag for syndromes above 71 | the same, `INJECT` can't make an odd error there |
+| tile 1 | `ack_victim_tag` bit 16 between lookups | the hub reads it only in the acknowledge cycle |
+| cluster 17 | bit 29 of `ERR_COUNT` | shows only after 2^29 error responses, and the counter can't be preset |
+| cluster 23 | one data SRAM's chip enable held high | adds only idle reads, whose data nothing takes |
+| cluster 101 | `ahb_hrdata` during an ERROR response | AHB-Lite leaves read data undefined there |
+
+The first two are a gap in the design's testability: an `INJECT` with a word
+and bit select would need a change to the specification and the RTL.
 
 ## Tools
 
@@ -139,18 +163,21 @@ routing, two routed ECOs, GDS and views, and `signoff run
 signoff/l2c_tile.toml` gave SIGNOFF PASS on it (run 018, 27 checks passed,
 none pending).
 
-Open: the cluster. Its last whole `signoff run` (run 016, SIGNOFF FAIL) was
-on an older tile, without its routed timing ECO. Since then the AHB slave
-keeps its state encoding (the cause of the `rtl` mismatch), the M7 straps are
-centred on the tiles and the bumps feed each strap along the pad (the IR
-drop), the shift mode bounds the reset pins as asynchronous inputs, and the
-spine's early clock branches are padded towards its latest register. Run 018
-took the cluster through detailed routing with these changes (no
-violations, 2 h 43 min on fourteen threads). None of them
-has yet been judged by a sign-off run, so every cluster row stays in
-`signoff/pending` with its run 016 figure. `make signoff` has not yet run
-through from a clean checkout at the cluster, and RTL freeze is not
-declared. The ECO revision has not been started.
+Open: the cluster. Run 019 signed off run 018's detailed route without its
+routed ECO, in a scratch configuration. The `rtl` and `macros` checks now pass.
+It fails on IR drop (VDD 2.65%, VSS 2.82%), slew on link 1's legs, setup and
+hold, port skew (79.5 ps) and clock pin slew, and its DRC, LVS and routing
+checks had not finished when it was recorded. The routed ECO can't repair
+this layout, because its thousands of hold buffers strip nearly every net.
+Since then the flow routes the cluster's critical nets on low-resistance layers
+and repairs on the global routes (setup -48.0 ps and hold +4.8 ps there), the
+M7 pairs sit 0.616 um wide on the tiles' centres with V6 cuts at 78 nm, a bump
+column lies on every tile's centre (grid trials: VDD 1.45%, VSS 1.62%), and the
+shift mode bounds the reset pins to one shift period. A build with these
+changes was routing in detail when this was written. Every cluster row in
+`signoff/pending` names the run of its figure. `make signoff` has not yet run
+through from a clean checkout at the cluster, and RTL freeze is not declared.
+The ECO revision has not been started.
 
 ## Documents
 
