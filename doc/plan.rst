@@ -672,6 +672,7 @@ M7 pair, V6 pitch and bump array                   VDD    VSS    source
 =================================================  =====  =====  ===========
 2.712 um, 340 nm, 70 um array                      3.42%  3.62%  run 018
 2.712 um, 340 nm, tile-centred array (17 columns)  2.50%  2.85%  run 019 trial
+2.712 um, 340 nm, tile-centred array               2.65%  2.82%  run 019
 0.616 um, 78 nm, tile-centred array                1.45%  1.62%  run 019 trial
 =================================================  =====  =====  ===========
 

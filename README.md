@@ -108,7 +108,7 @@ routed ECO stripped 67,059 nets and was stopped after two hours, so runs 016
 and 019 were made without it (`CLUSTER_ROUTED=5_2_route`). The cluster's
 global route stage now repairs on the global routes and routes again, which
 took 41 minutes on six threads (run 019). Its sign-off DRC covers 765 windows,
-about 270 an hour on four jobs.
+about 160 an hour on four jobs.
 
 The project's own checks, each of which rejects faulty inputs of its own in
 `tests/cases/`:
