@@ -1496,6 +1496,116 @@ module l2c_cluster_tb;
     sb.note("migrate: installs beside packets waiting in every queue entry of banks 0 and 6 done");
   endtask
 
+  // Use up both fill buffers of a port's south bank with installed lines
+  // whose DATA can't leave, and free their transit entries. Link 0 must be
+  // blocked already. Eight reads to odd cores, with link 1's DATA credits
+  // held, leave four DATA packets in the tile's queue, one short of hold.
+  // The first fill's DATA is then queued only behind the second FREQ and a
+  // DATA packet for link 0, which fills the bank's buffer in the mesh stop
+  // and keeps both fills' DATA in the tile.
+  task automatic fill_both_buffers(int port, int resident[2], int first, int second);
+    l2c_request item;
+    l2c_request behind;
+
+    // take the first buffer, with its FILL held until the queue is full
+    sb.home.hold_line = first;
+    item = sb.add(port, OP_READ, 8 * port, first);
+    wait_response(item);
+    while (!sb.model.fills[first].requested) cycles(1);
+    cycles(10);
+
+    // stall four DATA packets in the tile's queue
+    sb.hold_credit[1][1] = 1;
+    for (int index = 0; index < 8; index++) begin
+      item = sb.add(port, OP_READ, 8 * port + 1 + 2 * (index % 4), resident[index % 2]);
+      wait_response(item);
+    end
+
+    // install the first fill, which frees its entry
+    sb.home.hold_line = -1;
+    while (!sb.model.fills[first].arrived) cycles(1);
+    cycles(20);
+
+    // take the second buffer, with a read for link 0 right behind it
+    item = sb.add(port, OP_READ, 8 * port + 2, second);
+    behind = sb.add(port, OP_READ, 8 * port + 4, resident[0]);
+    wait_response(item);
+    wait_response(behind);
+    if (sb.model.fills[second].bank != near_column(port)) begin
+      sb.fail($sformatf("second miss of port %0d went to bank %0d, expected bank %0d", port, sb.model.fills[second].bank,
+                        near_column(port)));
+    end
+
+    // let the queue drain up to the read, and install the second fill
+    cycles(10);
+    sb.hold_credit[1][1] = 0;
+    while (!sb.model.fills[second].arrived) cycles(1);
+    cycles(40);
+  endtask
+
+  // Leave no bank both free and idle, then miss from port 3. Banks 0 and 1
+  // have no fill buffer free, and banks 2 to 7 each wait for a FILL, so
+  // the miss must go to port 3's south bank although bank 2 is lower.
+  task automatic fill_into_waiting_bank();
+    l2c_request item;
+    int resident[3][2];
+    int base = 32'h0165_0000;
+    int line;
+
+    // place two lines in each of banks 0 to 2
+    for (int bank = 0; bank < 3; bank++) begin
+      for (int index = 0; index < 2; index++) begin
+        resident[bank][index] = make_line(32'h0164_0000 + 4 * bank + index, 50 + 4 * bank + index);
+        idle_miss(bank, OP_READ, resident[bank][index]);
+      end
+    end
+    drain(3000);
+    cycles(30);
+
+    // block link 0 with two DATA packets of bank 2
+    sb.hold_credit[0][1] = 1;
+    for (int index = 0; index < 2; index++) begin
+      item = sb.add(2, OP_READ, 16 + 2 * index, resident[2][0]);
+      wait_response(item);
+      cycles(12);
+    end
+
+    // use up every fill buffer of banks 0 and 1
+    for (int port = 0; port < 2; port++) begin
+      fill_both_buffers(port, resident[port], make_line(base + 2 * port, 10 + 2 * port), make_line(base + 2 * port + 1, 11 + 2 * port));
+    end
+    sb.note("migrate: banks 0 and 1 hold two fills each whose DATA waits");
+
+    // Hold every FILL while banks 2 to 7 take one miss each. Ports 0 and 1
+    // find their south banks without a free fill buffer.
+    sb.home.hold_all = 1;
+    for (int index = 0; index < 6; index++) begin
+      int port = (index + 2) % 4;
+      int expected = index < 4 ? index + 2 : port + 4;
+      line = make_line(base + 16 + index, 20 + index);
+      item = sb.add(port, OP_READ, 8 * port + 1, line);
+      wait_response(item);
+      if (sb.model.fills[line].bank != expected) begin
+        sb.fail($sformatf("miss of port %0d went to bank %0d, expected bank %0d", port, sb.model.fills[line].bank, expected));
+      end
+    end
+
+    // miss from port 3 while every bank with both buffers free waits
+    line = make_line(base + 32, 30);
+    item = sb.add(3, OP_READ, 25, line);
+    wait_response(item);
+    if (sb.model.fills[line].bank != near_column(3)) begin
+      sb.fail($sformatf("miss of port 3 with every free bank waiting went to bank %0d, expected bank %0d",
+                        sb.model.fills[line].bank, near_column(3)));
+    end
+    sb.note($sformatf("migrate: miss of port 3 with every free bank waiting went to bank %0d", sb.model.fills[line].bank));
+
+    // release the links and the home
+    sb.home.hold_all = 0;
+    sb.hold_credit = '{'{0, 0}, '{0, 0}};
+    drain(5000);
+  endtask
+
   task automatic test_migrate();
     int line;
     int bank;
@@ -1579,6 +1689,10 @@ module l2c_cluster_tb;
     if (flits == 0 || loaded > flits) sb.fail($sformatf("fill flits did not move one a cycle (%0d in %0d cycles)", flits, loaded));
     if (sb.model.migrations < 24) sb.fail("too few migrations");
     queued_reads();
+    drain(3000);
+    start_cluster();
+    sb.home.latency = 4;
+    fill_into_waiting_bank();
     end_run();
   endtask
 

@@ -127,6 +127,7 @@ module l2c_search_hub
   logic [BANKS-1:0]                   both_free;
   logic [BANKS-1:0]                   idle_free;
   logic [BANKS-1:0]                   idle_near;
+  logic [BANKS-1:0]                   free_near;
   logic [BANKS-1:0]                   destination;
   logic [BANKS-1:0]                   fill_bank;
   logic [BANKS-1:0]                   reserve_bank;
@@ -338,11 +339,14 @@ module l2c_search_hub
     both_free = cap_valid & cap_fill_free & cap_victim_free;
     idle_free = both_free & ~bank_busy;
     idle_near = (near_south | near_north) & idle_free;
+    free_near = (near_south | near_north) & both_free;
     destination = idle_near & (~idle_near + 1'b1);
     if (destination != '0) begin
       fill_bank = destination;
     end else if (idle_free != '0) begin
       fill_bank = idle_free & (~idle_free + 1'b1);
+    end else if (free_near != '0) begin
+      fill_bank = free_near & (~free_near + 1'b1);
     end else begin
       fill_bank = both_free & (~both_free + 1'b1);
     end
