@@ -24,10 +24,9 @@ source constraints/l2c_cluster.common.sdc
 
 # Asynchronous resets
 # The tester holds both resets inactive while shifting, and they reach the reset tree directly, so they are bounded
-# to one shift period and have no hold check. The func bound of 1,176 ps failed here by 187 ps on the path across
-# the spine to the east column's reset flop (run 019), a path that only test_mode opens.
+# as in func and have no hold check.
 set reset_ports [get_ports {rst_l2_n rst_fab_n}]
-set_max_delay 10000 -ignore_clock_latency -from $reset_ports
+set_max_delay 1176 -ignore_clock_latency -from $reset_ports
 # Hold is meaningless for an input with no clock.
 set_false_path -hold -from $reset_ports
 
