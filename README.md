@@ -172,8 +172,7 @@ this layout, because its thousands of hold buffers strip nearly every net.
 Since then the flow routes the cluster's critical nets on low-resistance layers
 and repairs on the global routes (setup -48.0 ps and hold +4.8 ps there), the
 M7 pairs sit 0.616 um wide on the tiles' centres with V6 cuts at 78 nm, a bump
-column lies on every tile's centre (grid trials: VDD 1.45%, VSS 1.62%), and the
-shift mode bounds the reset pins to one shift period. A build with these
+column lies on every tile's centre (grid trials: VDD 1.45%, VSS 1.62%). A build with these
 changes was routing in detail when this was written. Every cluster row in
 `signoff/pending` names the run of its figure. `make signoff` has not yet run
 through from a clean checkout at the cluster, and RTL freeze is not declared.
