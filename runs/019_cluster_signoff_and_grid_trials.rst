@@ -31,8 +31,8 @@ Sign-off of the unrepaired layout
 
 The final stage ran on ``5_2_route`` in a scratch folder, which took
 3 minutes, and the GDS stream 2 minutes. A scratch copy of
-``signoff/l2c_cluster.toml`` that names that layout ran with ``-j 4``. These
-checks had printed when this record was written:
+``signoff/l2c_cluster.toml`` that names that layout ran with ``-j 4``. The
+checks that changed since run 016 gave:
 
 ===========  ======  ==========================================================
 check        result  figure
@@ -51,9 +51,9 @@ clocks       fail    port skew 79.5 ps against 58.8 ps (7 of 1,088 port
 
 These passed: lock, rebuilt, size, structure, design, equiv, bench, coverage,
 placement, gatesim, grid, crossings, mutants, power (704.5 mW), parasitics,
-corners, exceptions and sdc. Both pending rows that the run found cured
-(``rtl:registers`` and ``macros:lef/l2c_tile``) were taken out of
-``signoff/pending``.
+corners, exceptions, sdc, routing, LVS and DRC. Both pending rows that the
+run found cured (``rtl:registers`` and ``macros:lef/l2c_tile``) were taken out
+of ``signoff/pending``.
 
 The port skew fell from 159 ps (run 016) to 79.5 ps with the padded clock
 branches. The hold misses are scan shift paths between the mesh stop's
@@ -62,29 +62,24 @@ The worst is 175 ps of skew at FF between ``g_entry[1]`` and ``g_entry[4]``
 of one buffer. The capture branch also passes a ``wire`` buffer that the
 placement repair put on the clock gate's input net.
 
-The DRC step had finished 169 of its 765 windows after 80 minutes. In their
-raw reports, every marker of a rule that stock blocks don't break lies in the
-spine, none in the tiles:
+The run took 3 h 5 min and ended::
 
-==============  =======  =====================================================
-rule            markers  place
-==============  =======  =====================================================
-GCUT.AUX.1      246      spine cells, for example ``u_mesh_stop/_28365_``
-                         (INVx1, R) at (349.43, 205.31)
-M4.W.5          192      spine, x about 328 um
-M2.A.1          37       spine
-V1.M2.EN.2      27       spine
-M1.A.1          9        spine
-M3.W.1, M3.A.1  6, 6     spine, one in filler
-M2.S.2, M2.S.6  4, 4     spine
-M2.W.1          1        spine
-==============  =======  =====================================================
+    SIGNOFF FAIL l2c_cluster (not signed off): 22 passed; failed: rtl, macros, levels, record;
+    open: ir, slack, clocks, electrical, goals; not applicable: frozen, antenna, faults
 
-The tile's passing sign-off (run 018) has the same rules in its raw window
-reports (91 GCUT.AUX.1, 46 M2.A.1, 40 V1.M2.EN.2, 8 M4.W.5 and a few more), and
-it counted none of them in ``drc/violations.txt``. These markers are therefore
-not yet failures, and the check's own count decides. The LVS, routing, levels, goals and faults checks had
-not printed either.
+DRC passed on 765 of the die's 3,822 windows, with 749,925 markers in 18 rules
+that stock blocks break too, and took most of the run (11,091 s into it). LVS
+(7 of 7) and routing (6 of 6) passed. ``rtl`` and ``macros`` failed only on
+their pending rows, which they found cured. ``levels`` failed because the
+search hub's RTL changed while the run went on, after the tile's report was
+written, so the tile was signed off again. ``record`` failed because a scratch
+configuration has no row in ``runs/signoff.csv``. The bench's slot goal stays
+at 6.047 cycles.
+
+The raw window reports of DRC held markers of rules that stock blocks don't
+break (246 GCUT.AUX.1, 192 M4.W.5, 37 M2.A.1, 27 V1.M2.EN.2 and a few more in
+the first 169 windows), all in the spine. The tile's passing run has the same
+rules in its raw reports, and the check counted none of them in either.
 
 Drop at the tiles' centres
 --------------------------

@@ -32,6 +32,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 018,2026-12-22,l2c_cluster,grt,-273.4,-24623.3,-35.9,0,-,288152,-,M7 pairs every 10.612 um centred on the tiles; no overflow; worst setup on link 1's output leg (615 ps slew on an estimated-wire buffer)
 018,2026-12-22,l2c_cluster,route,-,-,-,0,0,-,-,detailed route in 2 h 43 min on 14 threads (51427 violations after the first pass; 0 after 17 passes); 1.83 m of wire and 976189 vias; routed ECO not finished in the session
 019,2026-12-23,l2c_cluster,route,-249.9,-,-85.5,-,-,-,-,run 018's detailed route extracted before its routed ECO; the ECO added or resized 9084 cells (mostly hold buffers) and stripped 67059 nets; its incremental global route had not ended after an hour and it was stopped
-019,2026-12-23,l2c_cluster,signoff,-241.9,-,-88.2,0,-,-,-,scratch sign-off of run 018's detailed route without its ECO on the tile-centred bump array; rtl and macros pass; fails ir (VDD 2.65% VSS 2.82%) electrical (1623 slews) slack clocks (port skew 79.5 ps); drc lvs routing not finished at the record
+019,2026-12-23,l2c_cluster,signoff,-241.9,-,-88.2,0,0,-,64458,scratch sign-off of run 018's detailed route without its ECO on the tile-centred bump array in 3 h 5 min; SIGNOFF FAIL with 22 passed (drc lvs routing rtl macros pass); open ir (VDD 2.65% VSS 2.82%) electrical (1623 slews) slack clocks (port skew 79.5 ps) goals
 019,2026-12-23,l2c_cluster,grt,-147.0,-2610.8,-18.1,0,-,-,-,new grid; 10% critical nets on low-resistance layers; repair on estimated wires
 019,2026-12-23,l2c_cluster,grt,-48.0,-3219.6,4.8,0,-,288271,-,new grid; 10% critical nets on low-resistance layers; repair on the global routes and a second global route; 41 min on 6 threads
