@@ -22,8 +22,8 @@ figures come from a `signoff run` that gave SIGNOFF PASS on a clean build,
 whose layout equals run 017's. The cluster's run 016 figures come from a
 `signoff run` that gave SIGNOFF FAIL, on a layout without its routed timing
 ECO and with an older tile. Run 019's cluster figures come from a scratch
-`signoff run` of run 018's detailed route, also without its routed ECO, whose
-DRC, LVS and routing checks had not finished when they were recorded.
+`signoff run` of run 018's detailed route, also without its routed ECO, which
+gave SIGNOFF FAIL with DRC, LVS and routing passing.
 
 | target | specification | result | run |
 |---|---|---|---|
@@ -94,7 +94,7 @@ checks on the final layouts. From a clean checkout the tile took 120 minutes
 to GDS and views on twelve threads (run 018), and its sign-off 25 minutes on
 three jobs. The cluster took 55 minutes from synthesis to its global route on
 twelve threads, and its detailed route 2 h 43 min on fourteen (run 018). Its
-sign-off runs over an hour, most of it in DRC. Run the project's own checks
+sign-off takes about three hours, most of it in DRC. Run the project's own checks
 after the cluster's sign-off, not beside it: together they need more than the
 machine's 47 GB. The stages are, at each level:
 synthesis, scan flops, floorplan and power grid, global placement, scan
@@ -107,8 +107,8 @@ saves its database in `build/LEVEL/`. On run 018's layout the cluster's
 routed ECO stripped 67,059 nets and was stopped after two hours, so runs 016
 and 019 were made without it (`CLUSTER_ROUTED=5_2_route`). The cluster's
 global route stage now repairs on the global routes and routes again, which
-took 41 minutes on six threads (run 019). Its sign-off DRC covers 765 windows,
-about 160 an hour on four jobs.
+took 41 minutes on six threads (run 019). Its whole sign-off took 3 h 5 min on four
+jobs, most of it in DRC (765 windows).
 
 The project's own checks, each of which rejects faulty inputs of its own in
 `tests/cases/`:
@@ -166,8 +166,8 @@ none pending).
 Open: the cluster. Run 019 signed off run 018's detailed route without its
 routed ECO, in a scratch configuration. The `rtl` and `macros` checks now pass.
 It fails on IR drop (VDD 2.65%, VSS 2.82%), slew on link 1's legs, setup and
-hold, port skew (79.5 ps) and clock pin slew, and its DRC, LVS and routing
-checks had not finished when it was recorded. The routed ECO can't repair
+hold, port skew (79.5 ps) and clock pin slew, and it passes DRC, LVS and
+routing. The routed ECO can't repair
 this layout, because its thousands of hold buffers strip nearly every net.
 Since then the flow routes the cluster's critical nets on low-resistance layers
 and repairs on the global routes (setup -48.0 ps and hold +4.8 ps there), the
