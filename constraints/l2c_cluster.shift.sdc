@@ -22,14 +22,6 @@ set_case_analysis 1 [get_ports test_mode]
 
 source constraints/l2c_cluster.common.sdc
 
-# Asynchronous resets
-# The tester holds both resets inactive while shifting, and they reach the reset tree directly, so they are bounded
-# as in func and have no hold check.
-set reset_ports [get_ports {rst_l2_n rst_fab_n}]
-set_max_delay 1176 -ignore_clock_latency -from $reset_ports
-# Hold is meaningless for an input with no clock.
-set_false_path -hold -from $reset_ports
-
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set l2_outside [at_mean_arrival clk_l2]
@@ -42,6 +34,14 @@ set_input_delay {*}$fab_outside -max 4000 $ahb_inputs
 set_input_delay {*}$fab_outside -min 0 $ahb_inputs
 set_output_delay {*}$fab_outside -max 4000 $ahb_outputs
 set_output_delay {*}$fab_outside -min 0 $ahb_outputs
+
+# Resets
+# test_mode hands both reset pins straight to the reset trees, so in shift the tester drives them as it drives every
+# other input: each is timed as a port of the clock whose tree it reaches, within the shift budget, hold included.
+set_input_delay {*}$l2_outside -max 4000 [get_ports rst_l2_n]
+set_input_delay {*}$l2_outside -min 0 [get_ports rst_l2_n]
+set_input_delay {*}$fab_outside -max 4000 [get_ports rst_fab_n]
+set_input_delay {*}$fab_outside -min 0 [get_ports rst_fab_n]
 
 # Scan stitching gives the clock with the fewest flops, clk_fab, the first of the spine's four chains (port
 # 4 x BANKS, after the tiles' chains), so that chain's ports are timed on clk_fab.
