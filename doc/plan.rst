@@ -572,7 +572,11 @@ func       850 MHz (1,176 ps)   200 MHz (5 ns)       0            0
 shift      100 MHz              100 MHz              1            1
 =========  ===================  ===================  ===========  =============
 
-In ``shift`` both clocks are taken to be in phase.
+In ``shift`` both clocks are taken to be in phase. ``test_mode`` hands both
+reset pins straight to the reset trees, and the tester holds them inactive
+while shifting, so in ``shift`` each reset is timed as an input of the clock
+whose tree it reaches, within the shift port budget, hold included. In
+``func`` each is an asynchronous input bounded to one ``clk_l2`` period.
 
 Power
 -----
