@@ -2,7 +2,7 @@
 
 # The macros' flops see the clock their insertion delay after their pin, as the slow timing view states. Delay
 # buffers go ahead of whichever tree is earlier at the slow corner, between the port and that tree's root. Needs the
-# SDC read with the tree built, and block, dbu, port_net and trunk set.
+# SDC read with the tree built, and block, dbu and trunk set.
 proc view_insertion {} {
   set handle [open $::env(TILE_VIEWS)/l2c_tile_slow.lib]
   set text [read $handle]
@@ -73,28 +73,52 @@ set insertion [view_insertion]
 lassign [tree_means $insertion] registers macros
 puts [format "cts: mean arrival at SS, registers %.0f ps, macro flops %.0f ps (insertion %.0f ps)" $registers $macros $insertion]
 
-# Find the inputs that the register trees hang from on the port net
+# Find the inputs that the register trees hang from on the net that feeds the trunk. That is the port net, or the
+# output of a buffer that the long-wire repair put ahead of both trees: a chain ahead of that buffer delayed both
+# trees alike and left the tiles' flops 77 ps after the spine's registers (first try of run 020).
+set fork_net [[$trunk findITerm A] getNet]
 set register_roots {}
-foreach iterm [$port_net getITerms] {
+foreach iterm [$fork_net getITerms] {
   if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne [$trunk getName]} {
     lappend register_roots $iterm
   }
 }
 if {![llength $register_roots]} {
-  error "cts: no register tree found on [$port_net getName]"
+  error "cts: no register tree found beside the trunk on [$fork_net getName]"
 }
 set delayed [expr {$registers < $macros ? $register_roots : [list [$trunk findITerm A]]}]
-set gap [expr {abs($macros - $registers)}]
-set count [expr {int(round($gap / $balance_step))}]
+set count [expr {int(round(abs($macros - $registers) / $balance_step))}]
 
-# Chain delay buffers beside the earlier tree's root
-delay_chain $delayed $port_net $count clk_balance $balance_buffer
-puts [format "cts: %d balance buffers ahead of %s for a gap of %.0f ps" $count \
-  [lmap input $delayed {[$input getInst] getName}] $gap]
+# Chain delay buffers beside the earlier tree's root, legalize and measure again. A chain that drives several roots
+# takes longer than its step a buffer (4 buffers moved the registers 118 ps against the trunk in the first try of run
+# 020), so a chain that misses by more than a step is taken out and built again at the measured delay a buffer.
+set before [expr {$registers - $macros}]
+for {set pass 1} {1} {incr pass} {
+  delay_chain $delayed $fork_net $count clk_balance_$pass $balance_buffer
+  detailed_placement
+  global_connect
+  estimate_parasitics -placement
+  lassign [tree_means $insertion] registers macros
+  set after [expr {$registers - $macros}]
+  puts [format "cts: pass %d, %d balance buffers ahead of %s, registers %.0f ps, macro flops %.0f ps" $pass $count \
+    [lmap input $delayed {[$input getInst] getName}] $registers $macros]
+  if {abs($after) <= $balance_step || $count == 0 || $pass == 3} break
+  set each [expr {abs($after - $before) / $count}]
+  set next [expr {int(round(abs($before) / $each))}]
+  if {$next == $count} break
+  # Take the chain out again
+  foreach input $delayed {
+    $input disconnect
+    $input connect $fork_net
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    odb::dbInst_destroy [$block findInst clk_balance_${pass}_$index]
+    odb::dbNet_destroy [$block findNet clk_balance_${pass}_net_$index]
+  }
+  set count $next
+}
 
-# Legalize and measure again
-detailed_placement
-global_connect
-estimate_parasitics -placement
-lassign [tree_means $insertion] registers macros
-puts [format "cts: after balance, registers %.0f ps, macro flops %.0f ps" $registers $macros]
+# Stop the stage if the two trees are still apart by more than two balance steps
+if {abs($registers - $macros) > 2 * $balance_step} {
+  error [format "cts: trees still %.0f ps apart after the balance" [expr {abs($registers - $macros)}]]
+}
