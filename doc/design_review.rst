@@ -77,9 +77,11 @@ Findings of the first review
      - serious
      - The base places link 1's port registers near x = 300 um on ungated
        leaves; the ECO moves only pins and legs.
-     - base and ECO sign-off runs of the cluster. Run 016's base, without
-       its routed timing ECO, misses output setup on link 1's leg by 203 ps
-       (``mesh1_tx_flit[68]``); the ECO revision is not yet run.
+     - base and ECO sign-off runs of the cluster. Run 019's scratch
+       sign-off of the base, without its routed timing ECO, misses output
+       setup on link 1's leg by 177 ps (``mesh1_tx_flit[79]``; 203 ps in run
+       016); run 020's global route reads -51.1 ps there. The ECO revision
+       is not yet run.
    * - R9
      - Two-entry request buffers can't cover the three-cycle ready loop.
      - moderate
@@ -155,7 +157,7 @@ Findings of the second review
        latency, and the chip balances its neighbouring registers to it.
      - sign-off timing of both levels after clock tree synthesis: the tile
        passes in run 015 (port registers within 33 ps of their mean, setup
-       +10.2 ps); the cluster misses output setup by 203 ps in run 016,
+       +10.2 ps); the cluster misses output setup by 177 ps in run 019,
        without its routed timing ECO
 
 Findings of the protocol models

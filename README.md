@@ -19,7 +19,8 @@ Every figure below comes from the run named beside it; `runs/runs.csv` has
 them all. Placement timing is at the slow corner with ideal clocks, scan
 flops, clock gates, 5% derates and the uncertainty in. The tile's run 018
 figures come from a `signoff run` that gave SIGNOFF PASS on a clean build,
-whose layout equals run 017's. The cluster's run 016 figures come from a
+whose layout equals run 017's; run 020 built it again from an empty build
+folder with the same figures and SIGNOFF PASS. The cluster's run 016 figures come from a
 `signoff run` that gave SIGNOFF FAIL, on a layout without its routed timing
 ECO and with an older tile. Run 019's cluster figures come from a scratch
 `signoff run` of run 018's detailed route, also without its routed ECO, which
@@ -28,15 +29,14 @@ gave SIGNOFF FAIL with DRC, LVS and routing passing.
 | target | specification | result | run |
 |---|---|---|---|
 | clock `clk_l2` | 1176 ps (850 MHz), worst slack no worse than -59 ps when placed | tile WNS +159.7 ps, cluster WNS -0.4 ps | 012 |
-| tile sign-off timing | setup and hold met at SS and FF, func and shift | setup +20.6 ps, hold +8.8 ps | 018 |
+| tile sign-off timing | setup and hold met at SS and FF, func and shift | setup +20.6 ps, hold +8.8 ps | 018, 020 |
 | tile clock pin slew | 60 ps at TT | 48.4 ps | 018 |
-| cluster after its tree | | setup -0.3 ps (TNS -0.8 ps), hold +5.8 ps | 018 |
-| cluster on its global routes | | setup -273 ps (TNS -24.6 ns), hold -35.9 ps, no overflow | 018 |
-| cluster on its global routes, repaired on them | | setup -48.0 ps (TNS -3.2 ns), hold +4.8 ps, no overflow | 019 |
+| cluster after its tree | | setup -0.3 ps (TNS -0.3 ps), hold +9.6 ps, 3,862 hold buffers | 020 |
+| cluster on its global routes, repaired on them | | setup -51.1 ps (TNS -2.3 ns), hold +5.4 ps, no overflow, 81 pins over the slew limit | 020 |
 | cluster sign-off timing, without its routed ECO | setup and hold met at SS and FF, func and shift | setup -242 ps (SS), hold -88 ps (FF), shift setup -187 ps (missed) | 019 |
 | flat timing of both levels | setup and hold met at SS and FF, func and shift | func: setup -227 ps, hold -100 ps; shift: hold -494 ps (missed) | 016 |
 | `clk_l2` skew, both levels | 100 ps | 310 ps at SS, 166 ps at FF (missed) | 016 |
-| spine registers after the tree, estimated wires | | 777 to 821 ps at SS (574 to 818 ps before padding) | 018 |
+| spine registers after the tree, estimated wires | | 633 to 706 ps at SS (542 to 702 ps before padding); tiles' flops 5 ps earlier than the registers' mean | 020 |
 | tile static IR drop | 1.0% | 0.45% | 018 |
 | cluster static IR drop | 2.0% | VDD 2.65%, VSS 2.82% with the tile-centred bumps on run 018's grid (missed) | 019 |
 | cluster port skew | 58.8 ps | 79.5 ps at SS, 7 of 1,088 port registers over (missed) | 019 |
