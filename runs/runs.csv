@@ -35,3 +35,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 019,2026-12-23,l2c_cluster,signoff,-241.9,-,-88.2,0,0,-,64458,scratch sign-off of run 018's detailed route without its ECO on the tile-centred bump array in 3 h 5 min; SIGNOFF FAIL with 22 passed (drc lvs routing rtl macros pass); open ir (VDD 2.65% VSS 2.82%) electrical (1623 slews) slack clocks (port skew 79.5 ps) goals
 019,2026-12-23,l2c_cluster,grt,-147.0,-2610.8,-18.1,0,-,-,-,new grid; 10% critical nets on low-resistance layers; repair on estimated wires
 019,2026-12-23,l2c_cluster,grt,-48.0,-3219.6,4.8,0,-,288271,-,new grid; 10% critical nets on low-resistance layers; repair on the global routes and a second global route; 41 min on 6 threads
+020,2026-12-23,l2c_tile,signoff,20.6,0.0,8.8,0,0,-,21621,clean build of commit 11d0099 in 128 min on 12 threads; same figures as runs 017 and 018; SIGNOFF PASS (27 checks)
+020,2026-12-23,l2c_cluster,place,-3.3,-11.4,12.0,-,-,-,49270,hub fill fallback; tile-centred bumps; M7 pairs 0.616 um wide; 1182 SLVT (2.4%)
+020,2026-12-23,l2c_cluster,cts,-0.3,-0.3,9.6,-,-,-,-,balance on the trunk's fork in 3 passes: registers 760 ps against the tiles' flops 755 ps at SS; 3862 hold buffers
+020,2026-12-23,l2c_cluster,grt,-51.1,-2281.5,5.4,0,-,-,60579,repair on the first global route then a second route in 42 min on 12 threads; 944 hold buffers; 81 pins over the slew limit
