@@ -56,7 +56,8 @@ make ci
 
 It runs, from a clean checkout, in about 28 minutes on three threads (a
 trial of commit cb2eb9f with the changes of commit 7ea9472 applied: 14 steps
-passed):
+passed; a trial of commit 266a38c also passed its 14 steps, in 82 minutes at
+low priority beside a detailed route):
 `signoff lock`;
 `signoff run --only lock,design,bench,coverage,mutants` at both levels; the
 four-state reset check on the RTL (`tests/reset/run_reset_x.sh l2c_cluster
