@@ -88,4 +88,12 @@ SS (run 018's route: 1,623 at sign-off), worst 590 ps at
 Detailed route
 --------------
 
-Detailed routing started at 06:42 on fifteen threads.
+Detailed routing started at 06:42 on fifteen threads, after 48 clock leaf
+buffers were moved to their sinks. Its violations after each pass were::
+
+    58159 22456 19041 3655 1767 1070 850 622 469
+
+Pass 9 was at 327 when the run was stopped at 09:40, three hours in, to end
+the session. Run 018's route had 51,427 after its first pass and needed 17
+passes (2 h 43 min on fourteen threads). This route is not kept, so no figure
+of this run comes from a routed layout.

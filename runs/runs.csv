@@ -39,3 +39,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 020,2026-12-23,l2c_cluster,place,-3.3,-11.4,12.0,-,-,-,49270,hub fill fallback; tile-centred bumps; M7 pairs 0.616 um wide; 1182 SLVT (2.4%)
 020,2026-12-23,l2c_cluster,cts,-0.3,-0.3,9.6,-,-,-,-,balance on the trunk's fork in 3 passes: registers 760 ps against the tiles' flops 755 ps at SS; 3862 hold buffers
 020,2026-12-23,l2c_cluster,grt,-51.1,-2281.5,5.4,0,-,-,60579,repair on the first global route then a second route in 42 min on 12 threads; 944 hold buffers; 81 pins over the slew limit
+020,2026-12-23,l2c_cluster,route,-,-,-,0,469,-,-,detailed route on 15 threads stopped after 9 passes (58159 violations after the first; 469 after the ninth) to end the session; not kept

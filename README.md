@@ -91,10 +91,12 @@ This builds the tile to GDS (`make tile-final`) and writes its views one
 corner a session (`make tile-views`), runs `signoff run signoff/l2c_tile.toml`,
 builds the cluster on those views (`make cluster-final`), runs
 `signoff run signoff/l2c_cluster.toml`, and then runs the project's own
-checks on the final layouts. From a clean checkout the tile took 120 minutes
-to GDS and views on twelve threads (run 018), and its sign-off 25 minutes on
-three jobs. The cluster took 55 minutes from synthesis to its global route on
-twelve threads, and its detailed route 2 h 43 min on fourteen (run 018). Its
+checks on the final layouts. From a clean checkout the tile took 120 to 128
+minutes to GDS and views on twelve threads (runs 018 and 020), and its
+sign-off 25 minutes on three jobs. The cluster took 55 minutes from synthesis
+to its global route on twelve threads in run 018, and about 65 in run 020,
+whose global route stage repairs and routes twice (42 minutes); its detailed
+route took 2 h 43 min on fourteen threads (run 018). Its
 sign-off takes about three hours, most of it in DRC. Run the project's own checks
 after the cluster's sign-off, not beside it: together they need more than the
 machine's 47 GB. The stages are, at each level:
@@ -161,23 +163,24 @@ nine findings are in the specification; the RTL at full size, which passes
 every listed bench run and the seed survey; scan stitching and the clock
 trees at both levels. The tile has been built from a clean checkout through
 routing, two routed ECOs, GDS and views, and `signoff run
-signoff/l2c_tile.toml` gave SIGNOFF PASS on it (run 018, 27 checks passed,
-none pending).
+signoff/l2c_tile.toml` gave SIGNOFF PASS on it (runs 018 and 020, 27 checks
+passed, none pending).
 
 Open: the cluster. Run 019 signed off run 018's detailed route without its
-routed ECO, in a scratch configuration. The `rtl` and `macros` checks now pass.
-It fails on IR drop (VDD 2.65%, VSS 2.82%), slew on link 1's legs, setup and
-hold, port skew (79.5 ps) and clock pin slew, and it passes DRC, LVS and
-routing. The routed ECO can't repair
-this layout, because its thousands of hold buffers strip nearly every net.
-Since then the flow routes the cluster's critical nets on low-resistance layers
-and repairs on the global routes (setup -48.0 ps and hold +4.8 ps there), the
-M7 pairs sit 0.616 um wide on the tiles' centres with V6 cuts at 78 nm, a bump
-column lies on every tile's centre (grid trials: VDD 1.45%, VSS 1.62%). A build with these
-changes was routing in detail when this was written. Every cluster row in
-`signoff/pending` names the run of its figure. `make signoff` has not yet run
-through from a clean checkout at the cluster, and RTL freeze is not declared.
-The ECO revision has not been started.
+routed ECO, in a scratch configuration: it failed on IR drop (VDD 2.65%,
+VSS 2.82%), slew on link 1's legs, setup and hold, port skew (79.5 ps) and
+clock pin slew, and passed DRC, LVS, routing, `rtl` and `macros`. Run 020
+built the cluster again from an empty build folder with the search hub's fill
+fallback, the tile-centred bumps and 0.616 um M7 pairs (grid trials: VDD
+1.45%, VSS 1.62%), the tree balance on the trunk's fork, and the global route
+that repairs on its own routes: setup -51.1 ps and hold +5.4 ps there, with
+81 pins over the slew limit. Its detailed route was stopped after nine
+passes (469 violations left) to end a session. The shift constraints now time both
+resets as tester inputs (run 019 missed their func bound by 187 ps in shift),
+not yet signed off. Every cluster row in `signoff/pending` names the run of
+its figure. `make signoff` has not yet run through from a clean checkout at
+the cluster, and RTL freeze is not declared. The ECO revision has not been
+started.
 
 ## Documents
 
