@@ -77,6 +77,43 @@ model = ["tb/sram/fakeram_256x64.sv"]
 name = "fakeram7_64x256"
 model = ["tb/sram/fakeram7_64x256.sv"]
 
+# stored data errors, flipped in the SRAM models by a backdoor that the main bench must not carry
+[[extra_bench]]
+top = "l2c_cluster_tb"
+files = [
+  "rtl/common/l2c_reset_sync.sv",
+  "rtl/common/l2c_sync.sv",
+  "rtl/spine/l2c_ahb_port.sv",
+  "rtl/spine/l2c_ahb_slave.sv",
+  "rtl/spine/l2c_column_slice.sv",
+  "rtl/spine/l2c_core_port.sv",
+  "rtl/spine/l2c_event_counter.sv",
+  "rtl/spine/l2c_fifo.sv",
+  "rtl/spine/l2c_home_port.sv",
+  "rtl/spine/l2c_link_end.sv",
+  "rtl/spine/l2c_link_port.sv",
+  "rtl/spine/l2c_link_receive.sv",
+  "rtl/spine/l2c_mesh_stop.sv",
+  "rtl/spine/l2c_register_block.sv",
+  "rtl/spine/l2c_register_file.sv",
+  "rtl/spine/l2c_reset_tree.sv",
+  "rtl/spine/l2c_search_hub.sv",
+  "rtl/spine/l2c_transit_table.sv",
+  "rtl/l2c_cluster.sv",
+  "tb/sram/fakeram_256x128.sv",
+  "tb/sram/fakeram_256x64.sv",
+  "tb/sram/fakeram7_64x256.sv",
+  "model/ref/l2c_ref_pkg.sv",
+  "tb/l2c_tb_pkg.sv",
+  "tb/l2c_core_agent.sv",
+  "tb/l2c_link_agent.sv",
+  "tb/l2c_ahb_master.sv",
+  "tb/l2c_sram_backdoor.sv",
+  "tb/l2c_cluster_tb.sv"
+]
+defines = ["L2C_SRAM_BACKDOOR"]
+plusargs = ["+test=stored_errors"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -10,6 +10,7 @@ module l2c_cluster_tb;
   localparam logic [11:0] REG_CTRL = 12'h004;
   localparam logic [11:0] REG_STATUS = 12'h008;
   localparam logic [11:0] REG_CE_COUNT = 12'h010;
+  localparam logic [11:0] REG_UE_COUNT = 12'h014;
   localparam logic [11:0] REG_INJECT = 12'h030;
   localparam logic [31:0] ID_VALUE = 32'h4C32_0108;
 
@@ -936,6 +937,159 @@ module l2c_cluster_tb;
     if (value[8]) sb.fail("INJECT still armed at the end");
     end_run();
   endtask
+
+`ifdef L2C_SRAM_BACKDOOR
+
+  // Only the extra bench that defines L2C_SRAM_BACKDOOR binds the backdoor,
+  // because the bench that sign-off runs on netlists must not reach inside dut.
+  bind fakeram_256x128 l2c_sram_backdoor u_backdoor (.clk(clk));
+
+  // Flip bits of resident lines in their data SRAM rows, one mask a line,
+  // and keep the model's record of the flips
+  task automatic flip_stored(int lines[BANKS], logic [511:0] mask);
+    backdoor.delete();
+    foreach (lines[bank]) begin
+      l2c_line state = sb.model.lines[lines[bank]];
+      logic [511:0] stored = line_data(state.line, state.version) ^ state.flipped;
+      for (int slice = 0; slice < 4; slice++) begin
+        if (mask[128*slice +: 128] != '0) backdoor.push_back('{stored[128*slice +: 128], mask[128*slice +: 128], 0});
+      end
+      state.flipped ^= mask;
+    end
+    backdoor_requests++;
+    cycles(2);
+    foreach (backdoor[entry]) begin
+      if (backdoor[entry].rows == 0) sb.fail($sformatf("no data SRAM row holds slice %0h of a flipped line", backdoor[entry].find));
+    end
+    backdoor.delete();
+  endtask
+
+  // Read every line from the port of its bank's column, so that none
+  // migrates, and wait for all the DATA
+  task automatic read_all(int lines[BANKS], output l2c_data_expect outcomes[BANKS]);
+    l2c_request items[BANKS];
+    foreach (lines[bank]) items[bank] = request(column_of(bank), OP_READ, lines[bank]);
+    foreach (items[bank]) begin
+      wait_response(items[bank]);
+      outcomes[bank] = sb.expected.exists(items[bank].tag) ? sb.expected[items[bank].tag] : null;
+    end
+    foreach (items[bank]) wait_done(items[bank]);
+  endtask
+
+  // Flip the same bits in every line, read them all, and restore the bits
+  task automatic read_flipped(int lines[BANKS], logic [511:0] mask);
+    l2c_data_expect outcomes[BANKS];
+    flip_stored(lines, mask);
+    read_all(lines, outcomes);
+    flip_stored(lines, mask);
+  endtask
+
+  // Place a line in every bank. A FILL held on its way into the south bank
+  // of a column sends the next miss of that column's port to the north bank.
+  task automatic line_per_bank(output int lines[BANKS]);
+    l2c_request held;
+    for (int column = 0; column < BANKS / 2; column++) begin
+      lines[column] = make_line(110 + column, 20 + column);
+      lines[column + BANKS / 2] = make_line(120 + column, 24 + column);
+      drain(3000);
+      cycles(30);
+      sb.home.hold_line = lines[column];
+      held = request(column, OP_READ, lines[column]);
+      wait_response(held);
+      single(column, OP_READ, lines[column + BANKS / 2]);
+      sb.home.hold_line = -1;
+      wait_done(held);
+    end
+    foreach (lines[bank]) begin
+      if (sb.model.lines[lines[bank]].bank != bank) begin
+        sb.fail($sformatf("line %h went to bank %0d, expected bank %0d", lines[bank], sb.model.lines[lines[bank]].bank, bank));
+        stop();
+      end
+    end
+  endtask
+
+  // Flip stored data bits through the SRAM backdoor, in one line of every
+  // bank, and read the lines after each change
+  task automatic stored_errors();
+    int lines[BANKS];
+    logic [511:0] mask;
+    l2c_data_expect outcomes[BANKS];
+    logic [31:0] corrected_before;
+    logic [31:0] uncorrectable_before;
+    logic [31:0] corrected;
+    logic [31:0] uncorrectable;
+    int poisoned;
+    line_per_bank(lines);
+
+    // one bit in every word, at every position
+    for (int position = 0; position < 64; position++) begin
+      mask = '0;
+      for (int word = 0; word < 8; word++) mask[64*word + position] = 1'b1;
+      read_flipped(lines, mask);
+    end
+    check_counters();
+    sb.note("ecc: a flipped bit corrected at every position of every word in every bank");
+
+    // each word alone, with one bit and then two
+    for (int word = 0; word < 8; word++) begin
+      mask = '0;
+      mask[64*word + (9 * word) % 64] = 1'b1;
+      read_flipped(lines, mask);
+      mask[64*word + (9 * word + 32) % 64] = 1'b1;
+      read_flipped(lines, mask);
+    end
+    check_counters();
+    sb.note("ecc: one and two flipped bits counted and poisoned in each word alone");
+
+    // two bits in words 1 and 6, one bit in words 2 to 5
+    mask = '0;
+    mask[64*1 + 5] = 1'b1;
+    mask[64*1 + 40] = 1'b1;
+    mask[64*6 + 0] = 1'b1;
+    mask[64*6 + 63] = 1'b1;
+    for (int word = 2; word < 6; word++) mask[64*word + 11 * word] = 1'b1;
+    read_flipped(lines, mask);
+    check_counters();
+    sb.note("ecc: corrected flits beside poisoned ones in one line");
+
+    // Three bits are beyond SEC-DED. Each line read must count as corrected
+    // or as uncorrectable but not both, and poison flit 0 exactly when it
+    // counts as uncorrectable. Bits 0, 18 and 57 give a syndrome that names
+    // no bit of the code, which the one-bit and two-bit cases never reach.
+    mask = '0;
+    mask[0] = 1'b1;
+    mask[18] = 1'b1;
+    mask[57] = 1'b1;
+    reg_read(REG_CE_COUNT, corrected_before);
+    reg_read(REG_UE_COUNT, uncorrectable_before);
+    flip_stored(lines, mask);
+    read_all(lines, outcomes);
+    flip_stored(lines, mask);
+    reg_read(REG_CE_COUNT, corrected);
+    reg_read(REG_UE_COUNT, uncorrectable);
+    corrected -= corrected_before;
+    uncorrectable -= uncorrectable_before;
+    poisoned = 0;
+    foreach (outcomes[bank]) begin
+      if (outcomes[bank] == null) sb.fail($sformatf("no DATA expected for the read of three flipped bits in bank %0d", bank));
+      else poisoned += int'(outcomes[bank].poison_seen[0]);
+    end
+    if (corrected + uncorrectable != BANKS || uncorrectable != poisoned) begin
+      sb.fail($sformatf("%0d reads of three flipped bits counted %0d corrected and %0d uncorrectable errors, with %0d poisoned",
+                        BANKS, corrected, uncorrectable, poisoned));
+    end
+    check_counters();
+    sb.note($sformatf("ecc: three flipped bits reported uncorrectable in %0d of %0d banks", uncorrectable, BANKS));
+  endtask
+
+  task automatic test_stored_errors();
+    start_cluster();
+    sb.home.latency = 4;
+    stored_errors();
+    end_run();
+  endtask
+
+`endif
 
   task automatic test_backpressure();
     int bank;
@@ -1876,6 +2030,9 @@ module l2c_cluster_tb;
       "same_set": test_same_set();
       "migrate": test_migrate();
       "ahb": test_ahb();
+`ifdef L2C_SRAM_BACKDOOR
+      "stored_errors": test_stored_errors();
+`endif
       default: begin
         sb.fail($sformatf("unknown test %s", test));
         stop();

@@ -579,6 +579,8 @@ package l2c_tb_pkg;
       end
       data = line_data(expect_data.line, expect_data.version);
       for (int index = 0; index < 4; index++) begin
+        expect_data.poison_seen[index] = packet.flits[index][143];
+        if (expect_data.unknown[index]) continue;
         if (packet.flits[index][143] != expect_data.poison[index]) begin
           fail($sformatf("DATA of line %h flit %0d poison %0d, expected %0d", expect_data.line, index,
                          packet.flits[index][143], expect_data.poison[index]));
@@ -740,5 +742,16 @@ package l2c_tb_pkg;
   endclass
 
   l2c_scoreboard sb;
+
+  // Flips for l2c_sram_backdoor, applied when backdoor_requests changes:
+  // flip the bits of flip in every data SRAM row that holds find
+  typedef struct {
+    logic [127:0] find;
+    logic [127:0] flip;
+    int rows;
+  } l2c_backdoor_flip;
+
+  l2c_backdoor_flip backdoor[$];
+  int backdoor_requests = 0;
 
 endpackage

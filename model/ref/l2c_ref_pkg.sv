@@ -94,6 +94,9 @@ package l2c_ref_pkg;
     int version;
     int corrupt;
 
+    // data bits that the bench has flipped in the line's SRAM row
+    logic [511:0] flipped = '0;
+
     // eviction whose WB has left and whose WBACK has not yet arrived
     bit evicting;
     int wb_seen_at = -1000000;
@@ -119,6 +122,11 @@ package l2c_ref_pkg;
     bit from_fill;
     logic [3:0] poison;
     int mark = MARK_CLEAR;
+
+    // Flits with a word of more flipped bits than SEC-DED covers. Their
+    // poison is not predicted and their data is not checked.
+    logic [3:0] unknown = '0;
+    logic [3:0] poison_seen;
 
     // the L1 keeps the line unless it is marked or recalled first
     bit keep = 1;
@@ -234,6 +242,31 @@ package l2c_ref_pkg;
       if (armed_kind == INJECT_PARITY) parity_bad[bank][set_of(state.line)] = 1;
       armed_kind = INJECT_NONE;
       armed_bank = -1;
+    endfunction
+
+    // Expect a read of a row with flipped bits. One bit in a word is
+    // corrected, two poison the word's flit, and each counter adds one for
+    // the whole line. Three or more may end either way.
+    function void flipped_read(l2c_line state, l2c_data_expect expect_data);
+      bit one_bit = 0;
+      bit two_bits = 0;
+      bit more_bits = 0;
+      for (int word = 0; word < 8; word++) begin
+        case ($countones(state.flipped[64*word +: 64]))
+          0: ;
+          1: one_bit = 1;
+          2: begin
+            two_bits = 1;
+            expect_data.poison[word / 2] = 1;
+          end
+          default: begin
+            more_bits = 1;
+            expect_data.unknown[word / 2] = 1;
+          end
+        endcase
+      end
+      if (one_bit || more_bits) count(COUNT_CE, int'(one_bit), 1);
+      if (two_bits || more_bits) count(COUNT_UE, int'(two_bits), 1);
     endfunction
 
     // Take one displacement from a bank and set, or report a lost line
@@ -367,6 +400,7 @@ package l2c_ref_pkg;
         if (state.corrupt == INJECT_TWO_BITS) expect_data.poison[0] = 1;
         if (state.corrupt == INJECT_ONE_BIT) count(COUNT_CE, 1, 1);
         if (state.corrupt == INJECT_TWO_BITS) count(COUNT_UE, 1, bank != state.bank ? 2 : 1);
+        flipped_read(state, expect_data);
 
         if (sharers !== state.sharers && problem == "") problem = $sformatf("line %h sharers %h, expected %h", line, sharers, state.sharers);
 
@@ -399,6 +433,7 @@ package l2c_ref_pkg;
           migrations++;
           budget[bank][set]++;
           state.bank = bank;
+          state.flipped = '0;
           if (state.corrupt == INJECT_TWO_BITS) begin
             state.present = 0;
             state.corrupt = INJECT_NONE;
@@ -419,6 +454,7 @@ package l2c_ref_pkg;
       state.sharers = 32'd1 << core;
       state.dirty = op == OP_READ_OWN;
       state.corrupt = INJECT_NONE;
+      state.flipped = '0;
       fills[line] = new;
       fills[line].line = line;
       fills[line].bank = bank;

@@ -30,6 +30,11 @@ runs=(
   "+test=workload +seed=2"
 )
 
+# The extra bench of the sign-off configurations, which alone binds the SRAM backdoor
+backdoor_runs=(
+  "+test=stored_errors"
+)
+
 # Write the clock gate model that signoff derives from the kit's Liberty
 cat > "$work/ICGx1_ASAP7_75t_L.sv" <<'EOF'
 module ICGx1_ASAP7_75t_L (
@@ -93,17 +98,20 @@ fi
 
 mapfile -t design < <(rtl_files)
 build rtl "${design[@]}" tb/sram/*.sv "$work/ICGx1_ASAP7_75t_L.sv" "${bench_files[@]}" || exit 1
+build backdoor -DL2C_SRAM_BACKDOOR "${design[@]}" tb/sram/*.sv "$work/ICGx1_ASAP7_75t_L.sv" \
+    "${bench_files[@]}" tb/l2c_sram_backdoor.sv || exit 1
 
 # Run every entry, three at a time, and report each one's last line
 run_one() {
   local args=$1
+  local folder=${2:-rtl}
   local name
   name=$(echo "$args" | tr -d '+' | tr ' =' '_-')
   local log="$work/logs/run_$name.log"
   local start end verdict
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 300 "$work/obj_rtl/bench" +verilator+seed+1 $args +period_ns=1.176 > "$log" 2>&1
+  timeout 300 "$work/obj_$folder/bench" +verilator+seed+1 $args +period_ns=1.176 > "$log" 2>&1
   local code=$?
   end=$(date +%s.%N)
   verdict=$(grep -v -E '^(FIGURE |- )' "$log" | grep -v '^\s*$' | tail -n 1)
@@ -118,6 +126,9 @@ export work
 
 total_start=$(date +%s.%N)
 printf '%s\n' "${runs[@]}" | xargs -P "$jobs" -I{} bash -c 'run_one "$@"' _ {} | tee "$work/logs/summary.txt"
+for args in "${backdoor_runs[@]}"; do
+  run_one "$args" backdoor | tee -a "$work/logs/summary.txt"
+done
 total_end=$(date +%s.%N)
 cpu=$(grep -h -o 'cpu [0-9.]* s' "$work"/logs/run_*.log | awk '{sum += $2} END {printf "%.1f", sum}')
 echo "all runs: $(echo "$total_end - $total_start" | bc) s wall clock, $cpu s simulation cpu"

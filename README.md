@@ -73,7 +73,8 @@ database; and `signoff run --early` on the placed tile and on the
 synthesized cluster. `.ci/run` calls it, and its last line counts the steps
 passed and failed.
 
-Other targets: `make bench` runs the eleven bench runs outside signoff,
+Other targets: `make bench` runs the eleven bench runs and the extra bench's
+`+test=stored_errors` outside signoff,
 `tests/cases/run_bench_seeds.sh` runs every test from seeds 1 to 100 of the
 simulator's random stream after `make bench` (outside CI; every run passed
 after the fixes of findings V2 to V4 of the design review),
@@ -132,22 +133,31 @@ runs with the function group. Its bar is 90% of the RTL's lines and of its
 branches over all bench runs together. The bench reaches 99.3% of the lines
 and 99.2% of the branches.
 
-`signoff run --only mutants` catches 27 of 30 drawn mutants and 20 of 20 in
-control logic at the tile, and 27 of 30 and 19 of 20 at the cluster. These
-survivors are left, because no bench run that drives only the cluster's ports
-can show them:
+`signoff run --only mutants` catches 29 of 30 drawn mutants and 20 of 20 in
+control logic at the tile, and 28 of 30 and 19 of 20 at the cluster. Tile
+mutants 4 and 20 and cluster mutant 6 (a decoder lane that does not correct,
+and lane 0's single-error flag for syndromes above 71) are caught only by the
+extra bench of both configurations. A release counts the design's own bench
+alone, which catches 27 of 30 at both levels.
+
+The extra bench is `l2c_cluster_tb` built with `L2C_SRAM_BACKDOOR` and run as
+`+test=stored_errors`. It binds `tb/l2c_sram_backdoor.sv` into every
+`fakeram_256x128` model, which flips stored data bits of a line in each bank:
+one bit in every word at every position, one and two bits in each word alone,
+and three bits in word 0, which must count once, as corrected or as
+uncorrectable. The sign-off bench can't carry the bind, because the design
+check refuses a bench that reaches inside dut. The backdoor names the array
+through the model's module and not through an instance path, so it works the
+same in the flattened mutants.
+
+These survivors are left:
 
 | level | survivor | reason |
 |---|---|---|
-| tile 4, cluster 6 | a SEC-DED decoder of data lanes 1 to 7 that does not correct | `INJECT` flips only bits 0 and 1 of word 0, so only lane 0 ever sees an error |
-| tile 20 | lane 0's single-error flag for syndromes above 71 | the same, `INJECT` can't make an odd error there |
-| tile 1 | `ack_victim_tag` bit 16 between lookups | the hub reads it only in the acknowledge cycle |
-| cluster 17 | bit 29 of `ERR_COUNT` | shows only after 2^29 error responses, and the counter can't be preset |
-| cluster 23 | one data SRAM's chip enable held high | adds only idle reads, whose data nothing takes |
-| cluster 101 | `ahb_hrdata` during an ERROR response | AHB-Lite leaves read data undefined there |
-
-The first two are a gap in the design's testability: an `INJECT` with a word
-and bit select would need a change to the specification and the RTL.
+| tile 1 | `ack_victim_tag` bit 16 between lookups | the tile port defines the tag only in a search's acknowledge, and the hub reads it only then |
+| cluster 17 | bit 29 of `ERR_COUNT` | shows only after 2^29 error responses, and no port can preset the counter |
+| cluster 23 | one data SRAM's chip enable held high | adds only reads whose data the raw stage never samples |
+| cluster 101 | `ahb_hrdata` during the ERROR response of a refused transfer | the interface specification and AHB-Lite leave read data undefined there |
 
 ## Tools
 
