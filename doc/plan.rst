@@ -508,6 +508,15 @@ sinks to that centre, with the branch's dummy loads, routes again only the
 nets on and beside the moved cells, and extracts the layout for the timing
 ECO that follows.
 
+In the spine the tree builder hangs a few registers and clock gates on a leaf
+buffer far from them, up to 186 um on run 020's global routes, and at TT such
+clock pins had up to 126 ps of slew (run 019). On the routed cluster,
+``flow/eco_sinks.tcl`` moves each sink that lies more than 50 um from its
+buffer to another leaf behind the same clock gate or port, within 50 um of
+it, whose buffer's output arrival is closest to the sink's own arrival and no
+more than 30 ps from it. Only the two nets of each move are routed again. A
+sink with no such leaf stays where it is, and the stage lists it.
+
 The two clocks meet only in the AHB handshake. Its request and acknowledge
 each cross through ``l2c_sync``, and the data is held stable while a request
 is in flight. The SDC bounds every crossing to one ``clk_l2`` period
