@@ -11,7 +11,7 @@ that use them. The cluster holds 256 KB in 96 SRAM macros.
 
 ![Routed tile, run 017](runs/017_tile_routed.png)
 
-![Routed cluster, run 016](runs/016_cluster_routed.png)
+![Routed cluster, run 021](runs/021_cluster_routed.png)
 
 ## Targets and results
 
@@ -33,6 +33,7 @@ gave SIGNOFF FAIL with DRC, LVS and routing passing.
 | tile clock pin slew | 60 ps at TT | 48.4 ps | 018 |
 | cluster after its tree | | setup -0.3 ps (TNS -0.3 ps), hold +9.6 ps, 3,862 hold buffers | 020 |
 | cluster on its global routes, repaired on them | | setup -51.1 ps (TNS -2.3 ns), hold +5.4 ps, no overflow, 81 pins over the slew limit | 020 |
+| cluster detailed route | | no violation after 28 passes, no antenna violation | 021 |
 | cluster sign-off timing, without its routed ECO | setup and hold met at SS and FF, func and shift | setup -242 ps (SS), hold -88 ps (FF), shift setup -187 ps (missed) | 019 |
 | flat timing of both levels | setup and hold met at SS and FF, func and shift | func: setup -227 ps, hold -100 ps; shift: hold -494 ps (missed) | 016 |
 | `clk_l2` skew, both levels | 100 ps | 310 ps at SS, 166 ps at FF (missed) | 016 |
@@ -56,8 +57,8 @@ make ci
 
 It runs, from a clean checkout, in about 28 minutes on three threads (a
 trial of commit cb2eb9f with the changes of commit 7ea9472 applied: 14 steps
-passed; a trial of commit 266a38c also passed its 14 steps, in 82 minutes at
-low priority beside a detailed route):
+passed; trials of commits 266a38c and cde708c also passed their 14 steps,
+in 82 and 20 minutes at low priority beside other runs):
 `signoff lock`;
 `signoff run --only lock,design,bench,coverage,mutants` at both levels; the
 four-state reset check on the RTL (`tests/reset/run_reset_x.sh l2c_cluster
@@ -97,7 +98,8 @@ minutes to GDS and views on twelve threads (runs 018 and 020), and its
 sign-off 25 minutes on three jobs. The cluster took 55 minutes from synthesis
 to its global route on twelve threads in run 018, and about 65 in run 020,
 whose global route stage repairs and routes twice (42 minutes); its detailed
-route took 2 h 43 min on fourteen threads (run 018). Its
+route took 2 h 43 min on fourteen threads (run 018) and 4 h 37 min on fifteen
+(run 021, 28 passes). Its
 sign-off takes about three hours, most of it in DRC. Run the project's own checks
 after the cluster's sign-off, not beside it: together they need more than the
 machine's 47 GB. The stages are, at each level:
@@ -105,8 +107,8 @@ synthesis, scan flops, floorplan and power grid, global placement, scan
 stitching, placement repair, clock tree with the chains reordered by clock
 arrival, repair after the tree, global route with repair, detailed route,
 two ECOs on the routed tile (clock leaf buffers moved to their sinks, then
-timing repair on the extracted layout) and one on the routed cluster (timing
-repair), filler with clock cells held in LVT, extraction and GDS. Each stage
+timing repair on the extracted layout) and two on the routed cluster (far
+clock sinks hung on a nearer leaf, then timing repair), filler with clock cells held in LVT, extraction and GDS. Each stage
 saves its database in `build/LEVEL/`. On run 018's layout the cluster's
 routed ECO stripped 67,059 nets and was stopped after two hours, so runs 016
 and 019 were made without it (`CLUSTER_ROUTED=5_2_route`). The cluster's
@@ -184,8 +186,10 @@ built the cluster again from an empty build folder with the search hub's fill
 fallback, the tile-centred bumps and 0.616 um M7 pairs (grid trials: VDD
 1.45%, VSS 1.62%), the tree balance on the trunk's fork, and the global route
 that repairs on its own routes: setup -51.1 ps and hold +5.4 ps there, with
-81 pins over the slew limit. Its detailed route was stopped after nine
-passes (469 violations left) to end a session. The shift constraints now time both
+81 pins over the slew limit. Run 021 routed that layout in detail without a
+violation, and moved 23 clock sinks that stood up to 186 um from their leaf
+buffers to nearer leaves; its routed timing ECO, GDS and sign-off have not
+run yet. The shift constraints now time both
 resets as tester inputs (run 019 missed their func bound by 187 ps in shift),
 not yet signed off. Every cluster row in `signoff/pending` names the run of
 its figure. `make signoff` has not yet run through from a clean checkout at
