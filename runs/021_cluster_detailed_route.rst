@@ -61,10 +61,13 @@ arrival at SS and no more than 30 ps from it. On the routed layout it read::
 
 Two sinks stay: the clock gate ``g_entry[0]`` of column 2's transmit buffer
 (80.6 ps at TT on the global routes) and the core port 3's ``rsp_valid``.
-The stage's detailed route of the 15 nets was still in its preparation of the
-whole layout after 35 minutes, and the stage was stopped at the session's end,
-so ``5_2_sinks.odb`` was not written. Two sinks left and an ECO route that
-prepares the whole layout are weaknesses of this stage.
+The stage's detailed route of the 15 nets prepared the whole layout for
+about 35 minutes and then read 3,819 violations after its first pass and
+1,693 after its second,
+where the detailed route before it had ended with none. The cause was not
+traced. The stage was stopped at the session's end, so ``5_2_sinks.odb`` was
+not written. The violations, the two sinks left and an ECO route that
+prepares the whole layout are open weaknesses of this stage.
 
 Port registers
 --------------

@@ -41,4 +41,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 020,2026-12-23,l2c_cluster,grt,-51.1,-2281.5,5.4,0,-,-,60579,repair on the first global route then a second route in 42 min on 12 threads; 944 hold buffers; 81 pins over the slew limit
 020,2026-12-23,l2c_cluster,route,-,-,-,0,469,-,-,detailed route on 15 threads stopped after 9 passes (58159 violations after the first; 469 after the ninth) to end the session; not kept
 021,2026-12-23,l2c_cluster,route,-,-,-,0,0,-,-,run 020's global route routed in detail on 15 threads: 28 passes in 4 h 37 min (58159 violations after the first); no antenna violation
-021,2026-12-23,l2c_cluster,sinks,-,-,-,-,-,-,-,23 clock sinks up to 186 um from their leaf buffer hung on nearer leaves (15 nets routed again); two left; stage stopped at the session's end
+021,2026-12-23,l2c_cluster,sinks,-,-,-,-,-,-,-,23 clock sinks up to 186 um from their leaf buffer hung on nearer leaves (15 nets stripped); two left; its ECO route read 3819 then 1693 violations after two passes and was stopped at the session's end, cause not traced
