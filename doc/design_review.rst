@@ -310,3 +310,43 @@ seed 1 only. The survey found the cases below; the last three still fail.
        one-cycle bubble that coincides with such a conflict would also be
        left out.
      - ``run_bench_seeds.sh``
+
+Findings of the performance traces
+----------------------------------
+
+Traced bench runs of ``+test=workload`` and a count of the link's credit loop
+found the cases below. Neither is fixed in the design; both stand as misses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - With a miss-heavy workload and the home's invalidations at full rate,
+       every core port is held by the rule of two free transit entries in 77
+       of 10,000 search slots, so ``FIGURE slot_cycles`` reads 6.047 against
+       6.0. Fill entries live 51 cycles on average, most of it in the tile's
+       stream queue and on the outbound link.
+     - serious
+     - None in the design yet. A variant with sixteen transit entries, named
+       by a 3-bit index unique within their bank, and one migration at a time
+       for each source bank read 6.000 on seeds 1 to 20 only with routers of
+       ten buffers a virtual channel, and 6.000 to 6.006 with the five of the
+       integration rules. It changes the architecture's migration policy and
+       an integration rule, and it was not synthesized or timed.
+     - ``+test=workload`` (``FIGURE slot_cycles``, failing)
+   * - P2
+     - The outbound side of a mesh link can't move one flit a cycle on one
+       virtual channel with five buffers in the neighbouring router, since
+       its credit loop is longer than five cycles: a count of the loop gives
+       about 0.4 flits a cycle for one virtual channel. This was found by
+       reasoning and a count, not by a bench run.
+     - serious
+     - None yet. ``FIGURE flit_cycles`` measures only the inbound side, so
+       the bench does not judge the outbound rate.
+     - no test yet
