@@ -42,9 +42,10 @@ proc eco_place {block cells} {
   global_connect
 }
 
-# Strip the wires of every net whose pins changed, and of every net on a cell beside a new, resized or moved cell.
-# The router can find no access to a pin beside a newly placed cell while that pin's old wire stays.
-# Returns the number of cells changed and of nets stripped.
+# Strip the wires of every net whose pins changed, and of every net with a wire on M1 or M2 within 0.2 um of a new,
+# resized or moved cell: the router can find no access to a pin beside a newly placed cell while an old wire stays
+# there. Stripping every net of each cell within 2 um instead took 52,256 nets for 3,378 changed cells on the
+# cluster (run 022). Returns the number of cells changed and of nets stripped.
 proc eco_strip {block cells pins_before} {
   set changed {}
   foreach inst [$block getInsts] {
@@ -53,14 +54,12 @@ proc eco_strip {block cells pins_before} {
       lappend changed [$inst getBBox]
     }
   }
-  set reach [expr {2 * [$block getDbUnitsPerMicron]}]
-  set stripped {}
+  set stripped [eco_nets_over $block $changed [expr {round(0.2 * [$block getDbUnitsPerMicron])}]]
   dict for {name pins} [eco_net_pins $block] {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
       dict set stripped $name 1
     }
   }
-  set stripped [eco_nets_near $block $changed $reach $stripped]
   foreach name [dict keys $stripped] {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
@@ -70,30 +69,74 @@ proc eco_strip {block cells pins_before} {
   return [list [llength $changed] [dict size $stripped]]
 }
 
-# Add to the dict nets the signal nets of every cell within reach of one of the boxes
-proc eco_nets_near {block boxes reach nets} {
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach near $boxes {
-      if {[$box xMax] + $reach < [$near xMin] || [$box xMin] - $reach > [$near xMax] ||
-          [$box yMax] + $reach < [$near yMin] || [$box yMin] - $reach > [$near yMax]} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          dict set nets [$net getName] 1
+# The signal nets with a wire shape on M1 or M2, or a via from them, within reach of one of the boxes: the wires
+# that can block a pin's access. The boxes are binned on a 10 um grid.
+proc eco_nets_over {block boxes reach} {
+  set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+  set bins {}
+  set index 0
+  foreach box $boxes {
+    set x0 [expr {([$box xMin] - $reach) / $bin}]
+    set x1 [expr {([$box xMax] + $reach) / $bin}]
+    set y0 [expr {([$box yMin] - $reach) / $bin}]
+    set y1 [expr {([$box yMax] + $reach) / $bin}]
+    for {set x $x0} {$x <= $x1} {incr x} {
+      for {set y $y0} {$y <= $y1} {incr y} {
+        dict lappend bins $x,$y $index
+      }
+    }
+    incr index
+  }
+  set nets {}
+  set shape [odb::dbWirePathShape]
+  set path [odb::dbWirePath]
+  set paths [odb::dbWirePathItr]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    $paths begin $wire
+    set hit 0
+    while {!$hit && [$paths getNextPath $path]} {
+      while {!$hit && [$paths getNextShape $shape]} {
+        set rect [$shape cget -shape]
+        if {[$rect isVia]} {
+          set via [$rect getTechVia]
+          if {$via eq "NULL"} {
+            set via [$rect getVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$rect getTechLayer] getName]
+        }
+        if {$layer ni {M1 M2}} continue
+        for {set x [expr {[$rect xMin] / $bin}]} {!$hit && $x <= [$rect xMax] / $bin} {incr x} {
+          for {set y [expr {[$rect yMin] / $bin}]} {!$hit && $y <= [$rect yMax] / $bin} {incr y} {
+            if {![dict exists $bins $x,$y]} continue
+            foreach i [dict get $bins $x,$y] {
+              set near [lindex $boxes $i]
+              if {[$rect xMax] + $reach < [$near xMin] || [$rect xMin] - $reach > [$near xMax] ||
+                  [$rect yMax] + $reach < [$near yMin] || [$rect yMin] - $reach > [$near yMax]} continue
+              set hit 1
+              break
+            }
+          }
         }
       }
-      break
+    }
+    if {$hit} {
+      dict set nets [$net getName] 1
     }
   }
   return $nets
 }
 
-# Detailed routing of the stripped nets. Where the router stops on a pin with no access point (DRT-1231),
-# the wires of every net on and beside that pin's cell are stripped too and the routing runs again, at most
-# three times; any other error stops the stage.
+# Detailed routing of the stripped nets. A reloaded routed layout can leave a pin that the first route reached
+# with no access point (DRT-1231), even with no net changed. There the wires of every net that comes within
+# 0.1 um of that pin are stripped too and the routing runs again, at most three times; any other error stops the
+# stage. Stripping every net of the cells within 2 um instead took 181 nets on the tile and 215 on the cluster,
+# many of them long, and the cluster's route then read 3,771 violations after its first pass (run 022).
 proc eco_route {block drc_report} {
-  set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+  set reach [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
   for {set round 1} {1} {incr round} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $drc_report -verbose 1} err]
@@ -110,20 +153,21 @@ proc eco_route {block drc_report} {
     }
     set boxes {}
     foreach pin $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} {
-        error "eco: no cell for pin $pin"
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]] eq "NULL"} {
+        error "eco: no cell pin for $pin"
       }
-      lappend boxes [$inst getBBox]
+      lappend boxes [$iterm getBBox]
     }
-    set nets [eco_nets_near $block $boxes $reach {}]
+    set nets [eco_nets_over $block $boxes $reach]
     foreach name [dict keys $nets] {
       set net [$block findNet $name]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    puts "eco: round $round stopped on [join $pins {, }] with no access point; [dict size $nets] nets beside them stripped"
+    puts "eco: round $round stopped on [join $pins {, }] with no access point; [dict size $nets] nets over them stripped"
   }
 }
 

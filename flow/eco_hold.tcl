@@ -34,6 +34,9 @@ set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx
 grt_master_class CORE
 global_route -start_incremental
 grt_master_class BLOCK
+if {[info exists ::env(ECO_SINKS)] && $::env(ECO_SINKS)} {
+  source flow/eco_sinks.tcl
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap

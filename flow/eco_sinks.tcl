@@ -1,20 +1,8 @@
-# Clock sinks far from their leaf buffer
+# Clock sinks far from their leaf buffer, sourced by flow/eco_hold.tcl at the cluster (ECO_SINKS=1) inside its
+# incremental global route, with the routed layout's extracted wires loaded. The sinks moved here are on nets whose
+# pins change, so the ECO routes them again with its own repairs.
 
-source flow/platform.tcl
-source $::env(SETTINGS)
-source flow/eco_common.tcl
-set design $::env(DESIGN)
-set out $::env(OUT_DIR)
-set reports $out/reports
-read_db $out/5_2_route.odb
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# Time the tree on estimated wires, to compare the arrivals of leaf buffers
-set ::clock_tree_built 1
-read_sdc constraints/$design.func.sdc
-source $kit/setRC.tcl
-estimate_parasitics -placement
 
 # Find the clock nets that buffers drive, and among them the leaf nets, whose loads are only registers, clock
 # gates and the tree's dummy loads
@@ -111,27 +99,10 @@ foreach entry $buffered {
   }
 }
 
-# Move the sinks, then strip and route the nets whose pins changed
-set before [eco_net_pins $block]
-set cells [eco_cells $block]
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-grt_master_class CORE
-global_route -start_incremental
-grt_master_class BLOCK
+# Move the sinks
 foreach move $moves {
   lassign $move iterm new_net
   $iterm disconnect
   $iterm connect $new_net
 }
-lassign [eco_strip $block $cells $before] n_cells n_nets
-puts "eco_sinks: [llength $moves] sinks moved, $n_nets nets routed again"
-grt_master_class CORE
-global_route -end_incremental
-grt_master_class BLOCK
-eco_route $block $reports/5_2_sinks_drc.rpt
-check_antennas
-write_db $out/5_2_sinks.odb
-
-# Extract after writing, because extraction drops the router's patches
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $out/5_2_sinks.spef
+puts "eco_sinks: [llength $moves] sinks moved"

@@ -215,13 +215,13 @@ $(CLUSTER)/5_1_grt.odb: $(CLUSTER)/4_cts.odb flow/route_global.tcl flow/eco_comm
 $(CLUSTER)/5_2_route.odb: $(CLUSTER)/5_1_grt.odb flow/route_detail.tcl flow/eco_common.tcl
 	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/5_2_route.log flow/route_detail.tcl
 
-# Hang far clock sinks on a nearer leaf and extract, then repair timing on the extracted layout, each as an ECO
-# that routes only the touched nets
-$(CLUSTER)/5_2_sinks.odb $(CLUSTER)/5_2_sinks.spef &: $(CLUSTER)/5_2_route.odb flow/eco_sinks.tcl flow/eco_common.tcl
-	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/5_2_sinks.log flow/eco_sinks.tcl
+# Extract the routed layout, then hang far clock sinks on a nearer leaf and repair timing on it, as one ECO that
+# routes only the touched nets
+$(CLUSTER)/5_2_route.spef: $(CLUSTER)/5_2_route.odb flow/extract.tcl
+	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/5_3_extract.log flow/extract.tcl
 
-$(CLUSTER)/5_3_eco.odb: $(CLUSTER)/5_2_sinks.spef flow/eco_hold.tcl flow/eco_common.tcl
-	$(CLUSTER_LATE_ENV) ECO_FROM=5_2_sinks $(OPENROAD_RUN) -log $(CLUSTER)/logs/5_3_eco.log flow/eco_hold.tcl
+$(CLUSTER)/5_3_eco.odb: $(CLUSTER)/5_2_route.spef flow/eco_hold.tcl flow/eco_sinks.tcl flow/eco_common.tcl
+	$(CLUSTER_LATE_ENV) ECO_FROM=5_2_route ECO_SINKS=1 $(OPENROAD_RUN) -log $(CLUSTER)/logs/5_3_eco.log flow/eco_hold.tcl
 
 $(CLUSTER)/6_final.odb: $(CLUSTER)/$(CLUSTER_ROUTED).odb flow/final.tcl flow/scan_trace.tcl
 	$(CLUSTER_ENV) ROUTED=$(CLUSTER_ROUTED) $(OPENROAD_RUN) -log $(CLUSTER)/logs/6_final.log flow/final.tcl
