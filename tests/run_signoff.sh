@@ -31,12 +31,13 @@ step() {
 # Build the tile to GDS and write its views, one corner a session
 step tile-build make tile-final tile-views THREADS="$threads"
 
-# Sign off the tile, whose report the cluster's levels check reads
-step tile-signoff signoff run signoff/l2c_tile.toml -j "$threads"
+# Sign off the tile, whose report the cluster's levels check reads. Each sign-off writes its figures to
+# runs/signoff.csv (--record): the record check fails at a level that has no row there
+step tile-signoff signoff run signoff/l2c_tile.toml -j "$threads" --record
 
 # Build the cluster on the tile's views, and its supply sources
 step cluster-build make cluster-final build/l2c_cluster/power.toml THREADS="$threads"
-step cluster-signoff signoff run signoff/l2c_cluster.toml -j "$threads"
+step cluster-signoff signoff run signoff/l2c_cluster.toml -j "$threads" --record
 
 # Run the project's own checks on the signed-off layouts
 step scan-tile tests/scan/run_scan_flush.sh l2c_tile
