@@ -514,8 +514,11 @@ clock pins had up to 126 ps of slew (run 019). On the routed cluster,
 ``flow/eco_sinks.tcl`` moves each sink that lies more than 50 um from its
 buffer to another leaf behind the same clock gate or port, within 50 um of
 it, whose buffer's output arrival is closest to the sink's own arrival and no
-more than 30 ps from it. Only the two nets of each move are routed again. A
-sink with no such leaf stays where it is, and the stage lists it.
+more than 30 ps from it, on the extracted wires of the routed layout. It
+runs inside the cluster's routed timing ECO (``flow/eco_hold.tcl`` with
+``ECO_SINKS=1``), so the two nets of each move are routed again with the
+repair's own nets in one detailed route. A sink with no such leaf stays where
+it is, and the stage lists it.
 
 The two clocks meet only in the AHB handshake. Its request and acknowledge
 each cross through ``l2c_sync``, and the data is held stable while a request

@@ -41,4 +41,10 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 020,2026-12-23,l2c_cluster,grt,-51.1,-2281.5,5.4,0,-,-,60579,repair on the first global route then a second route in 42 min on 12 threads; 944 hold buffers; 81 pins over the slew limit
 020,2026-12-23,l2c_cluster,route,-,-,-,0,469,-,-,detailed route on 15 threads stopped after 9 passes (58159 violations after the first; 469 after the ninth) to end the session; not kept
 021,2026-12-23,l2c_cluster,route,-,-,-,0,0,-,-,run 020's global route routed in detail on 15 threads: 28 passes in 4 h 37 min (58159 violations after the first); no antenna violation
-021,2026-12-23,l2c_cluster,sinks,-,-,-,-,-,-,-,23 clock sinks up to 186 um from their leaf buffer hung on nearer leaves (15 nets stripped); two left; its ECO route read 3819 then 1693 violations after two passes and was stopped at the session's end, cause not traced
+021,2026-12-23,l2c_cluster,sinks,-,-,-,-,-,-,-,23 clock sinks up to 186 um from their leaf buffer hung on nearer leaves (15 nets stripped); two left; its ECO route read 3819 then 1693 violations after two passes and was stopped at the session's end; cause not traced then
+022,2026-12-23,l2c_tile,signoff,20.6,0.0,8.8,0,0,-,21621,run 020's tile signed off again with the extra bench and --record; SIGNOFF PASS (27 checks); figures unchanged
+022,2026-12-23,l2c_cluster,final,-137.4,-15683.5,-27.3,-,-,-,-,run 021's detailed route to GDS without its routed ECO (CLUSTER_ROUTED=5_2_route); the final stage's own timing at SS
+022,2026-12-23,l2c_cluster,signoff,-137.4,-13530,-28.1,0,0,-,40986,whole sign-off of that layout in 2 h 14 min on six jobs; SIGNOFF FAIL with 25 passed (ir drop passes at VDD 1.48% VSS 1.67%); open slack electrical (1653 slews) clocks (port skew 67.0 ps; clock slew 96.0 ps at TT) goals; record fails with no cluster row; cells are synthesized cells
+022,2026-12-23,l2c_cluster,checks,-284.0,-42658.8,-60.8,-,-,-,-,own checks on that layout: flat timing fails (SS func; shift hold -54.7 ps); clk_l2 skew 163.4 ps at SS and 123.0 ps at FF fails; scan flush (36 chains) reset x utilization and SLVT (2.78%) pass
+022,2026-12-23,l2c_tile,eco,24.0,0.0,26.2,-,0,-,-,scratch copy of the tile's detailed route through both routed ECOs and the final stage with the new strip rules on 11 threads: leaf ECO 8 nets stripped and clean in 4 passes; timing ECO 580 nets (was 5643) and clean in 8 passes (30.0 min against 48.3); figures are the final stage's at SS; not taken to views
+022,2026-12-23,l2c_cluster,eco,-155.6,-,-35.6,-,-,-,-,routed ECO with the far-sink moves merged (24 moved) on 6 threads: 934 slew violations and 275 setup endpoints repaired; the first start stripped 52256 nets with the old rule and was stopped; the second was in its incremental global route for about two hours at the session's end and was stopped; figures are before the repair

@@ -24,7 +24,10 @@ folder with the same figures and SIGNOFF PASS. The cluster's run 016 figures com
 `signoff run` that gave SIGNOFF FAIL, on a layout without its routed timing
 ECO and with an older tile. Run 019's cluster figures come from a scratch
 `signoff run` of run 018's detailed route, also without its routed ECO, which
-gave SIGNOFF FAIL with DRC, LVS and routing passing.
+gave SIGNOFF FAIL with DRC, LVS and routing passing. Run 022's come from a
+`signoff run` of run 021's detailed route taken to GDS without its routed ECO
+(`CLUSTER_ROUTED=5_2_route`), which gave SIGNOFF FAIL with 25 checks passing,
+IR drop among them, and from the project's own checks on that layout.
 
 | target | specification | result | run |
 |---|---|---|---|
@@ -34,20 +37,21 @@ gave SIGNOFF FAIL with DRC, LVS and routing passing.
 | cluster after its tree | | setup -0.3 ps (TNS -0.3 ps), hold +9.6 ps, 3,862 hold buffers | 020 |
 | cluster on its global routes, repaired on them | | setup -51.1 ps (TNS -2.3 ns), hold +5.4 ps, no overflow, 81 pins over the slew limit | 020 |
 | cluster detailed route | | no violation after 28 passes, no antenna violation | 021 |
-| cluster sign-off timing, without its routed ECO | setup and hold met at SS and FF, func and shift | setup -242 ps (SS), hold -88 ps (FF), shift setup -187 ps (missed) | 019 |
-| flat timing of both levels | setup and hold met at SS and FF, func and shift | func: setup -227 ps, hold -100 ps; shift: hold -494 ps (missed) | 016 |
-| `clk_l2` skew, both levels | 100 ps | 310 ps at SS, 166 ps at FF (missed) | 016 |
+| cluster sign-off timing, without its routed ECO | setup and hold met at SS and FF, func and shift | setup -137.4 ps (SS), hold -28.1 ps (FF), shift removal -27.4 ps on `rst_fab_n` (missed) | 022 |
+| flat timing of both levels | setup and hold met at SS and FF, func and shift | func: setup -284.0 ps, hold -60.8 ps; shift: hold -54.7 ps (missed) | 022 |
+| `clk_l2` skew, both levels | 100 ps | 163.4 ps at SS, 123.0 ps at FF (missed) | 022 |
 | spine registers after the tree, estimated wires | | 633 to 706 ps at SS (542 to 702 ps before padding); tiles' flops 5 ps earlier than the registers' mean | 020 |
 | tile static IR drop | 1.0% | 0.45% | 018 |
-| cluster static IR drop | 2.0% | VDD 2.65%, VSS 2.82% with the tile-centred bumps on run 018's grid (missed) | 019 |
-| cluster port skew | 58.8 ps | 79.5 ps at SS, 7 of 1,088 port registers over (missed) | 019 |
+| cluster static IR drop | 2.0% | VDD 1.48%, VSS 1.67% | 022 |
+| cluster port skew | 58.8 ps | 67.0 ps at SS, 1 of 1,089 port registers over (missed) | 022 |
+| cluster clock pin slew | 60 ps at TT | 96.0 ps on 21 of 14,759 pins (missed) | 022 |
 | search slot | at most 6 cycles | `FIGURE slot_cycles` 6.047 (missed, see Open items) | bench `+test=workload` |
 | line stream | 4 cycles | `FIGURE line_cycles` 4 | bench `+test=workload` |
 | mesh link | 1 flit a cycle | `FIGURE flit_cycles` 1.000 | bench `+test=workload` |
 | placed cells | about 224,000 | 226,171 (8 x 22,143 + 49,027) with `BANKS` = 8 | 012 |
 | tile utilization | 56% at the start | 56.1% (540 rows) | 012 |
 | SRAM macros | 96 | 96 | 012 |
-| SLVT share | at most 25% | tile 4.5% (run 012), cluster 3.19% | 016 |
+| SLVT share | at most 25% | tile 4.5% (run 012), cluster 2.78% | 022 |
 
 ## Test command
 
@@ -107,14 +111,20 @@ synthesis, scan flops, floorplan and power grid, global placement, scan
 stitching, placement repair, clock tree with the chains reordered by clock
 arrival, repair after the tree, global route with repair, detailed route,
 two ECOs on the routed tile (clock leaf buffers moved to their sinks, then
-timing repair on the extracted layout) and two on the routed cluster (far
-clock sinks hung on a nearer leaf, then timing repair), filler with clock cells held in LVT, extraction and GDS. Each stage
+timing repair on the extracted layout) and one on the routed cluster (far
+clock sinks hung on a nearer leaf and timing repair, on the extracted
+layout), filler with clock cells held in LVT, extraction and GDS. Each stage
 saves its database in `build/LEVEL/`. On run 018's layout the cluster's
 routed ECO stripped 67,059 nets and was stopped after two hours, so runs 016
 and 019 were made without it (`CLUSTER_ROUTED=5_2_route`). The cluster's
 global route stage now repairs on the global routes and routes again, which
 took 41 minutes on six threads (run 019). Its whole sign-off took 3 h 5 min on four
-jobs, most of it in DRC (765 windows).
+jobs (run 019) and 2 h 14 min on six (run 022), most of it in DRC (765
+windows). An ECO strips the nets whose pins changed and those with a wire on
+M1 or M2 over a changed cell; on run 021's layout the earlier rule, every
+net of the cells within 2 um, took 52,256 nets for 3,378 changed cells, and
+each pass of a detailed route through the cluster's full layout takes 25 to
+30 minutes (run 022).
 
 The project's own checks, each of which rejects faulty inputs of its own in
 `tests/cases/`:
@@ -187,11 +197,20 @@ fallback, the tile-centred bumps and 0.616 um M7 pairs (grid trials: VDD
 1.45%, VSS 1.62%), the tree balance on the trunk's fork, and the global route
 that repairs on its own routes: setup -51.1 ps and hold +5.4 ps there, with
 81 pins over the slew limit. Run 021 routed that layout in detail without a
-violation, and moved 23 clock sinks that stood up to 186 um from their leaf
-buffers to nearer leaves; its routed timing ECO, GDS and sign-off have not
-run yet. The shift constraints now time both
-resets as tester inputs (run 019 missed their func bound by 187 ps in shift),
-not yet signed off. Every cluster row in `signoff/pending` names the run of
+violation. Run 022 took that route to GDS without its routed ECO and signed
+it off: IR drop passes (VDD 1.48%, VSS 1.67%), and so do DRC, LVS, routing
+and the function group; setup (-137.4 ps), hold (-28.1 ps), slew on link
+1's legs and scan enables (1,653 pins), port skew (67.0 ps), clock pin slew
+(96.0 ps at TT) and the slot goal stay open, and the record check fails
+until a cluster sign-off runs with `--record`. The shift constraints time
+both resets as tester inputs; the shift setup miss of run 019 is gone, and a
+removal miss of 27.4 ps on `rst_fab_n` is new. The routed ECO now moves the
+far clock sinks and repairs timing in one stage with one detailed route, and
+strips only the wires that block a changed cell or pin (on a scratch copy of
+the tile, 580 nets in place of 5,643 and 30 minutes of routing in place of
+48). On the cluster it has not yet run to its end: in run 022 its
+incremental global route of the repaired nets ran about two hours without
+ending. Every cluster row in `signoff/pending` names the run of
 its figure. `make signoff` has not yet run through from a clean checkout at
 the cluster, and RTL freeze is not declared. The ECO revision has not been
 started.
