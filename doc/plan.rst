@@ -589,6 +589,10 @@ reset pins straight to the reset trees, and the tester holds them inactive
 while shifting, so in ``shift`` each reset is timed as an input of the clock
 whose tree it reaches, within the shift port budget, hold included. In
 ``func`` each is an asynchronous input bounded to one ``clk_l2`` period.
+The functional constraints leave the resets' hold out, so the flow's timing
+repair reads ``constraints/l2c_cluster.repair.sdc`` on top of them, which
+times the resets' release as ``shift`` does. Hold repair then delays it
+into the synchronizers' flops, where ``shift`` checks removal.
 
 Power
 -----

@@ -20,6 +20,7 @@ set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 unset_case_analysis [get_ports scan_en]
+read_repair_constraints $design
 estimate_parasitics -placement
 
 # Repair slew on the reordered scan chains and the scan enable first

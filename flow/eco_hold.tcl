@@ -13,6 +13,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 unset_case_analysis [get_ports scan_en]
+read_repair_constraints $design
 source $kit/setRC.tcl
 foreach corner {slow fast} {
   read_spef -corner $corner $out/$from.spef
@@ -45,8 +46,10 @@ repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 eco_place $block $cells
 lassign [eco_strip $block $cells $before] n_cells n_nets
 puts "eco: $n_cells cells added or resized, $n_nets nets routed again"
+# Bound the incremental route's overflow passes and let it end with overflow, which detailed routing then
+# clears: on the cluster its maze passes over 850 new buffers had not ended after two hours (run 022).
 grt_master_class CORE
-global_route -end_incremental
+global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
 grt_master_class BLOCK
 eco_route $block $reports/5_3_eco_drc.rpt
 

@@ -201,15 +201,16 @@ $(CLUSTER)/3_place.odb: $(CLUSTER)/3_2_stitch.odb flow/place_repair.tcl
 
 # Cluster clock trees, routing and layout, on the tile's routed views at both corners
 CLUSTER_LATE_ENV = $(CLUSTER_ENV) CORNERS="SS FF"
-CLUSTER_LATE_DEPS := $(CLUSTER_SETTINGS) $(TILE)/l2c_tile.lef $(TILE)/l2c_tile_slow.lib $(TILE)/l2c_tile_fast.lib
+CLUSTER_LATE_DEPS := $(CLUSTER_SETTINGS) $(TILE)/l2c_tile.lef $(TILE)/l2c_tile_slow.lib $(TILE)/l2c_tile_fast.lib \
+	constraints/l2c_cluster.func.sdc constraints/l2c_cluster.common.sdc constraints/l2c_cluster.repair.sdc
 
 $(CLUSTER)/4_1_tree.odb: $(CLUSTER)/3_place.odb flow/cts.tcl flow/cts_balance.tcl flow/cts_pad.tcl flow/scan_order.tcl $(CLUSTER_LATE_DEPS)
 	$(CLUSTER_LATE_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/4_1_tree.log flow/cts.tcl
 
-$(CLUSTER)/4_cts.odb: $(CLUSTER)/4_1_tree.odb flow/cts_repair.tcl
+$(CLUSTER)/4_cts.odb: $(CLUSTER)/4_1_tree.odb flow/cts_repair.tcl $(CLUSTER_LATE_DEPS)
 	$(CLUSTER_LATE_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/4_2_repair.log flow/cts_repair.tcl
 
-$(CLUSTER)/5_1_grt.odb: $(CLUSTER)/4_cts.odb flow/route_global.tcl flow/eco_common.tcl
+$(CLUSTER)/5_1_grt.odb: $(CLUSTER)/4_cts.odb flow/route_global.tcl flow/eco_common.tcl $(CLUSTER_LATE_DEPS)
 	$(CLUSTER_LATE_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/5_1_grt.log flow/route_global.tcl
 
 $(CLUSTER)/5_2_route.odb: $(CLUSTER)/5_1_grt.odb flow/route_detail.tcl flow/eco_common.tcl
@@ -220,7 +221,7 @@ $(CLUSTER)/5_2_route.odb: $(CLUSTER)/5_1_grt.odb flow/route_detail.tcl flow/eco_
 $(CLUSTER)/5_2_route.spef: $(CLUSTER)/5_2_route.odb flow/extract.tcl
 	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/5_3_extract.log flow/extract.tcl
 
-$(CLUSTER)/5_3_eco.odb: $(CLUSTER)/5_2_route.spef flow/eco_hold.tcl flow/eco_sinks.tcl flow/eco_common.tcl
+$(CLUSTER)/5_3_eco.odb: $(CLUSTER)/5_2_route.spef flow/eco_hold.tcl flow/eco_sinks.tcl flow/eco_common.tcl $(CLUSTER_LATE_DEPS)
 	$(CLUSTER_LATE_ENV) ECO_FROM=5_2_route ECO_SINKS=1 $(OPENROAD_RUN) -log $(CLUSTER)/logs/5_3_eco.log flow/eco_hold.tcl
 
 $(CLUSTER)/6_final.odb: $(CLUSTER)/$(CLUSTER_ROUTED).odb flow/final.tcl flow/scan_trace.tcl

@@ -40,3 +40,11 @@ foreach name [expr {$corners ne "" ? $corners : [list $corner]}] {
 if {[info exists ::env(TILE_VIEWS)]} {
   read_lef $::env(TILE_VIEWS)/l2c_tile.lef
 }
+
+# Read the additions that a level's timing repair takes on top of its functional constraints, where it has any
+proc read_repair_constraints {design} {
+  set file constraints/$design.repair.sdc
+  if {[file exists $file]} {
+    read_sdc $file
+  }
+}

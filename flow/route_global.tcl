@@ -9,6 +9,7 @@ read_db $out/4_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 unset_case_analysis [get_ports scan_en]
+read_repair_constraints $design
 source $kit/setRC.tcl
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4*}]
 
