@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 BANKS ?= 8
 
-.PHONY: all ci bench model lock early signoff signoff-function clean-signoff
+.PHONY: all ci bench outbound-rate model lock early signoff signoff-function clean-signoff
 
 all: ci
 
@@ -15,6 +15,10 @@ ci:
 # Build and run every bench run outside signoff
 bench:
 	tests/cases/run_bench.sh
+
+# Measure the outbound link rate against one flit a cycle
+outbound-rate:
+	tests/run_outbound_rate.sh
 
 # Run both protocol models (outside CI)
 model:

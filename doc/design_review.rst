@@ -343,10 +343,14 @@ found the cases below. Neither is fixed in the design; both stand as misses.
    * - P2
      - The outbound side of a mesh link can't move one flit a cycle on one
        virtual channel with five buffers in the neighbouring router, since
-       its credit loop is longer than five cycles: a count of the loop gives
-       about 0.4 flits a cycle for one virtual channel. This was found by
-       reasoning and a count, not by a bench run.
+       its credit loop is longer than five cycles. A count of the loop gave
+       about 0.4 flits a cycle, and the bench confirms it. With DATA from
+       all eight banks queued behind withheld credits, link 0 moves 0.400
+       flits a cycle on virtual channel 1 (one packet every ten cycles),
+       although the router model returns each credit in the cycle after its
+       flit.
      - serious
-     - None yet. ``FIGURE flit_cycles`` measures only the inbound side, so
-       the bench does not judge the outbound rate.
-     - no test yet
+     - None yet. The same run gives 0.440 with six buffers, 0.720 with
+       eight, 0.890 with ten and 1.000 with twelve, so the loop from a
+       packet start to the start that its credits allow is about ten cycles.
+     - ``+test=outbound`` (``make outbound-rate``, failing)

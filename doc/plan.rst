@@ -778,7 +778,18 @@ inval_race        invalidations against a pending fill, a migration and an evict
 same_set          a hit update and a fill to the same set in flight
 migrate           a migration followed at once by a read of the same line
 ahb               the register map, wait states and ERROR responses
+outbound          DATA hits from every bank queued behind withheld link 0 credits,
+                  then the rate of link 0's virtual channel 1 over 300 cycles
+                  against one flit a cycle, printed as ``outbound_flit_rate``
 ================  ===================================================================
+
+The ``outbound`` run models the neighbouring router with the five buffers
+per virtual channel of the integration rules, and it returns each credit in
+the cycle after it takes the flit. The interface specification gives no
+credit latency, so this is the fastest return that a registered router can
+make. The run is not part of the sign-off bench. You run it with
+``make outbound-rate``, which fails while the rate is below one flit a cycle
+(finding P2 of the design review).
 
 The ``signoff`` command checks the rest of the design at each level. The
 project's own scripts cover the following:

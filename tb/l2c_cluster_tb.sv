@@ -614,6 +614,166 @@ module l2c_cluster_tb;
     end_run();
   endtask
 
+  // Outbound link rate
+
+  localparam real OUTBOUND_RATE_REQUIRED = 1.0;
+  localparam int OUTBOUND_SETTLE = 40;
+  localparam int OUTBOUND_WINDOW = 300;
+
+  // Kept at module level, because the feeder runs in its own process
+  int outbound_lines[$];
+  int outbound_next;
+  bit outbound_on;
+  longint outbound_flits;
+  longint outbound_heads;
+
+  // Count the DATA flits that leave on link 0, virtual channel 1
+  always @(posedge clk_l2) begin
+    if (!sb.done && mesh0_tx_valid && mesh0_tx_vc) begin
+      outbound_flits++;
+      if (mesh0_tx_flit[139]) outbound_heads++;
+    end
+  end
+
+  // Keep every core port three deep in hits for even cores, taking the banks in turn
+  always @(posedge clk_l2) begin
+    if (!sb.done && rst_l2_n && outbound_on) begin
+      for (int port = 0; port < 4; port++) begin
+        while (sb.queue[port].size() < depth && sb.free_tags.size() > 64) begin
+          void'(sb.add(port, OP_READ, 8 * port + 2 * $urandom_range(3), outbound_lines[outbound_next]));
+          outbound_next = (outbound_next + 1) % outbound_lines.size();
+        end
+      end
+    end
+  end
+
+  // Count the DATA packets answered and not yet sent, and the banks that owe them
+  function automatic int owed_data(output int banks);
+    bit owing[BANKS];
+    int packets = 0;
+    banks = 0;
+    foreach (sb.expected[tag]) begin
+      int line = sb.expected[tag].line;
+      packets++;
+      if (sb.model.lines.exists(line)) owing[sb.model.lines[line].bank] = 1;
+    end
+    foreach (owing[bank]) banks += owing[bank];
+    return packets;
+  endfunction
+
+  task automatic test_outbound();
+    int by_bank[BANKS][$];
+    int rounds = 0;
+    int banks_with_lines = 0;
+    int start;
+    int quiet;
+    int grants;
+    longint flits_before;
+    longint heads_before;
+    longint flits;
+    longint heads;
+    int owed;
+    int owing;
+    int owed_least = 1 << 30;
+    int owing_least = BANKS;
+    real rate;
+    start_cluster();
+    set_migrate(0);
+
+    // Spread lines over every bank with a sweep of read misses
+    working_set(0, 16, 8, 0);
+    lines_order = lines_all;
+    lines_order.shuffle();
+    own_percent = 0;
+    hot_percent = 0;
+    depth = 3;
+    sb.home.latency = 30;
+    sb.note($sformatf("outbound: warming %0d lines", lines_all.size()));
+    traffic(1, 0);
+    start = sb.cycle;
+    while (lines_order.size() > 0 && sb.cycle - start < 20000) cycles(10);
+    traffic(0, 0);
+    drain(10000);
+
+    // Interleave the lines by bank, so that consecutive hits go to different banks
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int found[$];
+      sb.model.lines_in_bank(bank, found);
+      by_bank[bank] = found;
+      if (found.size() > 0) banks_with_lines++;
+      if (found.size() > rounds) rounds = found.size();
+    end
+    for (int index = 0; index < rounds; index++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (index < by_bank[bank].size()) outbound_lines.push_back(by_bank[bank][index]);
+      end
+    end
+    sb.note($sformatf("outbound: lines per bank %0d %0d %0d %0d %0d %0d %0d %0d", by_bank[0].size(), by_bank[1].size(),
+                      by_bank[2].size(), by_bank[3].size(), by_bank[4].size(), by_bank[5].size(), by_bank[6].size(),
+                      by_bank[7].size()));
+    if (banks_with_lines < BANKS) sb.fail($sformatf("outbound: only %0d banks hold a line after the warm-up", banks_with_lines));
+    if (outbound_lines.size() == 0) begin
+      sb.fail("outbound: no line to read");
+      stop();
+    end
+
+    // Withhold link 0's DATA credits until the banks' full queues stop the hub
+    sb.hold_credit[0][1] = 1;
+    outbound_next = 0;
+    outbound_on = 1;
+    sb.measure = 1;
+    start = sb.cycle;
+    quiet = 0;
+    grants = sb.grant_count;
+    while (quiet < 120 && sb.cycle - start < 5000) begin
+      cycles(1);
+      quiet = sb.grant_count == grants ? quiet + 1 : 0;
+      grants = sb.grant_count;
+    end
+    owed = owed_data(owing);
+    sb.note($sformatf("outbound: %0d hits answered with the credits held, %0d DATA packets owed by %0d banks", sb.grant_count, owed,
+                      owing));
+
+    // Release the credits and let the link settle before the window opens
+    sb.hold_credit[0][1] = 0;
+    start = sb.cycle;
+    flits_before = outbound_flits;
+    while (outbound_flits == flits_before) begin
+      cycles(1);
+      if (sb.cycle - start > 200) begin
+        sb.fail("outbound: no DATA flit left link 0 after its credits were released");
+        stop();
+      end
+    end
+    cycles(OUTBOUND_SETTLE);
+
+    // Measure over the window while the banks still owe DATA
+    flits_before = outbound_flits;
+    heads_before = outbound_heads;
+    for (int cycle = 0; cycle < OUTBOUND_WINDOW; cycle++) begin
+      cycles(1);
+      owed = owed_data(owing);
+      if (owed < owed_least) owed_least = owed;
+      if (owing < owing_least) owing_least = owing;
+    end
+    flits = outbound_flits - flits_before;
+    heads = outbound_heads - heads_before;
+    rate = real'(flits) / real'(OUTBOUND_WINDOW);
+    outbound_on = 0;
+    sb.measure = 0;
+    sb.note($sformatf("outbound: %0d flits and %0d packet heads in %0d cycles, at least %0d DATA packets owed by at least %0d banks throughout",
+                      flits, heads, OUTBOUND_WINDOW, owed_least, owing_least));
+    $display("outbound_flit_rate %0.3f flits/cycle on link 0 vc 1 (required %0.1f)", rate, OUTBOUND_RATE_REQUIRED);
+
+    // A window in which the banks ran dry measures the feed, not the link
+    if (owed_least < BANKS || owing_least < BANKS / 2) begin
+      sb.fail($sformatf("outbound: the link was not kept loaded (%0d packets owed by %0d banks at the least)", owed_least, owing_least));
+    end else if (rate < OUTBOUND_RATE_REQUIRED) begin
+      sb.fail($sformatf("outbound: link 0 moved %0.3f flits a cycle on virtual channel 1, below %0.1f", rate, OUTBOUND_RATE_REQUIRED));
+    end
+    end_run();
+  endtask
+
   // Kept at module level, because a forked process sees no later change of a task's automatic variables
   int reset_transfers;
   bit ahb_running;
@@ -2021,6 +2181,7 @@ module l2c_cluster_tb;
     $display("[0] test %s, clk_l2 period %0.3f ns", test, period_ns);
     case (test)
       "workload": test_workload();
+      "outbound": test_outbound();
       "reset_l2": test_reset_l2();
       "reset_fab": test_reset_fab();
       "ecc": test_ecc();

@@ -30,6 +30,7 @@ module l2c_link_agent #(
   l2c_sent last_returned[2];
   int packet_number;
   int open_vc;
+  int buffers;
   l2c_packet building[2];
   l2c_packet sending;
   int send_index;
@@ -44,6 +45,11 @@ module l2c_link_agent #(
     rx_flit = '0;
     open_vc = -1;
     foreach (unreturned[vc]) unreturned[vc] = new;
+
+    // Keep five buffers, the least that the integration rules allow, unless
+    // a trial of the outbound rate asks for another depth.
+    buffers = LINK_BUFFERS;
+    void'($value$plusargs("router_buffers=%d", buffers));
   end
 
   // Deliver a packet that the cluster has ended, or close a cut one with a poisoned tail
@@ -115,8 +121,8 @@ module l2c_link_agent #(
       end else begin
         // advertise the router's buffers
         if (advertise) begin
-          used = '{LINK_BUFFERS, LINK_BUFFERS};
-          owed = '{LINK_BUFFERS, LINK_BUFFERS};
+          used = '{buffers, buffers};
+          owed = '{buffers, buffers};
           advertise = 0;
         end
 
@@ -130,7 +136,7 @@ module l2c_link_agent #(
           int vc;
           l2c_packet packet;
           vc = int'(tx_vc);
-          if (used[vc] >= LINK_BUFFERS) sb.fail($sformatf("link %0d: flit on virtual channel %0d without a credit", LINK, vc));
+          if (used[vc] >= buffers) sb.fail($sformatf("link %0d: flit on virtual channel %0d without a credit", LINK, vc));
           used[vc]++;
           owed[vc]++;
           if (tx_flit[139]) begin

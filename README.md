@@ -48,6 +48,7 @@ IR drop among them, and from the project's own checks on that layout.
 | search slot | at most 6 cycles | `FIGURE slot_cycles` 6.047 (missed, see Open items) | bench `+test=workload` |
 | line stream | 4 cycles | `FIGURE line_cycles` 4 | bench `+test=workload` |
 | mesh link | 1 flit a cycle | `FIGURE flit_cycles` 1.000 | bench `+test=workload` |
+| mesh link, outbound | 1 flit a cycle on one virtual channel | 0.400 (missed, finding P2 of the design review) | bench `+test=outbound` |
 | placed cells | about 224,000 | 226,171 (8 x 22,143 + 49,027) with `BANKS` = 8 | 012 |
 | tile utilization | 56% at the start | 56.1% (540 rows) | 012 |
 | SRAM macros | 96 | 96 | 012 |
@@ -80,6 +81,10 @@ passed and failed.
 
 Other targets: `make bench` runs the eleven bench runs and the extra bench's
 `+test=stored_errors` outside signoff,
+`make outbound-rate` builds the bench and runs `+test=outbound` alone (about
+seven minutes on two jobs, nearly all of it the build), and
+`tests/cases/run_outbound_rate_bad.sh` shows that it passes with a router of
+twelve buffers and fails on four faulty inputs,
 `tests/cases/run_bench_seeds.sh` runs every test from seeds 1 to 100 of the
 simulator's random stream after `make bench` (outside CI; every run passed
 after the fixes of findings V2 to V4 of the design review),
