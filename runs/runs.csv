@@ -48,3 +48,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 022,2026-12-23,l2c_cluster,checks,-284.0,-42658.8,-60.8,-,-,-,-,own checks on that layout: flat timing fails (SS func; shift hold -54.7 ps); clk_l2 skew 163.4 ps at SS and 123.0 ps at FF fails; scan flush (36 chains) reset x utilization and SLVT (2.78%) pass
 022,2026-12-23,l2c_tile,eco,24.0,0.0,26.2,-,0,-,-,scratch copy of the tile's detailed route through both routed ECOs and the final stage with the new strip rules on 11 threads: leaf ECO 8 nets stripped and clean in 4 passes; timing ECO 580 nets (was 5643) and clean in 8 passes (30.0 min against 48.3); figures are the final stage's at SS; not taken to views
 022,2026-12-23,l2c_cluster,eco,-155.6,-,-35.6,-,-,-,-,routed ECO with the far-sink moves merged (24 moved) on 6 threads: 934 slew violations and 275 setup endpoints repaired; the first start stripped 52256 nets with the old rule and was stopped; the second was in its incremental global route for about two hours at the session's end and was stopped; figures are before the repair
+023,2026-12-23,l2c_tile,signoff,24.0,0.0,8.7,0,0,-,21621,clean build of commit 635a165 (routed ECOs strip only the wires that block a changed cell) in 101 min on 12 threads; SIGNOFF PASS (27 checks) with --record in 25 min on three jobs; wire 307865 um

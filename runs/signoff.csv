@@ -7,10 +7,10 @@ l2c_tile,core_area_um2,33886.3
 l2c_tile,die_area_um2,34643.9
 l2c_tile,excepted_endpoints,0
 l2c_tile,exceptions,4
-l2c_tile,hold_slack_ns,0.008781
+l2c_tile,hold_slack_ns,0.008725
 l2c_tile,period_ns,1.176
-l2c_tile,power_mw,85.6337
-l2c_tile,setup_slack_ns,0.020582
+l2c_tile,power_mw,85.6327
+l2c_tile,setup_slack_ns,0.024028
 l2c_tile,synth_cells,21621
 l2c_tile,timed_endpoints,20702
-l2c_tile,wire_length_um,307744
+l2c_tile,wire_length_um,307865

@@ -32,7 +32,7 @@ IR drop among them, and from the project's own checks on that layout.
 | target | specification | result | run |
 |---|---|---|---|
 | clock `clk_l2` | 1176 ps (850 MHz), worst slack no worse than -59 ps when placed | tile WNS +159.7 ps, cluster WNS -0.4 ps | 012 |
-| tile sign-off timing | setup and hold met at SS and FF, func and shift | setup +20.6 ps, hold +8.8 ps | 018, 020 |
+| tile sign-off timing | setup and hold met at SS and FF, func and shift | setup +24.0 ps, hold +8.7 ps (runs 018 and 020: +20.6 ps, +8.8 ps) | 023 |
 | tile clock pin slew | 60 ps at TT | 48.4 ps | 018 |
 | cluster after its tree | | setup -0.3 ps (TNS -0.3 ps), hold +9.6 ps, 3,862 hold buffers | 020 |
 | cluster on its global routes, repaired on them | | setup -51.1 ps (TNS -2.3 ns), hold +5.4 ps, no overflow, 81 pins over the slew limit | 020 |
