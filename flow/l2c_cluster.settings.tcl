@@ -71,10 +71,13 @@ set hold_margin 10
 set hold_buffer_percent 40
 
 # Routing
-# Repairs after global routing read the global routes, and the whole cluster is routed again after them (see
-# flow/route_global.tcl). With estimated wires the repair left setup at -147 ps and hold at -18 ps, and the
+# Repairs after global routing read the global routes, and the nets that legalization then moves are routed
+# again (see flow/route_global.tcl). With estimated wires the repair left setup at -147 ps and hold at -18 ps, and the
 # routed layout had 4,260 hold misses at FF (run 019).
 set grt_repair_wires routes
+# The setup repair keeps the repeaters of the slew repair. Removing them left single wires of up to 635 um on
+# link 1's input leg, with slews up to 1.05 ns at the receive registers, which no later repair read (run 023).
+set grt_setup_options {-skip_buffer_removal}
 set routing_adjustment 0.25
 # M4 to M7 keep 90% of their tracks. The spine's cells fill about a seventh of its band, so these layers carry
 # little pin access; with 0.25 on every layer global routing spent 43 extra iterations (78 minutes) on overflow

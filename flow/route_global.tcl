@@ -40,7 +40,9 @@ grt_master_class BLOCK
 # Repair, then route the changes. With grt_repair_wires placement, the repairs read estimated wires and the
 # changes are routed once at the end: on the cluster, repairing on the global routes re-ran the router's overflow
 # iterations for each inserted buffer, and had not ended after an hour. With grt_repair_wires routes, the repairs
-# read the global routes as they stand, and the whole design is routed again after them.
+# read the global routes as they stand, and only the nets that legalization then moves are routed again. Routing
+# the whole cluster again instead put link 1's repaired legs on M2 (up to 120 um of a 121 um segment, at 46
+# ohm/um against M6's 12) and left setup at -64.9 ps where the repair had met it (run 023).
 set repair_wires [expr {[info exists grt_repair_wires] ? $grt_repair_wires : "incremental"}]
 if {$repair_wires eq "placement"} {
   write_db $out/5_1_grt_raw.odb
@@ -56,13 +58,17 @@ if {$repair_wires ne "routes"} {
   global_route -start_incremental
 }
 repair_design
-repair_timing -setup -skip_pin_swap
+set setup_options [expr {[info exists grt_setup_options] ? $grt_setup_options : {}}]
+repair_timing -setup -skip_pin_swap {*}$setup_options
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {$repair_wires eq "routes"} {
+  global_route -start_incremental
+}
 detailed_placement
 global_connect
 if {$repair_wires eq "routes"} {
   grt_master_class CORE
-  global_route {*}$grt_options -congestion_report_file $reports/5_1_congestion_repair.rpt -verbose
+  global_route -end_incremental {*}$grt_options -allow_congestion -congestion_report_file $reports/5_1_congestion_repair.rpt -verbose
   grt_master_class BLOCK
 } else {
   global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
