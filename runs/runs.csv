@@ -49,3 +49,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 022,2026-12-23,l2c_tile,eco,24.0,0.0,26.2,-,0,-,-,scratch copy of the tile's detailed route through both routed ECOs and the final stage with the new strip rules on 11 threads: leaf ECO 8 nets stripped and clean in 4 passes; timing ECO 580 nets (was 5643) and clean in 8 passes (30.0 min against 48.3); figures are the final stage's at SS; not taken to views
 022,2026-12-23,l2c_cluster,eco,-155.6,-,-35.6,-,-,-,-,routed ECO with the far-sink moves merged (24 moved) on 6 threads: 934 slew violations and 275 setup endpoints repaired; the first start stripped 52256 nets with the old rule and was stopped; the second was in its incremental global route for about two hours at the session's end and was stopped; figures are before the repair
 023,2026-12-23,l2c_tile,signoff,24.0,0.0,8.7,0,0,-,21621,clean build of commit 635a165 (routed ECOs strip only the wires that block a changed cell) in 101 min on 12 threads; SIGNOFF PASS (27 checks) with --record in 25 min on three jobs; wire 307865 um
+023,2026-12-23,l2c_cluster,cts,-0.6,-1.0,7.6,-,-,288013,-,built on run 023's tile views; registers 761 to 827 ps at SS after padding; tiles' flops 801 ps against 813; 7131 hold buffers (run 020: 3862) not traced
+023,2026-12-24,l2c_cluster,grt,-64.9,-3447.0,0.3,0,-,288137,-,repair on the first global route then the whole cluster routed again as in run 020; link 1's legs on M2; 88 slew pins (worst 997 ps)
+023,2026-12-24,l2c_cluster,grt,-0.2,-0.2,8.0,0,-,288137,-,repair then only the 1740 moved nets routed again; 51 slew pins (worst 1046 ps) where the setup repair had removed the repeaters of link 1's input leg
+023,2026-12-24,l2c_cluster,grt,-0.9,-1.1,6.5,0,-,288141,-,as committed: incremental route of the repaired nets and setup repair without buffer removal; 23 slew pins (worst 348 ps); 34 min on 14 threads

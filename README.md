@@ -35,7 +35,7 @@ IR drop among them, and from the project's own checks on that layout.
 | tile sign-off timing | setup and hold met at SS and FF, func and shift | setup +24.0 ps, hold +8.7 ps (runs 018 and 020: +20.6 ps, +8.8 ps) | 023 |
 | tile clock pin slew | 60 ps at TT | 48.4 ps | 018 |
 | cluster after its tree | | setup -0.3 ps (TNS -0.3 ps), hold +9.6 ps, 3,862 hold buffers | 020 |
-| cluster on its global routes, repaired on them | | setup -51.1 ps (TNS -2.3 ns), hold +5.4 ps, no overflow, 81 pins over the slew limit | 020 |
+| cluster on its global routes, repaired on them | | setup -0.9 ps (TNS -1.1 ps), hold +6.5 ps, no overflow, 23 pins over the slew limit (run 020: -51.1 ps, 81 pins) | 023 |
 | cluster detailed route | | no violation after 28 passes, no antenna violation | 021 |
 | cluster sign-off timing, without its routed ECO | setup and hold met at SS and FF, func and shift | setup -137.4 ps (SS), hold -28.1 ps (FF), shift removal -27.4 ps on `rst_fab_n` (missed) | 022 |
 | flat timing of both levels | setup and hold met at SS and FF, func and shift | func: setup -284.0 ps, hold -60.8 ps; shift: hold -54.7 ps (missed) | 022 |
@@ -103,10 +103,11 @@ corner a session (`make tile-views`), runs `signoff run signoff/l2c_tile.toml`,
 builds the cluster on those views (`make cluster-final`), runs
 `signoff run signoff/l2c_cluster.toml`, and then runs the project's own
 checks on the final layouts. From a clean checkout the tile took 120 to 128
-minutes to GDS and views on twelve threads (runs 018 and 020), and its
-sign-off 25 minutes on three jobs. The cluster took 55 minutes from synthesis
-to its global route on twelve threads in run 018, and about 65 in run 020,
-whose global route stage repairs and routes twice (42 minutes); its detailed
+minutes to GDS and views on twelve threads (runs 018 and 020) and 101 in run
+023, and its sign-off 25 minutes on three jobs. The cluster took 55 minutes
+from synthesis to its global route on twelve threads in run 018, and about 65
+in runs 020 and 023, whose global route stage repairs on the global routes
+(37 minutes on fourteen threads in run 023); its detailed
 route took 2 h 43 min on fourteen threads (run 018) and 4 h 37 min on fifteen
 (run 021, 28 passes). Its
 sign-off takes about three hours, most of it in DRC. Run the project's own checks
@@ -122,8 +123,10 @@ layout), filler with clock cells held in LVT, extraction and GDS. Each stage
 saves its database in `build/LEVEL/`. On run 018's layout the cluster's
 routed ECO stripped 67,059 nets and was stopped after two hours, so runs 016
 and 019 were made without it (`CLUSTER_ROUTED=5_2_route`). The cluster's
-global route stage now repairs on the global routes and routes again, which
-took 41 minutes on six threads (run 019). Its whole sign-off took 3 h 5 min on four
+global route stage repairs on the global routes and then routes only the
+nets that legalization moved; routing the whole cluster again there put link
+1's legs on M2 (run 023). The routed ECO's incremental global route is held
+to ten overflow passes. Its whole sign-off took 3 h 5 min on four
 jobs (run 019) and 2 h 14 min on six (run 022), most of it in DRC (765
 windows). An ECO strips the nets whose pins changed and those with a wire on
 M1 or M2 over a changed cell; on run 021's layout the earlier rule, every
@@ -190,8 +193,9 @@ nine findings are in the specification; the RTL at full size, which passes
 every listed bench run and the seed survey; scan stitching and the clock
 trees at both levels. The tile has been built from a clean checkout through
 routing, two routed ECOs, GDS and views, and `signoff run
-signoff/l2c_tile.toml` gave SIGNOFF PASS on it (runs 018 and 020, 27 checks
-passed, none pending).
+signoff/l2c_tile.toml` gave SIGNOFF PASS on it (runs 018, 020 and 023, 27
+checks passed, none pending). Run 023's tile uses the routed ECOs' strip
+rules that take only the wires blocking a changed cell or pin.
 
 Open: the cluster. Run 019 signed off run 018's detailed route without its
 routed ECO, in a scratch configuration: it failed on IR drop (VDD 2.65%,
@@ -209,13 +213,22 @@ and the function group; setup (-137.4 ps), hold (-28.1 ps), slew on link
 (96.0 ps at TT) and the slot goal stay open, and the record check fails
 until a cluster sign-off runs with `--record`. The shift constraints time
 both resets as tester inputs; the shift setup miss of run 019 is gone, and a
-removal miss of 27.4 ps on `rst_fab_n` is new. The routed ECO now moves the
+removal miss of 27.4 ps on `rst_fab_n` is new. The flow's hold repair now
+times the resets' release as shift mode does, which read +58.1 ps there on
+run 023's global routes with estimated wires. Run 023 built the cluster again
+on the new tile up to its global route. Routing the whole cluster again after
+the repair there had put link 1's legs on M2; the stage now routes only the
+changed nets and keeps the slew repair's repeaters, and reads setup -0.9 ps,
+hold +6.5 ps and 23 slew pins (run 020: -51.1 ps and 81). Its detailed route
+has not yet run to its end. The routed ECO now moves the
 far clock sinks and repairs timing in one stage with one detailed route, and
 strips only the wires that block a changed cell or pin (on a scratch copy of
 the tile, 580 nets in place of 5,643 and 30 minutes of routing in place of
 48). On the cluster it has not yet run to its end: in run 022 its
 incremental global route of the repaired nets ran about two hours without
-ending. Every cluster row in `signoff/pending` names the run of
+ending, and that route is now held to ten overflow passes. The bench run
+`+test=outbound` fails at 0.400 flits a cycle on one virtual channel
+(finding P2). Every cluster row in `signoff/pending` names the run of
 its figure. `make signoff` has not yet run through from a clean checkout at
 the cluster, and RTL freeze is not declared. The ECO revision has not been
 started.
