@@ -48,8 +48,12 @@ The cluster was synthesized on the new views and placed in 13 minutes on
 twelve threads. After the tree the spine's registers arrive from 761 to 827
 ps at SS (583 to 825 ps before padding), and the tiles' flops at 801 ps
 against the registers' 813. Repair after the tree left setup at -0.6 ps and hold at
-+7.6 ps with 7,131 hold buffers, against 3,862 in run 020. The cause of the
-higher count was not traced.
++7.6 ps with 7,131 hold buffers, against 3,862 in run 020. Before that
+repair, 5,434 endpoints missed hold at SS or FF (worst -63.9 ps, median
+-12.8 ps), all but one in the spine's queues: 2,136 in the link end's receive
+buffers, 1,427 in the columns' transmit buffers and 704 in the hub's queues.
+Only one is a tile pin. Why the tree gives these queues more hold misses
+than run 020's did was not traced.
 
 The first global route had no overflow. The repair on it fixed 109 slew
 violations with 147 buffers and brought 124 setup endpoints from -53.6 ps to
@@ -131,11 +135,25 @@ buffers it reaches 1.000. ``tests/cases/run_outbound_rate_bad.sh`` shows the
 check failing on four faulty inputs. The run is not part of the sign-off
 bench.
 
+Detailed route, first passes
+----------------------------
+
+``make THREADS=12 build/l2c_cluster/5_2_route.odb`` on the committed global
+route finished pin access in 4 minutes and its first pass in 41, with about
+the count of runs 020 and 021 (58,159)::
+
+    [INFO DRT-0199]   Number of violations = 58771.
+
+The second pass was a third done after 15 minutes when it was stopped to end
+the session, so no detailed route of this layout exists. The route had been
+given ``-drc_report_iter_step 1`` to show where the passes spend their time,
+but it wrote no report after the first pass, so the option was taken out
+again and where the violations lie is still unknown.
+
 Not run
 -------
 
-The cluster's detailed route was started on the committed global route and
-stopped at the session's end (see the runs table). The routed ECO, the final
+The cluster's detailed route was stopped in its second pass (see above). The routed ECO, the final
 stage, the GDS, the cluster's sign-off and the project's own checks on the
 final layouts were not run, so the cluster's pending rows still carry run
 022's figures.

@@ -53,3 +53,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 023,2026-12-24,l2c_cluster,grt,-64.9,-3447.0,0.3,0,-,288137,-,repair on the first global route then the whole cluster routed again as in run 020; link 1's legs on M2; 88 slew pins (worst 997 ps)
 023,2026-12-24,l2c_cluster,grt,-0.2,-0.2,8.0,0,-,288137,-,repair then only the 1740 moved nets routed again; 51 slew pins (worst 1046 ps) where the setup repair had removed the repeaters of link 1's input leg
 023,2026-12-24,l2c_cluster,grt,-0.9,-1.1,6.5,0,-,288141,-,as committed: incremental route of the repaired nets and setup repair without buffer removal; 23 slew pins (worst 348 ps); 34 min on 14 threads
+023,2026-12-24,l2c_cluster,route,-,-,-,0,58771,-,-,detailed route of the committed global route on 12 threads: pin access 4 min and first pass 41 min (58771 violations); stopped in its second pass to end the session; not kept
