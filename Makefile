@@ -38,3 +38,4 @@ signoff-function:
 	signoff run signoff/l2c_cluster.toml --only lock,design,bench,mutants --out build/signoff-function/l2c_cluster
 
 -include flow/flow.mk
+-include eco/eco.mk

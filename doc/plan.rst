@@ -722,30 +722,57 @@ spine wires to the east pins, and their inner paths to the link end (730 to
 1,070 um) carry no logic but the switch's final select, and take about
 1,025 ps of the 1,141 ps.
 
-The ECO does the following:
+The ECO is ``eco/link1_north.tcl``, run by ``make eco-final`` on the base's
+``6_final.odb`` and its extracted parasitics. It does the following:
 
-1. Remove the base's leg repeaters (about 1,200) and detach the legs.
-2. Place link 1's pins on M7 along the north edge from x = 0 to 325 um.
-3. Route each leg over the north tiles 4 and 5 on M7 (up to 160 um) and
-   through the spine to its register, at most 500 um in all, and buffer it.
-4. Repair timing on the port paths of the spine only.
-5. Count every instance added, resized, moved and removed against the base.
+1. Hold the clock buffers and clock nets as dont_touch. Registers, clock
+   gates and lockup latches can't be resized, because their masters are in
+   the dont_use list.
+2. Remove the repeaters of the rebuilt legs: every link 1 leg, and link 0's
+   output legs (see below). A leg's repeaters are the buffers with a single
+   load in a row from the pin, up to the register or, on an output, the
+   inverter that the register drives the pin through.
+3. Place link 1's pins on M7 along the north edge from x = 20 to 320 um, in
+   the order of their names, on tracks at least 0.2 um from the M7 straps
+   (4,006 of the 4,687 tracks in that range).
+4. Repeat each rebuilt leg at most every 150 um, while every other net is
+   held, then repair slew, load, setup and hold with the late change's
+   budgets. The resizer estimates the nets it changes on M2 and M3, because
+   the incremental global route put long rebuilt legs there; every other net
+   keeps the base's parasitics.
+5. Legalize the new and resized cells with every other cell locked, count
+   every instance added, resized, moved and removed against the base, and
+   stop if the count exceeds 10% of the base's spine instances.
+6. Strip the wires of the changed nets and route them again, globally and
+   in detail.
+
+The base placed link 0's transmit registers from x = 536 to 610 um, not at
+the link end that the port budget table assumes, so their output legs run
+370 to 440 um to the east pins. They meet the base budget, but with the late
+change's 496 ps inside, 121 of them missed by up to 101 ps on the base's
+global routes. The ECO therefore rebuilds them with link 1's legs.
+
+``make eco-trial`` runs the same script on the base's global routes and
+judges the result there without detailed routing (run 024).
 
 ======================================  ==============================================
-limit                                   plan
+limit                                   how the ECO keeps it
 ======================================  ==============================================
 no flip-flop added                      the port registers are in place from the base
-clock tree frozen at both levels        no clock cell is added, removed, moved or
-                                        resized
+clock tree frozen at both levels        clock buffers and clock nets are dont_touch,
+                                        and every unchanged cell is locked
 tiles and macros unchanged              only spine instances change
-at most 10% of spine instances added,   about 900 leg repeaters added and 300
-resized or moved                        drivers resized, about 5% of an estimated
-                                        25,000 spine instances with repeaters
+at most 10% of spine instances added,   counted by the script, which stops above the
+resized or moved                        limit; run 024 touched 3,976 of 64,179
+                                        (6.2%), the 2,161 removed repeaters included
 ======================================  ==============================================
 
-The removed leg repeaters are reported with the count. Note that if they were
-counted against the limit as well, the total would come to about 10%, so the
-base legs use few, large repeaters (BUFx12f about every 175 um).
+The ECO's sign-off configuration is ``signoff/l2c_cluster_eco.toml``. It
+reads the base's functional constraints with the late change's budgets,
+which ``eco/l2c_cluster.func.sdc.patch`` applies to a copy in the ECO's build
+folder, and compares the result with the base's final layout in its
+``[frozen]`` table (logic, clock tree and outline). ``make eco-views`` writes
+the ECO's abstract and timing views for chip integration.
 
 Verification
 ------------

@@ -23,7 +23,7 @@ export KIT KIT_LIB THREADS
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: kit-libs tile-synth tile-floorplan tile-place tile-views \
-	cluster-synth cluster-floorplan cluster-place check-floorplan check-floorplan-bad check-place-bad
+	cluster-synth cluster-floorplan cluster-place cluster-views check-floorplan check-floorplan-bad check-place-bad
 
 # Unpack the kit's Liberty for yosys and abc
 KIT_CORNERS := SS TT FF
@@ -232,6 +232,19 @@ $(CLUSTER)/6_final.gds: $(CLUSTER)/6_final.odb $(TILE)/6_final.gds
 
 cluster-route: $(CLUSTER)/5_2_route.odb
 cluster-final: $(CLUSTER)/6_final.gds
+
+# Cluster views for chip integration, one corner a session: $(1) build folder, $(2) view, $(3) corner, $(4) SDC
+define cluster_view
+$(1)/l2c_cluster_$(2).lib: $(1)/6_final.odb flow/cluster_views.tcl $(4)
+	DESIGN=l2c_cluster OUT_DIR=$(1) SETTINGS=$(CLUSTER_SETTINGS) TILE_VIEWS=$(TILE_VIEWS) CORNER=$(3) L2C_TIMING_VIEW=1 \
+		VIEW_SDC=$(4) $(OPENROAD_RUN) -log $(1)/logs/6_views_$(2).log flow/cluster_views.tcl
+endef
+$(eval $(call cluster_view,$(CLUSTER),slow,SS,constraints/l2c_cluster.func.sdc))
+$(eval $(call cluster_view,$(CLUSTER),typical,TT,constraints/l2c_cluster.func.sdc))
+$(eval $(call cluster_view,$(CLUSTER),fast,FF,constraints/l2c_cluster.func.sdc))
+$(CLUSTER)/l2c_cluster.lef: $(CLUSTER)/l2c_cluster_slow.lib
+
+cluster-views: $(CLUSTER)/l2c_cluster.lef $(CLUSTER)/l2c_cluster_slow.lib $(CLUSTER)/l2c_cluster_typical.lib $(CLUSTER)/l2c_cluster_fast.lib
 
 cluster-place: $(CLUSTER)/3_place.odb
 	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/3_3_check.log flow/check_place.tcl

@@ -54,3 +54,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 023,2026-12-24,l2c_cluster,grt,-0.2,-0.2,8.0,0,-,288137,-,repair then only the 1740 moved nets routed again; 51 slew pins (worst 1046 ps) where the setup repair had removed the repeaters of link 1's input leg
 023,2026-12-24,l2c_cluster,grt,-0.9,-1.1,6.5,0,-,288141,-,as committed: incremental route of the repaired nets and setup repair without buffer removal; 23 slew pins (worst 348 ps); 34 min on 14 threads
 023,2026-12-24,l2c_cluster,route,-,-,-,0,58771,-,-,detailed route of the committed global route on 12 threads: pin access 4 min and first pass 41 min (58771 violations); stopped in its second pass to end the session; not kept
+024,2026-12-24,l2c_cluster_eco,grt,-0.9,-,2.4,0,-,-,-,late change tried on run 023's global routes by make eco-trial on one thread; link 1 +101.1 ps; 3976 of 64179 spine instances touched (6.2%) with 2161 leg repeaters removed; 2 base paths left at -0.9 ps

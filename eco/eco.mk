@@ -1,0 +1,42 @@
+# Late change: link 1 on the north edge, as a timing ECO on the routed base cluster
+
+ECO := $(BUILD)/l2c_cluster_eco
+ECO_SETTINGS := eco/l2c_cluster_eco.settings.tcl
+ECO_ENV = DESIGN=l2c_cluster OUT_DIR=$(ECO) SETTINGS=$(ECO_SETTINGS) TILE_VIEWS=$(TILE_VIEWS)
+
+.PHONY: eco-final eco-views eco-trial
+
+# Apply the late change's budgets to a copy of the functional constraints
+$(ECO)/l2c_cluster.func.sdc: constraints/l2c_cluster.func.sdc eco/l2c_cluster.func.sdc.patch
+	@mkdir -p $(ECO)/logs
+	patch -s -o - constraints/l2c_cluster.func.sdc eco/l2c_cluster.func.sdc.patch > $@
+
+# Move the pins, take out the base's leg repeaters, repair, and route what changed
+$(ECO)/5_3_eco.odb: $(CLUSTER)/6_final.odb $(ECO)/l2c_cluster.func.sdc eco/link1_north.tcl $(ECO_SETTINGS) flow/eco_common.tcl
+	$(ECO_ENV) CORNERS="SS FF" BASE_DIR=$(CLUSTER) ECO_FROM=6_final ECO_SDC=$(ECO)/l2c_cluster.func.sdc \
+		$(OPENROAD_RUN) -log $(ECO)/logs/5_3_eco.log eco/link1_north.tcl
+
+$(ECO)/6_final.odb: $(ECO)/5_3_eco.odb flow/final.tcl flow/scan_trace.tcl
+	$(ECO_ENV) ROUTED=5_3_eco $(OPENROAD_RUN) -log $(ECO)/logs/6_final.log flow/final.tcl
+
+$(ECO)/6_final.gds: $(ECO)/6_final.odb $(TILE)/6_final.gds
+	$(call stream,$(ECO),l2c_cluster,$(abspath $(TILE)/l2c_tile.lef),$(abspath $(TILE)/6_final.gds))
+
+eco-final: $(ECO)/6_final.gds
+
+# The ECO's views for chip integration, with the late change's budgets
+$(eval $(call cluster_view,$(ECO),slow,SS,$(ECO)/l2c_cluster.func.sdc))
+$(eval $(call cluster_view,$(ECO),typical,TT,$(ECO)/l2c_cluster.func.sdc))
+$(eval $(call cluster_view,$(ECO),fast,FF,$(ECO)/l2c_cluster.func.sdc))
+$(ECO)/l2c_cluster.lef: $(ECO)/l2c_cluster_slow.lib
+
+eco-views: $(ECO)/l2c_cluster.lef $(ECO)/l2c_cluster_slow.lib $(ECO)/l2c_cluster_typical.lib $(ECO)/l2c_cluster_fast.lib
+
+# Trial of the ECO on the base's global routes, judged there without detailed routing
+$(ECO)/trial/eco_grt.odb: $(CLUSTER)/5_1_grt.odb $(ECO)/l2c_cluster.func.sdc eco/link1_north.tcl $(ECO_SETTINGS) flow/eco_common.tcl
+	@mkdir -p $(ECO)/trial
+	DESIGN=l2c_cluster OUT_DIR=$(ECO)/trial SETTINGS=$(ECO_SETTINGS) TILE_VIEWS=$(TILE_VIEWS) CORNERS="SS FF" \
+		BASE_DIR=$(CLUSTER) ECO_FROM=5_1_grt ECO_SDC=$(ECO)/l2c_cluster.func.sdc \
+		$(OPENROAD_RUN) -log $(ECO)/trial/eco_grt.log eco/link1_north.tcl
+
+eco-trial: $(ECO)/trial/eco_grt.odb

@@ -49,6 +49,7 @@ IR drop among them, and from the project's own checks on that layout.
 | line stream | 4 cycles | `FIGURE line_cycles` 4 | bench `+test=workload` |
 | mesh link | 1 flit a cycle | `FIGURE flit_cycles` 1.000 | bench `+test=workload` |
 | mesh link, outbound | 1 flit a cycle on one virtual channel | 0.400 (missed, finding P2 of the design review) | bench `+test=outbound` |
+| late change (ECO), on the base's global routes | core 590 ps, mesh 645 ps, link 1 on the north edge, at most 10% of the spine's instances changed | setup -0.9 ps (link 1 +101.1 ps), hold +2.4 ps, 3,976 of 64,179 spine instances (6.2%) | 024 |
 | placed cells | about 224,000 | 226,171 (8 x 22,143 + 49,027) with `BANKS` = 8 | 012 |
 | tile utilization | 56% at the start | 56.1% (540 rows) | 012 |
 | SRAM macros | 96 | 96 | 012 |
@@ -88,7 +89,9 @@ twelve buffers and fails on four faulty inputs,
 `tests/cases/run_bench_seeds.sh` runs every test from seeds 1 to 100 of the
 simulator's random stream after `make bench` (outside CI; every run passed
 after the fixes of findings V2 to V4 of the design review),
-`make model` runs both protocol models (about three minutes), and
+`make model` runs both protocol models (about three minutes),
+`make cluster-views` writes the cluster's abstract and timing views one
+corner a session, and
 `make tile-place` and `make cluster-place` run the flow through global
 placement (`flow/flow.mk`).
 
@@ -145,6 +148,27 @@ The project's own checks, each of which rejects faulty inputs of its own in
 | `clk_l2` skew across both levels | `make check-skew` | 100 ps |
 | tile utilization and channels | `make check-utilization` | 56% at the start, channels of 10 um at most |
 | SLVT share | `make check-slvt` | 25% of the cells at each level |
+
+## Late change
+
+The ECO revision moves link 1's pins to the west third of the north edge and
+tightens the core and mesh budgets to 590 and 645 ps. It is a script on the
+routed base (`eco/link1_north.tcl`), with the tighter budgets as a patch to
+the base's functional constraints (`eco/l2c_cluster.func.sdc.patch`) and a
+sign-off configuration of its own (`signoff/l2c_cluster_eco.toml`). The RTL
+and the base's scripts are unchanged.
+
+```
+make eco-final eco-views
+signoff run signoff/l2c_cluster_eco.toml
+```
+
+`make eco-final` builds the ECO's GDS in `build/l2c_cluster_eco/` from the
+base's final layout, and `make eco-views` writes its abstract and timing
+views. `make eco-trial` runs the script on the base's global routes instead,
+and judges it there (run 024, about 10 minutes on one thread). The script
+prints the count of instances that it added, resized, moved and removed, and
+stops if they exceed 10% of the base's spine instances.
 
 ## Code coverage and mutants
 
@@ -230,8 +254,10 @@ ending, and that route is now held to ten overflow passes. The bench run
 `+test=outbound` fails at 0.400 flits a cycle on one virtual channel
 (finding P2). Every cluster row in `signoff/pending` names the run of
 its figure. `make signoff` has not yet run through from a clean checkout at
-the cluster, and RTL freeze is not declared. The ECO revision has not been
-started.
+the cluster, and RTL freeze is not declared. The ECO revision has been tried
+only on run 023's global routes (run 024): link 1's legs met the late
+change's budget with 101.1 ps to spare and the ECO changed 6.2% of the
+spine's instances. It has not yet run on a routed base or been signed off.
 
 ## Documents
 
@@ -239,6 +265,7 @@ started.
 |---|---|
 | `doc/interface.rst` | ports, formats, register map and behaviour of both levels |
 | `doc/plan.rst` | units, slot, budgets, floorplan, clocks, power plan |
+| `eco/` | the late change: ECO script, settings, constraint patch and make rules |
 | `doc/design_review.rst` | review findings with the test or run that covers each |
 | `doc/protocol_models.rst` | the Murphi models and what they found |
 | `runs/` | the runs table and a record of each run that decided something |
