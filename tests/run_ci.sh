@@ -60,6 +60,10 @@ step tile-views make tile-views THREADS="$jobs"
 step cluster-synth make cluster-synth THREADS="$jobs"
 step early-cluster signoff run signoff/l2c_cluster.toml --early build/l2c_cluster/1_synth.v -j "$jobs" --out build/ci/early-cluster
 
+# Judge the late change's constraints on the same netlist
+step eco-sdc make build/l2c_cluster_eco/l2c_cluster.func.sdc
+step early-eco signoff run signoff/l2c_cluster_eco.toml --early build/l2c_cluster/1_synth.v -j "$jobs" --out build/ci/early-eco
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

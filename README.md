@@ -77,7 +77,8 @@ that check on nine bad inputs, each of which it must reject
 (`make check-place-bad`); the floorplan check on the placed tile and on a bad
 settings file (`make check-floorplan-bad`); the tile's views from its placed
 database; and `signoff run --early` on the placed tile and on the
-synthesized cluster. `.ci/run` calls it, and its last line counts the steps
+synthesized cluster, and on that netlist again with the late change's
+configuration and constraints (`signoff/l2c_cluster_eco.toml`). `.ci/run` calls it, and its last line counts the steps
 passed and failed.
 
 Other targets: `make bench` runs the eleven bench runs and the extra bench's
