@@ -59,6 +59,41 @@ if {[dict size $trunk_clocks]} {
   $trunk setLocation [expr {int(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}] \
     [expr {int(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2)}]
   $trunk setPlacementStatus PLACED
+
+  # Branch the trunk as a binary tree over the macros' columns, with each fork midway between its halves, so that
+  # every macro pin lies at the same wire length and buffer depth from the root
+  set column_nets {}
+  if {[info exists trunk_tree] && $trunk_tree} {
+    set columns {}
+    dict for {name net_name} $trunk_clocks {
+      lassign [[[$block findInst $name] findITerm $trunk_pin] getAvgXY] found px py
+      dict lappend columns [expr {int(round($px / double($dbu)))}] $py
+    }
+    set column_xs [lsort -integer [dict keys $columns]]
+    set fork_y [expr {int(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2)}]
+    proc trunk_fork {xs from_net level} {
+      global block dbu fork_y trunk_buffer column_nets
+      set x [expr {int(([lindex $xs 0] + [lindex $xs end]) * $dbu / 2)}]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] macro_clkbuf_fork_${level}_$x]
+      set net [odb::dbNet_create $block macro_clk_fork_${level}_$x]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $from_net
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $x $fork_y
+      $buffer setPlacementStatus PLACED
+      if {[llength $xs] == 1} {
+        dict set column_nets [lindex $xs 0] $net
+        return
+      }
+      set half [expr {[llength $xs] / 2}]
+      trunk_fork [lrange $xs 0 [expr {$half - 1}]] $net [expr {$level + 1}]
+      trunk_fork [lrange $xs $half end] $net [expr {$level + 1}]
+    }
+    set half [expr {[llength $column_xs] / 2}]
+    trunk_fork [lrange $column_xs 0 [expr {$half - 1}]] $trunk_net 1
+    trunk_fork [lrange $column_xs $half end] $trunk_net 1
+    puts "cts: trunk forked over [llength $column_xs] macro columns"
+  }
   set index 0
   dict for {name net_name} $trunk_clocks {
     set pin [[$block findInst $name] findITerm $trunk_pin]
@@ -66,7 +101,8 @@ if {[dict size $trunk_clocks]} {
     set leaf_net [odb::dbNet_create $block macro_clk_$index]
     $leaf_net setSigType CLOCK
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] macro_clkbuf_$index]
-    [$buffer findITerm A] connect $trunk_net
+    set column [expr {int(round($px / double($dbu)))}]
+    [$buffer findITerm A] connect [expr {[dict exists $column_nets $column] ? [dict get $column_nets $column] : $trunk_net}]
     [$buffer findITerm Y] connect $leaf_net
     $pin connect $leaf_net
     $buffer setLocation [expr {int($px + $trunk_offset_x * $dbu)}] [expr {int($py + $trunk_offset_y * $dbu)}]
