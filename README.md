@@ -245,7 +245,10 @@ on the new tile up to its global route. Routing the whole cluster again after
 the repair there had put link 1's legs on M2; the stage now routes only the
 changed nets and keeps the slew repair's repeaters, and reads setup -0.9 ps,
 hold +6.5 ps and 23 slew pins (run 020: -51.1 ps and 81). Its detailed route
-has not yet run to its end. The routed ECO now moves the
+had 147 violations left after 16 passes and 5 h 40 min on fourteen threads
+and did not finish (run 025). The spine's hold misses after the tree come
+mostly from its clock gates' tree and its registers' tree parting at the
+clock port, so that the 5% derates act on their whole latency (run 025). The routed ECO now moves the
 far clock sinks and repairs timing in one stage with one detailed route, and
 strips only the wires that block a changed cell or pin (on a scratch copy of
 the tile, 580 nets in place of 5,643 and 30 minutes of routing in place of
