@@ -46,7 +46,7 @@ foreach row [$block getRows] {
 }
 puts [format "macros: spine rows from %.3f to %.3f um, %d rows" [expr {$spine_ly / double($dbu)}] [expr {$spine_uy / double($dbu)}] [llength [$block getRows]]]
 
-# Gather link 1's port registers, with the inverter that an output register drives its pin through
+# Gather a port's register, with the inverter that an output register drives its pin through
 proc port_register {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -68,35 +68,48 @@ proc port_register {net} {
   }
   return {}
 }
-set link1 {}
-foreach bterm [$block getBTerms] {
-  if {![string match mesh1_* [$bterm getName]]} continue
-  set found [port_register [$bterm getNet]]
-  if {$found eq {}} {
-    set tied [expr {[llength [[$bterm getNet] getITerms]] == 0}]
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[string match {TIE*} [[[$iterm getInst] getMaster] getName]]} {
-        set tied 1
+
+# Hold the port registers of the pins that match a pattern in an inclusive region of the spine, centred at x (um)
+proc hold_port_registers {name pattern x width} {
+  global block dbu spine_ly spine_uy
+  set cells {}
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} continue
+    set found [port_register [$bterm getNet]]
+    if {$found eq {}} {
+      set tied [expr {[llength [[$bterm getNet] getITerms]] == 0}]
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[string match {TIE*} [[[$iterm getInst] getMaster] getName]]} {
+          set tied 1
+        }
       }
+      if {!$tied} {
+        error "macros: [$bterm getName] has no port register"
+      }
+      puts "macros: [$bterm getName] is tied or unused and has no register"
     }
-    if {!$tied} {
-      error "macros: [$bterm getName] has no port register"
-    }
-    puts "macros: [$bterm getName] is tied or unused and has no register"
+    lappend cells {*}$found
   }
-  lappend link1 {*}$found
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round(($x - $width / 2) * $dbu)}] $spine_ly [expr {round(($x + $width / 2) * $dbu)}] \
+    $spine_uy
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [lsort -unique $cells] {
+    $group addInst $inst
+  }
+  puts [format "macros: %d port cells of %s held in %s, x %.1f to %.1f um" [llength [lsort -unique $cells]] $pattern \
+    $name [expr {$x - $width / 2}] [expr {$x + $width / 2}]]
 }
 
-# Hold them in a region of the spine near x = 300 um
-set region [odb::dbRegion_create $block link1_registers]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round(($link1_registers_x - $link1_registers_width / 2) * $dbu)}] $spine_ly \
-  [expr {round(($link1_registers_x + $link1_registers_width / 2) * $dbu)}] $spine_uy
-set group [odb::dbGroup_create $region link1_registers]
-foreach inst [lsort -unique $link1] {
-  $group addInst $inst
+# Link 1's port registers stand near x = 300 um, below the east end of the pins that the late change gives link 1
+hold_port_registers link1_registers mesh1_* $link1_registers_x $link1_registers_width
+
+# Link 0's port registers stand at the link end against the east edge, as the plan's port budgets assume
+if {[info exists link0_registers_east]} {
+  set core_east [expr {[[$block getCoreArea] xMax] / double($dbu)}]
+  hold_port_registers link0_registers mesh0_* [expr {$core_east - $link0_registers_east}] $link0_registers_width
 }
-puts "macros: [llength [lsort -unique $link1]] link 1 port cells held near x = $link1_registers_x um"
 
 # Add taps and end caps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

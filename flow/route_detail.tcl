@@ -23,7 +23,7 @@ global_route -end_incremental
 grt_master_class BLOCK
 puts "route: $moved clock leaf buffers moved to their sinks"
 
-detailed_route -output_drc $reports/5_2_route_drc.rpt -output_maze $reports/5_2_maze.log -save_guide_updates -verbose 1
+detailed_route -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 2 -output_maze $reports/5_2_maze.log -save_guide_updates -verbose 1
 check_antennas
 
 write_db $out/5_2_route.odb

@@ -39,6 +39,10 @@ step tile-signoff signoff run signoff/l2c_tile.toml -j "$threads" --record
 step cluster-build make cluster-final build/l2c_cluster/power.toml THREADS="$threads"
 step cluster-signoff signoff run signoff/l2c_cluster.toml -j "$threads" --record
 
+# The ECO revision: the late change as a script on the base's final layout, its views and its own sign-off
+step eco-build make eco-final eco-views THREADS="$threads"
+step eco-signoff signoff run signoff/l2c_cluster_eco.toml -j "$threads" --record
+
 # Run the project's own checks on the signed-off layouts
 step scan-tile tests/scan/run_scan_flush.sh l2c_tile
 step scan-cluster tests/scan/run_scan_flush.sh l2c_cluster
@@ -56,6 +60,7 @@ step flat-timing-bad make check-flat-timing-bad
 step skew-bad make check-skew-bad
 step utilization-bad make check-utilization-bad
 step slvt-bad make check-slvt-bad
+step eco-share-bad tests/cases/run_eco_share_bad.sh
 
 echo "signoff: failed steps: ${failures[*]:-none}"
 echo "signoff: $passed passed, $failed failed"
