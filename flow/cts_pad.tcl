@@ -79,20 +79,45 @@ proc pad_branch {net_name shift} {
     set shift [expr {$shift + $count * $pad_step}]
   }
   if {[dict exists $pad_children $net_name]} {
+    # A net that clocks registers beside later branches (clock gates, as the tree builder mixes them without
+    # insertion delay) can't be padded as a whole: put the registers behind a delay chain of their own
+    if {$::pad_mixed_nets && [dict exists $::pad_sinks $net_name]} {
+      set sinks [dict get $::pad_sinks $net_name]
+      set latest [tcl::mathfunc::max {*}[dict values $sinks]]
+      set count [expr {int(floor(($pad_target - $latest - $shift) / $pad_step))}]
+      if {$count > 0} {
+        delay_chain [dict keys $sinks] $net $count clk_pad_[incr pad_branches] $pad_buffer
+        incr pad_buffers $count
+        incr ::pad_split_nets
+      }
+    }
     foreach child [dict get $pad_children $net_name] {
       pad_branch $child $shift
     }
   }
 }
 
+# Registers on each clock net, with their arrival
+proc net_sinks {arrivals} {
+  set sinks {}
+  dict for {clock_pin time} $arrivals {
+    if {[string match ICG* [[[$clock_pin getInst] getMaster] getName]]} continue
+    dict set sinks [[$clock_pin getNet] getName] $clock_pin $time
+  }
+  return $sinks
+}
+
 set pad_buffers 0
 set pad_branches 0
+set pad_split_nets 0
+set pad_mixed_nets [expr {[info exists pad_mixed] && $pad_mixed}]
 set arrivals [register_arrivals]
 set pad_target [tcl::mathfunc::max {*}[dict values $arrivals]]
 puts [format "cts: %d registers from %.0f to %.0f ps at SS before padding" [dict size $arrivals] \
   [tcl::mathfunc::min {*}[dict values $arrivals]] $pad_target]
 for {set pass 1} {$pass <= $pad_passes} {incr pass} {
   lassign [tree_map $arrivals] parents pad_children pad_latest
+  set pad_sinks [net_sinks $arrivals]
   set before $pad_buffers
   foreach root [dict get $pad_children ""] {
     pad_branch $root 0.0
@@ -101,7 +126,7 @@ for {set pass 1} {$pass <= $pad_passes} {incr pass} {
   global_connect
   estimate_parasitics -placement
   set arrivals [register_arrivals]
-  puts [format "cts: padding pass %d added %d buffers, registers now %.0f to %.0f ps at SS" $pass \
-    [expr {$pad_buffers - $before}] [tcl::mathfunc::min {*}[dict values $arrivals]] \
-    [tcl::mathfunc::max {*}[dict values $arrivals]]]
+  puts [format "cts: padding pass %d added %d buffers, registers now %.0f to %.0f ps at SS, %d mixed nets split" \
+    $pass [expr {$pad_buffers - $before}] [tcl::mathfunc::min {*}[dict values $arrivals]] \
+    [tcl::mathfunc::max {*}[dict values $arrivals]] $pad_split_nets]
 }

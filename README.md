@@ -105,8 +105,12 @@ make signoff
 This builds the tile to GDS (`make tile-final`) and writes its views one
 corner a session (`make tile-views`), runs `signoff run signoff/l2c_tile.toml`,
 builds the cluster on those views (`make cluster-final`), runs
-`signoff run signoff/l2c_cluster.toml`, and then runs the project's own
-checks on the final layouts. From a clean checkout the tile took 120 to 128
+`signoff run signoff/l2c_cluster.toml`, builds the ECO revision on the
+cluster's final layout with its views (`make eco-final eco-views`), runs
+`signoff run signoff/l2c_cluster_eco.toml`, and then runs the project's own
+checks on the final layouts. Every sign-off run there writes its figures to
+`runs/signoff.csv` (`--record`). The ECO revision's steps have not yet run
+through `make signoff`. From a clean checkout the tile took 120 to 128
 minutes to GDS and views on twelve threads (runs 018 and 020) and 101 in run
 023, and its sign-off 25 minutes on three jobs. The cluster took 55 minutes
 from synthesis to its global route on twelve threads in run 018, and about 65
@@ -149,6 +153,7 @@ The project's own checks, each of which rejects faulty inputs of its own in
 | `clk_l2` skew across both levels | `make check-skew` | 100 ps |
 | tile utilization and channels | `make check-utilization` | 56% at the start, channels of 10 um at most |
 | SLVT share | `make check-slvt` | 25% of the cells at each level |
+| late change's share of the spine | `eco/link1_north.tcl` (stops itself) | 10% of the base's spine instances added, resized, moved or removed |
 
 ## Late change
 
@@ -170,6 +175,11 @@ views. `make eco-trial` runs the script on the base's global routes instead,
 and judges it there (run 024, about 10 minutes on one thread). The script
 prints the count of instances that it added, resized, moved and removed, and
 stops if they exceed 10% of the base's spine instances.
+`tests/cases/run_eco_share_bad.sh` runs it as `make eco-trial` does with a
+limit of 5% (`tests/cases/l2c_cluster_eco.share_low.settings.tcl`) and
+passes only if the script stops there and writes no database; on run 023's
+global routes it stopped at 6.20% (3,976 of 64,179), about ten minutes on one
+thread. `make signoff` runs it as its last step.
 
 ## Code coverage and mutants
 
