@@ -135,11 +135,11 @@ proc eco_nets_over {block boxes reach} {
 # 0.1 um of that pin are stripped too and the routing runs again, at most three times; any other error stops the
 # stage. Stripping every net of the cells within 2 um instead took 181 nets on the tile and 215 on the cluster,
 # many of them long, and the cluster's route then read 3,771 violations after its first pass (run 022).
-proc eco_route {block drc_report} {
+proc eco_route {block drc_report args} {
   set reach [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
   for {set round 1} {1} {incr round} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} err]
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1 {*}$args} err]
     set text [utl::teeStringEnd]
     if {!$failed} {
       return

@@ -213,8 +213,17 @@ $(CLUSTER)/4_cts.odb: $(CLUSTER)/4_1_tree.odb flow/cts_repair.tcl $(CLUSTER_LATE
 $(CLUSTER)/5_1_grt.odb: $(CLUSTER)/4_cts.odb flow/route_global.tcl flow/eco_common.tcl $(CLUSTER_LATE_DEPS)
 	$(CLUSTER_LATE_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/5_1_grt.log flow/route_global.tcl
 
-$(CLUSTER)/5_2_route.odb: $(CLUSTER)/5_1_grt.odb flow/route_detail.tcl flow/eco_common.tcl
-	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/5_2_route.log flow/route_detail.tcl
+# The cluster's detailed route runs in two parts, each of which fits a working day: its first passes, written to
+# 5_2_1_drt.odb, and the rest on that layout. Run 025 reached its 12th pass (ROUTE_END_ITER 11) in about 4 h 35 min
+# on 14 threads.
+CLUSTER_ROUTE_END_ITER ?= 11
+
+$(CLUSTER)/5_2_1_drt.odb: $(CLUSTER)/5_1_grt.odb flow/route_detail.tcl flow/eco_common.tcl
+	$(CLUSTER_ENV) ROUTE_TO=5_2_1_drt ROUTE_END_ITER=$(CLUSTER_ROUTE_END_ITER) $(OPENROAD_RUN) \
+		-log $(CLUSTER)/logs/5_2_1_drt.log flow/route_detail.tcl
+
+$(CLUSTER)/5_2_route.odb: $(CLUSTER)/5_2_1_drt.odb flow/route_detail.tcl flow/eco_common.tcl
+	$(CLUSTER_ENV) ROUTE_FROM=5_2_1_drt $(OPENROAD_RUN) -log $(CLUSTER)/logs/5_2_route.log flow/route_detail.tcl
 
 # Extract the routed layout, then hang far clock sinks on a nearer leaf and repair timing on it, as one ECO that
 # routes only the touched nets

@@ -4,26 +4,44 @@ source flow/platform.tcl
 source $::env(SETTINGS)
 set out $::env(OUT_DIR)
 set reports $out/reports
-read_db $out/5_1_grt.odb
+set from [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : "5_1_grt"}]
+set to [expr {[info exists ::env(ROUTE_TO)] ? $::env(ROUTE_TO) : "5_2_route"}]
+read_db $out/$from.odb
 
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+source flow/eco_common.tcl
+set block [ord::get_db_block]
 
 # Bring clock leaf buffers that legalization left far from their sinks back to them, and route those nets again
 # globally (see flow/eco_clock.tcl)
-source flow/eco_common.tcl
-set block [ord::get_db_block]
-set cells [eco_cells $block]
-grt_master_class CORE
-global_route -start_incremental
-set moved [eco_move_leaves $block $leaf_move_distance]
-grt_master_class BLOCK
-eco_place $block $cells
-grt_master_class CORE
-global_route -end_incremental
-grt_master_class BLOCK
-puts "route: $moved clock leaf buffers moved to their sinks"
+if {$from eq "5_1_grt"} {
+  set cells [eco_cells $block]
+  grt_master_class CORE
+  global_route -start_incremental
+  set moved [eco_move_leaves $block $leaf_move_distance]
+  grt_master_class BLOCK
+  eco_place $block $cells
+  grt_master_class CORE
+  global_route -end_incremental
+  grt_master_class BLOCK
+  puts "route: $moved clock leaf buffers moved to their sinks"
+}
 
-detailed_route -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 2 -output_maze $reports/5_2_maze.log -save_guide_updates -verbose 1
+# Stop after a given pass when the route is split into parts
+set options {}
+if {[info exists ::env(ROUTE_END_ITER)]} {
+  lappend options -droute_end_iter $::env(ROUTE_END_ITER)
+}
+
+# Route from the global routes, or go on with a part-routed layout
+# A reloaded layout can leave a pin with no access point (DRT-1231). eco_route then strips the wires over that pin
+# and routes again.
+if {$from eq "5_1_grt"} {
+  detailed_route -output_drc $reports/${to}_drc.rpt -drc_report_iter_step 2 -output_maze $reports/${to}_maze.log \
+    -save_guide_updates -verbose 1 {*}$options
+} else {
+  eco_route $block $reports/${to}_drc.rpt -drc_report_iter_step 2 {*}$options
+}
 check_antennas
 
-write_db $out/5_2_route.odb
+write_db $out/$to.odb
