@@ -350,7 +350,22 @@ found the cases below. Neither is fixed in the design; both stand as misses.
        although the router model returns each credit in the cycle after its
        flit.
      - serious
-     - None yet. The same run gives 0.440 with six buffers, 0.720 with
-       eight, 0.890 with ten and 1.000 with twelve, so the loop from a
-       packet start to the start that its credits allow is about ten cycles.
+     - None in the design. The same run gives 0.440 with six buffers,
+       0.720 with eight, 0.890 with ten and 1.000 with twelve. A trace of
+       the run at five buffers shows a credit taken at a packet's start
+       coming back to the start decision eight cycles later for the first
+       flit: the offer register, the grant to the column slice, the
+       column's bus register, the link end's capture register and the
+       output port register (4), the router (1), the credit input port
+       register and the credit counter (2), and the pick (1). The next
+       packet needs three of the four credits back, so it starts ten cycles
+       after the first. Because the interface lets a packet start only with
+       credits for all its flits and send them in consecutive cycles, even
+       a packet buffer beside the pins, with the counter read unregistered,
+       leaves a loop of three cycles and at most 0.8 flits a cycle at five
+       buffers (one packet every R + 2 cycles), and one flit a cycle needs
+       at least six buffers. Reaching the goal changes the interface
+       (flit-level credits, which lets a request paused mid-packet hold a
+       response back) or the routers' integration rule, and neither was
+       made.
      - ``+test=outbound`` (``make outbound-rate``, failing)
