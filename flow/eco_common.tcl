@@ -132,9 +132,10 @@ proc eco_nets_over {block boxes reach} {
 
 # Detailed routing of the stripped nets. A reloaded routed layout can leave a pin that the first route reached
 # with no access point (DRT-1231), even with no net changed. There the wires of every net that comes within
-# 0.1 um of that pin are stripped too and the routing runs again, at most three times; any other error stops the
-# stage. Stripping every net of the cells within 2 um instead took 181 nets on the tile and 215 on the cluster,
-# many of them long, and the cluster's route then read 3,771 violations after its first pass (run 022).
+# 0.1 um of that pin are stripped too and the routing runs again, at most three times unless eco_route_rounds says
+# otherwise; any other error stops the stage. Stripping every net of the cells within 2 um instead took 181 nets on
+# the tile and 215 on the cluster, many of them long, and the cluster's route then read 3,771 violations after its
+# first pass (run 022).
 proc eco_route {block drc_report args} {
   set reach [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
   for {set round 1} {1} {incr round} {
@@ -148,7 +149,8 @@ proc eco_route {block drc_report args} {
     foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
       lappend pins $pin
     }
-    if {$err ne "DRT-1231" || $pins eq {} || $round > 3} {
+    set rounds [expr {[info exists ::eco_route_rounds] ? $::eco_route_rounds : 3}]
+    if {$err ne "DRT-1231" || $pins eq {} || $round > $rounds} {
       error "eco: detailed routing stopped in round $round: $err"
     }
     set boxes {}

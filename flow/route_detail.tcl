@@ -35,11 +35,12 @@ if {[info exists ::env(ROUTE_END_ITER)]} {
 
 # Route from the global routes, or go on with a part-routed layout
 # A reloaded layout can leave a pin with no access point (DRT-1231). eco_route then strips the wires over that pin
-# and routes again.
+# and routes again. The tile, written after four passes, stopped so on two scan enable pins in turn.
 if {$from eq "5_1_grt"} {
   detailed_route -output_drc $reports/${to}_drc.rpt -drc_report_iter_step 2 -output_maze $reports/${to}_maze.log \
     -save_guide_updates -verbose 1 {*}$options
 } else {
+  set ::eco_route_rounds 20
   eco_route $block $reports/${to}_drc.rpt -drc_report_iter_step 2 {*}$options
 }
 check_antennas

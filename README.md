@@ -48,7 +48,7 @@ IR drop among them, and from the project's own checks on that layout.
 | search slot | at most 6 cycles | `FIGURE slot_cycles` 6.047 (missed, see Open items) | bench `+test=workload` |
 | line stream | 4 cycles | `FIGURE line_cycles` 4 | bench `+test=workload` |
 | mesh link | 1 flit a cycle | `FIGURE flit_cycles` 1.000 | bench `+test=workload` |
-| mesh link, outbound | 1 flit a cycle on one virtual channel | 0.400 (missed, finding P2 of the design review) | bench `+test=outbound` |
+| mesh link, outbound | 1 flit a cycle on one virtual channel | 0.400 (missed, finding P2 of the design review: at most 0.8 under the interface's whole-packet credit rule with five router buffers) | bench `+test=outbound` |
 | late change (ECO), on the base's global routes | core 590 ps, mesh 645 ps, link 1 on the north edge, at most 10% of the spine's instances changed | setup -0.9 ps (link 1 +101.1 ps), hold +2.4 ps, 3,976 of 64,179 spine instances (6.2%) | 024 |
 | placed cells | about 224,000 | 226,171 (8 x 22,143 + 49,027) with `BANKS` = 8 | 012 |
 | tile utilization | 56% at the start | 56.1% (540 rows) | 012 |
@@ -117,7 +117,11 @@ from synthesis to its global route on twelve threads in run 018, and about 65
 in runs 020 and 023, whose global route stage repairs on the global routes
 (37 minutes on fourteen threads in run 023); its detailed
 route took 2 h 43 min on fourteen threads (run 018) and 4 h 37 min on fifteen
-(run 021, 28 passes). Its
+(run 021, 28 passes), and run 023's layout had 147 violations left after 16
+passes and 5 h 40 min (run 025). The cluster's detailed route therefore runs
+in two stages that each fit a working day, and that `make` continues where it
+stopped: passes 0 to 11 (`5_2_1_drt.odb`, `CLUSTER_ROUTE_END_ITER`) and the
+rest on that layout (`5_2_route.odb`). Its
 sign-off takes about three hours, most of it in DRC. Run the project's own checks
 after the cluster's sign-off, not beside it: together they need more than the
 machine's 47 GB. The stages are, at each level:
