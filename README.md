@@ -260,9 +260,15 @@ the repair there had put link 1's legs on M2; the stage now routes only the
 changed nets and keeps the slew repair's repeaters, and reads setup -0.9 ps,
 hold +6.5 ps and 23 slew pins (run 020: -51.1 ps and 81). Its detailed route
 had 147 violations left after 16 passes and 5 h 40 min on fourteen threads
-and did not finish (run 025). The spine's hold misses after the tree come
-mostly from its clock gates' tree and its registers' tree parting at the
-clock port, so that the 5% derates act on their whole latency (run 025). The routed ECO now moves the
+and did not finish (run 025). It now runs in two stages, and its first
+stage (passes 0 to 11) was started again on run 023's layout (run 026). The
+spine's hold misses after the tree come mostly from its clock gates' tree
+and its registers' tree parting at the clock port, so that the 5% derates
+act on their whole latency (run 025). A tree built without insertion delay,
+with the tiles' trunk forked over their columns and mixed leaf nets split
+for padding, needed 1,576 hold buffers after the tree in place of 7,131 on
+the same placement, with setup +0.1 ps and hold +9.5 ps (run 026). Those
+settings are off until the cluster is built again. The routed ECO now moves the
 far clock sinks and repairs timing in one stage with one detailed route, and
 strips only the wires that block a changed cell or pin (on a scratch copy of
 the tile, 580 nets in place of 5,643 and 30 minutes of routing in place of
@@ -270,7 +276,10 @@ the tile, 580 nets in place of 5,643 and 30 minutes of routing in place of
 incremental global route of the repaired nets ran about two hours without
 ending, and that route is now held to ten overflow passes. The bench run
 `+test=outbound` fails at 0.400 flits a cycle on one virtual channel
-(finding P2). Every cluster row in `signoff/pending` names the run of
+(finding P2). A trace of its credit loop shows that no change inside the
+cluster can reach one flit a cycle under the interface's rule that a packet
+starts only with credits for all its flits, so the goal needs a change of
+the interface or of the routers' integration rule. Every cluster row in `signoff/pending` names the run of
 its figure. `make signoff` has not yet run through from a clean checkout at
 the cluster, and RTL freeze is not declared. The ECO revision has been tried
 only on run 023's global routes (run 024): link 1's legs met the late
