@@ -214,8 +214,8 @@ $(CLUSTER)/5_1_grt.odb: $(CLUSTER)/4_cts.odb flow/route_global.tcl flow/eco_comm
 	$(CLUSTER_LATE_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/5_1_grt.log flow/route_global.tcl
 
 # The cluster's detailed route runs in two parts, each of which fits a working day: its first passes, written to
-# 5_2_1_drt.odb, and the rest on that layout. Run 025 reached its 12th pass (ROUTE_END_ITER 11) in about 4 h 35 min
-# on 14 threads.
+# 5_2_1_drt.odb, and the rest on that layout. The first part took 3 h 45 min on 14 threads and left 265 violations
+# (run 026).
 CLUSTER_ROUTE_END_ITER ?= 11
 
 $(CLUSTER)/5_2_1_drt.odb: $(CLUSTER)/5_1_grt.odb flow/route_detail.tcl flow/eco_common.tcl

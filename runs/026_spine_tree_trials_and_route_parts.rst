@@ -61,10 +61,43 @@ was then stopped, because at run 025's pace it would have reached only its
 24th pass by the session's end.
 
 The route now runs in two stages. ``5_2_1_drt.odb`` holds passes 0 to 11
-(``CLUSTER_ROUTE_END_ITER``), about 4 h 35 min on fourteen threads at run
-025's pace. ``5_2_route.odb`` continues on that layout through
+(``CLUSTER_ROUTE_END_ITER``). ``5_2_route.odb`` continues on that layout through
 ``eco_route``, which strips the wires over any pin that the reloaded layout
 leaves without an access point (DRT-1231) and routes again.
+
+``make THREADS=14 build/l2c_cluster/5_2_1_drt.odb`` then routed run 023's
+layout again in 3 h 45 min, of which 3 h 43 min were the router's, and wrote
+``5_2_1_drt.odb`` with 265 violations, as many as run 025 had after the same
+twelve passes. Its antenna check found none. The passes were faster than
+run 025's, which shared the machine with other runs:
+
+=====  ==========  =====  ==========
+pass   violations  pass   violations
+=====  ==========  =====  ==========
+0      58,771      6      1,114
+1      22,633      7      920
+2      18,789      8      791
+3      3,799       9      704
+4      2,181       10     363
+5      1,448       11     265
+=====  ==========  =====  ==========
+
+The violations left are mostly on M2 to M4::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Metal Spacing        3      7      0     58      0      8      0      6      0      2      0      3
+    Short                0     20      3     14      1      6      0      1      0      7      0      1
+    eolKeepOut           0     24      0     15      0     21      0      9      0      0      0      0
+
+.. image:: 026_cluster_route_part1.png
+
+The picture (``flow/save_image.tcl`` at 0.5 um a pixel, from
+``5_2_1_drt.odb``) shows the spine's wiring between the tile rows and the
+core ports' legs that run from the south edge over tiles 1 and 2.
+
+make reported an error after the database was written, because the route
+script had been edited while the run read it (``Ambiguous command name
+"te"`` at its last line). The database holds 65,273 routed nets of 65,367.
 
 The continuation was tried on the tile, on a copy of a layout routed for
 four passes (``detailed_route -droute_end_iter 3``, 430 violations), with
@@ -86,6 +119,7 @@ before (4 passes)      430
 4                      623
 =====================  ==========
 
+The trial was stopped after its fourth pass, so it was not seen to end clean.
 A continuation therefore costs more passes than the route would have taken
 without the break, and on the cluster every DRT-1231 round costs another pin
 access of the whole layout.

@@ -58,3 +58,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 025,2026-12-24,l2c_cluster,route,-,-,-,0,147,-,-,detailed route of run 023's global route on 14 threads: 58771 violations after pass 0 and 147 after pass 16 at 5 h 40 min; still running at the session's end; not kept
 025,2026-12-24,l2c_cluster,cts,-,-,-,-,-,-,-,trial of trunk_tree on run 023's placement on one thread: tile pins spread over 26 ps before the branch balance (star trunk: 185 ps) with 4 delay buffers (34); not kept
 026,2026-12-24,l2c_cluster,cts,0.1,0.0,9.5,-,-,-,58529,trial on run 023's placement on one thread with trunk_tree and -no_insertion_delay and pad_mixed: 521 hold endpoints before repair (run 023: 5434) and 1576 hold buffers (7131); cells without taps; not kept
+026,2026-12-24,l2c_cluster,route,-,-,-,0,265,-,-,first part of the detailed route (passes 0 to 11) of run 023's global route on 14 threads in 3 h 45 min; written to 5_2_1_drt.odb

@@ -260,8 +260,12 @@ the repair there had put link 1's legs on M2; the stage now routes only the
 changed nets and keeps the slew repair's repeaters, and reads setup -0.9 ps,
 hold +6.5 ps and 23 slew pins (run 020: -51.1 ps and 81). Its detailed route
 had 147 violations left after 16 passes and 5 h 40 min on fourteen threads
-and did not finish (run 025). It now runs in two stages, and its first
-stage (passes 0 to 11) was started again on run 023's layout (run 026). The
+and did not finish (run 025). It now runs in two stages. The first (passes
+0 to 11) routed run 023's layout again in 3 h 45 min on fourteen threads and
+left 265 violations for the second, which has not yet run (run 026). A
+continuation starts the router's pass schedule again: on the tile, a layout
+written with 430 violations read 1,269 after the continuation's first pass
+and 623 after its fifth. The
 spine's hold misses after the tree come mostly from its clock gates' tree
 and its registers' tree parting at the clock port, so that the 5% derates
 act on their whole latency (run 025). A tree built without insertion delay,
