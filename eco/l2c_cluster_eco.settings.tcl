@@ -14,9 +14,9 @@ set link1_strap_clearance 0.2
 # Share of the base's spine instances that the ECO may add, resize, move or remove
 set eco_instance_share 0.10
 
-# Legs whose repeaters the ECO takes out and builds again: link 1's, whose pins move, and link 0's outputs, whose
-# registers the base placed 370 to 440 um from their pins, where the late change leaves 496 ps inside
-set eco_rebuilt_legs {mesh1_* mesh0_tx_*}
+# Legs whose repeaters the ECO takes out and builds again: link 1's, whose pins move. The base holds link 0's port
+# registers at the link end (link0_registers_east), so link 0's legs stay as built.
+set eco_rebuilt_legs {mesh1_*}
 
 # The resizer estimates the nets it changes on these layers. The incremental global route put link 0's rebuilt
 # output legs on the lowest layers: repaired on M4 and M5 estimates, the 400 um legs went unbuffered and read -299 ps

@@ -19,6 +19,10 @@ set tile_orient {south R0 north MX}
 # Link 1's port registers stand here in the spine, below the east end of the pin range that the late change gives link 1
 set link1_registers_x 300.0
 set link1_registers_width 40.0
+# Link 0's port registers stand this far (centre) from the core's east edge, at the end of link 0's pins, as the plan's
+# port budgets assume. Without the hold, placement put link 0's output registers 370 to 440 um from their pins.
+set link0_registers_east 25.0
+set link0_registers_width 40.0
 
 # Pins
 set pin_sides {clk_l2 south rst_l2_n south core_* south clk_fab west rst_fab_n west hdir_* west ahb_* west scan_* west test_mode west mesh* east}
@@ -34,7 +38,11 @@ set scan_exempt {u_reset_tree/u_*sync.first_stage* u_reset_tree/u_*sync.second_s
 
 # Placement
 # The spine's long buses and link 1's legs are planned on M4 and M6, so their wires are estimated on M4 and M5.
-set place_density 0.60
+# At a density of 0.60 the spine's logic gathered between the tile rows at x 310 to 460 um, with up to 56% of each
+# 10 um square in cells, and the search hub's comparators stood 3.4 cells to the square micron at x 410 to 440 um,
+# y 175 to 195 um. 147 of the 265 violations that the detailed route had left after twelve passes lay in that patch
+# (run 027). The spine has room to spread along its 977 um.
+set place_density 0.45
 set signal_layers {M4 M5}
 
 # Scan chains
@@ -47,7 +55,10 @@ set scan_band 2.7
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # The trunk takes the tree builder's non-default rule (double spacing), because it runs several hundred microns along the spine.
-set cts_options {-apply_ndr root_only}
+# Without insertion delay the tree builder hangs clock gates and registers at the same depth, so that the spine's
+# tree and the tiles' trunk part later and the derates act on less of their latency (run 026: 521 hold endpoints
+# after the tree in place of 5,434 on the same placement).
+set cts_options {-apply_ndr root_only -no_insertion_delay}
 # The tiles are clocked from the port through a trunk of their own, and the spine's tree is delayed to meet the tiles'
 # flops, one BUFx2 (about 20 ps at SS) at a time.
 set trunk_masters l2c_tile
@@ -58,6 +69,8 @@ set trunk_buffer BUFx8_ASAP7_75t_L
 set trunk_offset_x 0.0
 set trunk_offset_y 0.0
 set trunk_balance 1
+# The trunk forks as a binary tree over the tiles' columns (flow/cts.tcl)
+set trunk_tree 1
 set balance_buffer BUFx2_ASAP7_75t_L
 set balance_step 20.0
 # Early branches of the spine's tree are padded towards its latest register, because the tree builder leaves its gated
@@ -66,6 +79,9 @@ set balance_step 20.0
 set pad_buffer BUFx2_ASAP7_75t_L
 set pad_step 22.0
 set pad_passes 3
+# A leaf net that feeds registers and a later clock gate puts its registers behind a delay chain of their own
+# (flow/cts_pad.tcl; run 026: 1,576 hold buffers after the tree in place of 7,131 with the two settings above)
+set pad_mixed 1
 set hold_margin 10
 # The spine's tree spreads over about 350 ps at SS, so hold repair may add up to 40% more cells.
 set hold_buffer_percent 40
