@@ -1,5 +1,6 @@
 # Faulty input for the late change's share limit: the ECO settings with a share below what the ECO needs.
-# Run 024's trial touched 6.2% of the spine, so the script must stop at 5%.
+# Run 024's trial touched 6.2% of the spine. Run 027's, on the base rebuilt with link 0's port registers held at the
+# link end and only link 1's legs rebuilt, touched 4.79%, so the script must stop at 4%.
 
 source eco/l2c_cluster_eco.settings.tcl
-set eco_instance_share 0.05
+set eco_instance_share 0.04

@@ -180,10 +180,13 @@ and judges it there (run 024, about 10 minutes on one thread). The script
 prints the count of instances that it added, resized, moved and removed, and
 stops if they exceed 10% of the base's spine instances.
 `tests/cases/run_eco_share_bad.sh` runs it as `make eco-trial` does with a
-limit of 5% (`tests/cases/l2c_cluster_eco.share_low.settings.tcl`) and
-passes only if the script stops there and writes no database; on run 023's
-global routes it stopped at 6.20% (3,976 of 64,179), about ten minutes on one
-thread. `make signoff` runs it as its last step.
+limit of 4% (`tests/cases/l2c_cluster_eco.share_low.settings.tcl`) and
+passes only if the script stops there and writes no database, about ten
+minutes on one thread. `make signoff` runs it as its last step. On run 023's
+global routes the ECO touched 6.20% (3,976 of 64,179). On run 027's rebuilt
+base, where link 0's port registers stand at the link end and only link 1's
+legs are rebuilt, it touched 4.79% (2,968 of 62,014), so the case's limit
+went from 5% to 4%.
 
 ## Code coverage and mutants
 
