@@ -40,7 +40,7 @@ set scan_exempt {u_reset_tree/u_*sync.first_stage* u_reset_tree/u_*sync.second_s
 # The spine's long buses and link 1's legs are planned on M4 and M6, so their wires are estimated on M4 and M5.
 # At a density of 0.60 the spine's logic gathered between the tile rows at x 310 to 460 um, with up to 56% of each
 # 10 um square in cells, and the search hub's comparators stood 3.4 cells to the square micron at x 410 to 440 um,
-# y 175 to 195 um. 147 of the 265 violations that the detailed route had left after twelve passes lay in that patch
+# y 175 to 195 um. 165 of the 265 violations that the detailed route had left after twelve passes lay in that patch
 # (run 027). The spine has room to spread along its 977 um.
 set place_density 0.45
 set signal_layers {M4 M5}

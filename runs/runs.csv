@@ -59,3 +59,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 025,2026-12-24,l2c_cluster,cts,-,-,-,-,-,-,-,trial of trunk_tree on run 023's placement on one thread: tile pins spread over 26 ps before the branch balance (star trunk: 185 ps) with 4 delay buffers (34); not kept
 026,2026-12-24,l2c_cluster,cts,0.1,0.0,9.5,-,-,-,58529,trial on run 023's placement on one thread with trunk_tree and -no_insertion_delay and pad_mixed: 521 hold endpoints before repair (run 023: 5434) and 1576 hold buffers (7131); cells without taps; not kept
 026,2026-12-24,l2c_cluster,route,-,-,-,0,265,-,-,first part of the detailed route (passes 0 to 11) of run 023's global route on 14 threads in 3 h 45 min; written to 5_2_1_drt.odb
+027,2026-12-24,l2c_cluster,signoff,-164.0,-10520,-54.7,-,232,-,64179,run 023 layout after the route's first 12 passes (265 router violations) to GDS without the routed ECO; SIGNOFF FAIL: routing and drc and lvs fail; slack and clocks and electrical and goals open; IR drop VDD 1.48% VSS 1.67%
+027,2026-12-24,l2c_cluster,cts,-0.3,-0.5,9.6,-,-,-,60832,scratch rebuild with place_density 0.45 and trunk_tree and -no_insertion_delay and pad_mixed and link 0 registers at the link end: 2481 hold buffers (run 023: 7131)
+027,2026-12-24,l2c_cluster,grt,0.0,0.0,6.7,0,-,-,62014,scratch rebuild: 886 hold buffers at global route; ECO trial on it touched 4.79% of the spine with setup +0.1 ps and hold +9.2 ps

@@ -28,32 +28,39 @@ gave SIGNOFF FAIL with DRC, LVS and routing passing. Run 022's come from a
 `signoff run` of run 021's detailed route taken to GDS without its routed ECO
 (`CLUSTER_ROUTED=5_2_route`), which gave SIGNOFF FAIL with 25 checks passing,
 IR drop among them, and from the project's own checks on that layout.
+Run 027's come from a `signoff run --record` of run 023's layout after the
+detailed route's first twelve passes (265 router violations left), taken to
+GDS without its routed ECO (`CLUSTER_ROUTED=5_2_1_drt`), which gave SIGNOFF
+FAIL with 23 checks passing, IR drop among them, and failing routing, DRC and
+LVS; and from the project's own checks on that layout. Run 027's tree and
+global route figures come from a rebuild in a scratch build folder with the
+committed settings, which has not yet been routed in detail.
 
 | target | specification | result | run |
 |---|---|---|---|
 | clock `clk_l2` | 1176 ps (850 MHz), worst slack no worse than -59 ps when placed | tile WNS +159.7 ps, cluster WNS -0.4 ps | 012 |
 | tile sign-off timing | setup and hold met at SS and FF, func and shift | setup +24.0 ps, hold +8.7 ps (runs 018 and 020: +20.6 ps, +8.8 ps) | 023 |
 | tile clock pin slew | 60 ps at TT | 48.4 ps | 018 |
-| cluster after its tree | | setup -0.3 ps (TNS -0.3 ps), hold +9.6 ps, 3,862 hold buffers | 020 |
-| cluster on its global routes, repaired on them | | setup -0.9 ps (TNS -1.1 ps), hold +6.5 ps, no overflow, 23 pins over the slew limit (run 020: -51.1 ps, 81 pins) | 023 |
+| cluster after its tree | | setup -0.3 ps (TNS -0.5 ps), hold +9.6 ps, 2,481 hold buffers (run 023: 7,131) | 027 |
+| cluster on its global routes, repaired on them | | setup 0.0 ps, hold +6.7 ps, no overflow, 62,014 cells (run 023: -0.9 ps, +6.5 ps, 64,179 cells) | 027 |
 | cluster detailed route | | no violation after 28 passes, no antenna violation | 021 |
-| cluster sign-off timing, without its routed ECO | setup and hold met at SS and FF, func and shift | setup -137.4 ps (SS), hold -28.1 ps (FF), shift removal -27.4 ps on `rst_fab_n` (missed) | 022 |
-| flat timing of both levels | setup and hold met at SS and FF, func and shift | func: setup -284.0 ps, hold -60.8 ps; shift: hold -54.7 ps (missed) | 022 |
-| `clk_l2` skew, both levels | 100 ps | 163.4 ps at SS, 123.0 ps at FF (missed) | 022 |
+| cluster sign-off timing, without its routed ECO | setup and hold met at SS and FF, func and shift | setup -164.0 ps (SS), output setup -74.3 ps, hold -54.7 ps (SS) and -36.5 ps (FF), in both modes (missed) | 027 |
+| flat timing of both levels | setup and hold met at SS and FF, func and shift | func: setup -237.3 ps, hold -60.1 ps; shift: hold -32.5 ps (missed) | 027 |
+| `clk_l2` skew, both levels | 100 ps | 149.1 ps at SS, 121.8 ps at FF (missed) | 027 |
 | spine registers after the tree, estimated wires | | 633 to 706 ps at SS (542 to 702 ps before padding); tiles' flops 5 ps earlier than the registers' mean | 020 |
 | tile static IR drop | 1.0% | 0.45% | 018 |
-| cluster static IR drop | 2.0% | VDD 1.48%, VSS 1.67% | 022 |
-| cluster port skew | 58.8 ps | 67.0 ps at SS, 1 of 1,089 port registers over (missed) | 022 |
-| cluster clock pin slew | 60 ps at TT | 96.0 ps on 21 of 14,759 pins (missed) | 022 |
+| cluster static IR drop | 2.0% | VDD 1.48%, VSS 1.67% | 027 |
+| cluster port skew | 58.8 ps | 70.8 ps at SS, 8 of 1,088 port registers over (missed) | 027 |
+| cluster clock pin slew | 60 ps at TT | 69.6 ps on 17 of 14,759 pins (missed) | 027 |
 | search slot | at most 6 cycles | `FIGURE slot_cycles` 6.047 (missed, see Open items) | bench `+test=workload` |
 | line stream | 4 cycles | `FIGURE line_cycles` 4 | bench `+test=workload` |
 | mesh link | 1 flit a cycle | `FIGURE flit_cycles` 1.000 | bench `+test=workload` |
 | mesh link, outbound | 1 flit a cycle on one virtual channel | 0.400 (missed, finding P2 of the design review: at most 0.8 under the interface's whole-packet credit rule with five router buffers) | bench `+test=outbound` |
-| late change (ECO), on the base's global routes | core 590 ps, mesh 645 ps, link 1 on the north edge, at most 10% of the spine's instances changed | setup -0.9 ps (link 1 +101.1 ps), hold +2.4 ps, 3,976 of 64,179 spine instances (6.2%) | 024 |
+| late change (ECO), on the base's global routes | core 590 ps, mesh 645 ps, link 1 on the north edge, at most 10% of the spine's instances changed | setup +0.1 ps (link 1 +102.6 ps), hold +9.2 ps, 2,968 of 62,014 spine instances (4.79%) | 027 (scratch rebuild) |
 | placed cells | about 224,000 | 226,171 (8 x 22,143 + 49,027) with `BANKS` = 8 | 012 |
 | tile utilization | 56% at the start | 56.1% (540 rows) | 012 |
 | SRAM macros | 96 | 96 | 012 |
-| SLVT share | at most 25% | tile 4.5% (run 012), cluster 2.78% | 022 |
+| SLVT share | at most 25% | tile 4.5% (run 012), cluster 2.84% | 027 |
 
 ## Test command
 
@@ -265,7 +272,16 @@ hold +6.5 ps and 23 slew pins (run 020: -51.1 ps and 81). Its detailed route
 had 147 violations left after 16 passes and 5 h 40 min on fourteen threads
 and did not finish (run 025). It now runs in two stages. The first (passes
 0 to 11) routed run 023's layout again in 3 h 45 min on fourteen threads and
-left 265 violations for the second, which has not yet run (run 026). A
+left 265 violations for the second, which has not yet run (run 026).
+Run 027 took that layout to GDS without its routed ECO and signed it off
+with `--record`: SIGNOFF FAIL, with routing (232 violations, 41 shorts),
+DRC (30 markers) and LVS (28 shorts) failing where the router left its
+violations, and slack (setup -164.0 ps, hold -54.7 ps), clocks, slew and
+the slot goal open; scan flush, reset X, utilization and SLVT pass on it,
+and flat timing and skew (149.1 ps) miss. 165 of the router's 265
+violations lay in one 30 by 20 um patch of the search hub's comparators,
+where the spine's placement at a density of 0.60 had packed 3.4 cells to
+the square micron. A
 continuation starts the router's pass schedule again: on the tile, a layout
 written with 430 violations read 1,269 after the continuation's first pass
 and 623 after its fifth. The
@@ -274,8 +290,13 @@ and its registers' tree parting at the clock port, so that the 5% derates
 act on their whole latency (run 025). A tree built without insertion delay,
 with the tiles' trunk forked over their columns and mixed leaf nets split
 for padding, needed 1,576 hold buffers after the tree in place of 7,131 on
-the same placement, with setup +0.1 ps and hold +9.5 ps (run 026). Those
-settings are off until the cluster is built again. The routed ECO now moves the
+the same placement, with setup +0.1 ps and hold +9.5 ps (run 026). Run 027
+committed them, with the spine placed at a density of 0.45 and link 0's
+port registers held at the link end, and built the cluster again in a
+scratch folder up to its global route: 2,481 hold buffers after the tree
+(7,131), 62,014 cells (64,179), setup 0.0 ps and hold +6.7 ps with no
+overflow. Its detailed route has not yet run to its end, and the build
+folder's cluster is still run 023's. The routed ECO now moves the
 far clock sinks and repairs timing in one stage with one detailed route, and
 strips only the wires that block a changed cell or pin (on a scratch copy of
 the tile, 580 nets in place of 5,643 and 30 minutes of routing in place of
@@ -289,9 +310,9 @@ starts only with credits for all its flits, so the goal needs a change of
 the interface or of the routers' integration rule. Every cluster row in `signoff/pending` names the run of
 its figure. `make signoff` has not yet run through from a clean checkout at
 the cluster, and RTL freeze is not declared. The ECO revision has been tried
-only on run 023's global routes (run 024): link 1's legs met the late
+only on global routes: on run 023's (run 024) link 1's legs met the late
 change's budget with 101.1 ps to spare and the ECO changed 6.2% of the
-spine's instances. It has not yet run on a routed base or been signed off.
+spine's instances; on run 027's rebuild, 102.6 ps and 4.79%. It has not yet run on a routed base or been signed off.
 
 ## Documents
 
