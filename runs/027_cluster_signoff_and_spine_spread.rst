@@ -174,4 +174,24 @@ Detailed route of the rebuild
 -----------------------------
 
 ``make BUILD=... THREADS=12`` started the rebuild's first route part
-(passes 0 to 11) at 19:47 UTC, after the sign-off had ended.
+(passes 0 to 11) at 19:47 UTC, after the sign-off had ended, beside a CI
+trial on two threads. Its first three passes, against run 026's route of
+run 023's layout on fourteen threads:
+
+=====  ==================  ==================
+pass   run 026             run 027 rebuild
+=====  ==================  ==================
+0      58,771 (31 min)     51,954 (38 min)
+1      22,633 (40 min)     17,392 (48 min)
+2      18,789 (29 min)     14,096 (33 min)
+=====  ==================  ==================
+
+Counted by place in the report after pass 2, 14,068 of the 14,096 lie in
+the spine's channel and 3,309 in the search hub's patch (run 026: 3,095),
+2,400 of them in its 20 um square at x 420 um, y 180 um. Spreading the
+spine took a quarter off the total but did not relieve the patch: the hub's
+cells there fell only from 1,775 to 1,516. The patch's violations are end of
+line keep-outs (1,483), shorts (691) and spacing (567), on M2 (1,154), M4
+(950) and M3 (830), nearly all between the hub's own nets; 81 involve a
+clock net. The route was still running when this record was written and
+will not reach its twelfth pass in this session.

@@ -62,3 +62,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 027,2026-12-24,l2c_cluster,signoff,-164.0,-10520,-54.7,-,232,-,64179,run 023 layout after the route's first 12 passes (265 router violations) to GDS without the routed ECO; SIGNOFF FAIL: routing and drc and lvs fail; slack and clocks and electrical and goals open; IR drop VDD 1.48% VSS 1.67%
 027,2026-12-24,l2c_cluster,cts,-0.3,-0.5,9.6,-,-,-,60832,scratch rebuild with place_density 0.45 and trunk_tree and -no_insertion_delay and pad_mixed and link 0 registers at the link end: 2481 hold buffers (run 023: 7131)
 027,2026-12-24,l2c_cluster,grt,0.0,0.0,6.7,0,-,-,62014,scratch rebuild: 886 hold buffers at global route; ECO trial on it touched 4.79% of the spine with setup +0.1 ps and hold +9.2 ps
+027,2026-12-24,l2c_cluster,route,-,-,-,0,14096,-,-,scratch rebuild's detailed route on 12 threads: passes 0 to 2 left 51954 then 17392 then 14096 violations (run 026: 58771 then 22633 then 18789); 3309 in the search hub's patch (3095); not finished

@@ -295,8 +295,10 @@ committed them, with the spine placed at a density of 0.45 and link 0's
 port registers held at the link end, and built the cluster again in a
 scratch folder up to its global route: 2,481 hold buffers after the tree
 (7,131), 62,014 cells (64,179), setup 0.0 ps and hold +6.7 ps with no
-overflow. Its detailed route has not yet run to its end, and the build
-folder's cluster is still run 023's. The routed ECO now moves the
+overflow. Its detailed route had 14,096 violations after three passes
+(run 026: 18,789), but 3,309 of them still in the hub's patch (3,095),
+where the hub's cells fell only from 1,775 to 1,516; it has not run to its
+end, and the build folder's cluster is still run 023's. The routed ECO now moves the
 far clock sinks and repairs timing in one stage with one detailed route, and
 strips only the wires that block a changed cell or pin (on a scratch copy of
 the tile, 580 nets in place of 5,643 and 30 minutes of routing in place of
