@@ -4,7 +4,7 @@ ECO := $(BUILD)/l2c_cluster_eco
 ECO_SETTINGS := eco/l2c_cluster_eco.settings.tcl
 ECO_ENV = DESIGN=l2c_cluster OUT_DIR=$(ECO) SETTINGS=$(ECO_SETTINGS) TILE_VIEWS=$(TILE_VIEWS)
 
-.PHONY: eco-final eco-views eco-trial
+.PHONY: eco-final eco-views eco-trial check-flat-timing-eco check-floorplan-eco
 
 # Apply the late change's budgets to a copy of the functional constraints
 $(ECO)/l2c_cluster.func.sdc: constraints/l2c_cluster.func.sdc eco/l2c_cluster.func.sdc.patch
@@ -40,3 +40,13 @@ $(ECO)/trial/eco_grt.odb: $(CLUSTER)/5_1_grt.odb $(ECO)/l2c_cluster.func.sdc eco
 		$(OPENROAD_RUN) -log $(ECO)/trial/eco_grt.log eco/link1_north.tcl
 
 eco-trial: $(ECO)/trial/eco_grt.odb
+
+# Flat timing of both levels on the ECO's netlist and parasitics, at the late change's budgets
+check-flat-timing-eco: | $(KIT_LIBS)
+	tests/check_flat_timing.sh BUILD=$(BUILD) CLUSTER_NETLIST=$(ECO)/6_final.v CLUSTER_SPEF=$(ECO)/6_final.spef \
+		SDC_FUNC=$(ECO)/l2c_cluster.func.sdc OUT=$(BUILD)/checks/flat_timing_eco
+
+# Floorplan and scan check of the ECO's final layout, with link 1's pins on the north edge
+check-floorplan-eco:
+	DESIGN=l2c_cluster OUT_DIR=$(ECO) SETTINGS=$(ECO_SETTINGS) LAYOUT=$(ECO)/6_final.odb REVISION=eco TILE_VIEWS=$(TILE_VIEWS) \
+		$(OPENROAD_RUN) flow/check_floorplan.tcl

@@ -10,6 +10,7 @@ set link1_pin_west 20.0
 set link1_pin_east [expr {$link1_registers_x + $link1_registers_width / 2}]
 # A pin keeps this clearance from the M7 straps' edges, so that its leg can drop straight down between them.
 set link1_strap_clearance 0.2
+set pin_sides {clk_l2 south rst_l2_n south core_* south clk_fab west rst_fab_n west hdir_* west ahb_* west scan_* west test_mode west mesh0_* east mesh1_* north}
 
 # Share of the base's spine instances that the ECO may add, resize, move or remove
 set eco_instance_share 0.10

@@ -23,7 +23,8 @@ export KIT KIT_LIB THREADS
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: kit-libs tile-synth tile-floorplan tile-place tile-views \
-	cluster-synth cluster-floorplan cluster-place cluster-views check-floorplan check-floorplan-bad check-place-bad
+	cluster-synth cluster-floorplan cluster-place cluster-views check-floorplan check-floorplan-bad \
+	check-floorplan-bad-cluster check-place-bad
 
 # Unpack the kit's Liberty for yosys and abc
 KIT_CORNERS := SS TT FF
@@ -258,27 +259,34 @@ cluster-views: $(CLUSTER)/l2c_cluster.lef $(CLUSTER)/l2c_cluster_slow.lib $(CLUS
 cluster-place: $(CLUSTER)/3_place.odb
 	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/3_3_check.log flow/check_place.tcl
 
-# Floorplan and scan check, reading the tile's views only at the cluster
+# Floorplan and scan check of a level's layout at a stage, placed unless named, reading the tile's views only at the
+# cluster
 LEVEL ?= l2c_tile
 CHECK_SETTINGS ?= flow/$(LEVEL).settings.tcl
+CHECK_STAGE ?= 3_place
 
 check-floorplan:
-	DESIGN=$(LEVEL) OUT_DIR=$(BUILD)/$(LEVEL) SETTINGS=$(CHECK_SETTINGS) $(if $(filter l2c_cluster,$(LEVEL)),TILE_VIEWS=$(TILE_VIEWS)) \
-		$(OPENROAD_RUN) flow/check_floorplan.tcl
+	DESIGN=$(LEVEL) OUT_DIR=$(BUILD)/$(LEVEL) SETTINGS=$(CHECK_SETTINGS) LAYOUT=$(BUILD)/$(LEVEL)/$(CHECK_STAGE).odb REVISION=base \
+		$(if $(filter l2c_cluster,$(LEVEL)),TILE_VIEWS=$(TILE_VIEWS)) $(OPENROAD_RUN) flow/check_floorplan.tcl
 
-# The check must fail on a settings file that puts the tile's pins on the south edge
+# The check must fail on a settings file that states the tile's pins on the south edge
 check-floorplan-bad:
 	@echo "check-floorplan-bad: running the check on tests/cases/l2c_tile.wrong_side.settings.tcl, which must fail"
 	@if $(MAKE) -f flow/flow.mk --no-print-directory check-floorplan LEVEL=l2c_tile \
 		CHECK_SETTINGS=tests/cases/l2c_tile.wrong_side.settings.tcl > $(TILE)/logs/check_floorplan_bad.log 2>&1; then \
 		echo "check-floorplan-bad: FAIL: the check passed a wrong pin side"; exit 1; \
-	elif grep -q "check: FAIL: .* off their stated side" $(TILE)/logs/check_floorplan_bad.log; then \
+	elif grep -q "check: FAIL: flow setting pin_sides: .* stated off their target edge" $(TILE)/logs/check_floorplan_bad.log; then \
 		grep "check: FAIL" $(TILE)/logs/check_floorplan_bad.log | cut -c1-160; \
 		echo "check-floorplan-bad: pass: the check failed on the wrong pin side"; \
 	else \
 		tail -5 $(TILE)/logs/check_floorplan_bad.log; \
 		echo "check-floorplan-bad: FAIL: the check stopped for another reason"; exit 1; \
 	fi
+
+# The check must fail at the cluster on settings that put link 0 on the west edge or turn the north tiles to R0,
+# each taken through the cluster's outline, tile and pin placement
+check-floorplan-bad-cluster: $(CLUSTER)/2_4_pins.odb
+	BUILD=$(BUILD) OPENROAD=$(OPENROAD) TILE_VIEWS=$(TILE_VIEWS) tests/cases/run_check_floorplan_bad.sh
 
 # The placement check must reject each faulty input in tests/cases
 check-place-bad: $(TILE)/3_place.odb

@@ -60,6 +60,9 @@ step tile-views make tile-views THREADS="$jobs"
 step cluster-synth make cluster-synth THREADS="$jobs"
 step early-cluster signoff run signoff/l2c_cluster.toml --early build/l2c_cluster/1_synth.v -j "$jobs" --out build/ci/early-cluster
 
+# Hold the cluster's floorplan and pins to the targets, and see the check fail on faulty settings
+step check-floorplan-bad-cluster make check-floorplan-bad-cluster THREADS="$jobs"
+
 # Judge the late change's constraints on the same netlist
 step eco-sdc make build/l2c_cluster_eco/l2c_cluster.func.sdc
 step early-eco signoff run signoff/l2c_cluster_eco.toml --early build/l2c_cluster/1_synth.v -j "$jobs" --out build/ci/early-eco
