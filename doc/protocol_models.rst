@@ -17,7 +17,7 @@ Running the models
 
 You need the ``rumur`` package and a C compiler. Run the models with::
 
-   make -C model/murphi all THREADS=4
+   make -C model/murphi all THREADS=3
 
 Each model is translated with ``rumur --threads``, compiled with
 ``cc -O2 -mcx16`` and run with a limit of 300 s. The verifiers, their C code
@@ -26,10 +26,13 @@ Rumur reports no error. An error, a crash or a run past the limit fails.
 
 To reproduce every counterexample, run::
 
-   make -C model/murphi counterexamples THREADS=4
+   make -C model/murphi counterexamples THREADS=3
 
 Each target in that list writes a copy of a model with one change switched
 off, and passes only when the verifier stops with that change's own error.
+The message model's counterexamples run on one thread whatever ``THREADS``
+says. With more threads the search order varies, and the first error met can
+be another symptom of the same fault.
 
 Message model
 -------------
@@ -45,7 +48,7 @@ The banks apply the commands first and then look the new request up, so an
 acknowledge reflects the commands of the slot before it. Everything else
 happens between slots in any order: streaming, packets on both virtual
 channels, fills, write-back answers, migration installs, the home's work, new
-requests and a reset.
+requests and resets.
 
 ======================= =====================================================
 part                    contents
@@ -59,7 +62,7 @@ hub                     a one-entry queue per core and for the home, the
                         and marks, the combine, the commands STREAM,
                         MIGRATE, INSTALL, FILL, INVAL and MARK
 virtual channel 0       ``FREQ``, ``WB`` and ``SYNC`` to the home, in order,
-                        with credits
+                        with credits. ``SYNC`` carries the exchange number
 virtual channel 1       ``FILL``, ``WBACK`` and ``SYNC`` from the home, in
                         order, with credits. ``DATA`` reaches the core when
                         it leaves the stream queue, and ``MIGRATE`` goes to
@@ -67,8 +70,10 @@ virtual channel 1       ``FILL``, ``WBACK`` and ``SYNC`` from the home, in
 home                    blocks per line: it holds a ``FREQ`` while its
                         ``INVAL`` of the line is unanswered or its write-back
                         is outstanding, and it always takes a ``WB``
-reset                   one ``clk_l2`` reset at any point in ``RUNNING``,
-                        then the tag walk and the ``SYNC`` exchange
+reset                   two ``clk_l2`` resets, each at any point outside the
+                        tag walk, so the second can cut a ``SYNC`` exchange
+                        whose packets stay in the mesh. Each is followed by
+                        the walk and a ``SYNC`` exchange
 ======================= =====================================================
 
 Data is tracked by identity and age. Every copy carries the line it belongs
@@ -90,7 +95,8 @@ queue to the home per bank       4        room for a write-back, a victim and a 
 buffers per virtual channel      1        every packet waits for a credit
 requests a core sends            2        bounds the history
 ``INVAL`` sent by the home       2        bounds the history
-resets                           1
+resets                           2        the second can cut the exchange of the first
+exchange numbers                 modulo 2 two exchanges after power-on
 ================================ ======== ===========================================
 
 Only core 0 sends ``READ_OWN``. Core 0 is nearest to bank 0 and core 1 to
@@ -118,6 +124,10 @@ error or invariant                                    meaning
                                                       other than the idle state at the end
 ===================================================== ===========================================
 
+The cluster takes a ``SYNC`` as its answer only in ``SYNC_WAITING``, after its
+own ``SYNC`` has left, and only when the number matches. It drops every other
+``SYNC``. An answer dropped by mistake shows as a deadlock.
+
 Every command and packet is also checked against the state that receives it
 (for example ``STREAM for a line the bank lacks``, ``MIGRATE without a reserved
 buffer``, ``answer the home did not expect``). Every history is bounded,
@@ -138,6 +148,19 @@ and two transit entries, without resets or ``INVAL``. Stream entries copy their
 line when queued, which stands for the rule that a queued packet's way is
 never a victim (the tag-pipeline model checks that rule). A core takes
 ``DATA`` in the step that sends it.
+
+The model starts after the power-on exchange, with the exchange number at 0.
+It leaves out the reset of both domains together, which clears the number,
+and a reset of ``clk_fab`` alone, which must keep it. The home answers a
+``SYNC`` once, on the one link, instead of once on each link, and
+``DROP_COUNT`` is not kept. The number runs modulo 2 instead of 16. That is
+enough at this size, because every answer of the power-on exchange has
+arrived when the model starts, and the two later exchanges carry different
+numbers. The ``messages_three_resets`` target (part of ``all``) runs three
+resets, numbers modulo 4 and room for two packets toward the cluster, so
+that the answers of two cut exchanges can wait in the mesh together. The
+design would take an old answer only if it outlived fifteen later exchanges,
+each of them cut by a reset, and no model here reaches that.
 
 Tag-pipeline model
 ------------------
@@ -208,38 +231,42 @@ Results
 -------
 
 The last run was made with ``make -C model/murphi all`` and ``make -C
-model/murphi counterexamples``, both with ``THREADS=4``, on this machine
-with Rumur v2025.02.02. The times are those of
-the verifier and leave out generation and compilation (about 30 s a model).
-The ``all`` target took 143 s in all. A failing run stops at the first error
-it meets, and with four threads that point, and so its state count, varies
-from run to run.
+model/murphi counterexamples``, both with ``THREADS=3``, on this machine
+with Rumur v2025.02.02. The times are those of the verifier and leave out
+generation and compilation (about 30 s a model). The message model's
+counterexamples ran on one thread, and the others on three.
 
-=========================== ============ ============ ======== ==========
-run                         states       rules fired  time     result
-=========================== ============ ============ ======== ==========
-``l2c_messages``            2,067,813    6,031,652    13 s     no error
-``l2c_messages_two_sets``   158,697      365,696      1 s      no error
-``l2c_tag_pipeline``        3,314,887    5,892,112    73 s     no error
-=========================== ============ ============ ======== ==========
+============================= ============ ============ ======== ==========
+run                           states       rules fired  time     result
+============================= ============ ============ ======== ==========
+``l2c_messages``              4,796,578    14,131,924   38 s     no error
+``l2c_messages_two_sets``     158,697      365,696      1 s      no error
+``l2c_messages_three_resets`` 9,590,386    28,687,030   71 s     no error
+``l2c_tag_pipeline``          3,314,887    5,892,112    87 s     no error
+============================= ============ ============ ======== ==========
 
 Every counterexample was reproduced, each with its own error.
 
 ======================== ========== ======= ===================================================
 target                   states     time    error
 ======================== ========== ======= ===================================================
-``cex_fill_requester``   3,652      0 s     ``an L1 copy that the home does not know of``
-``cex_marked_data``      1,800      0 s     ``an L1 copy that the home does not know of``
-``cex_victim_sharers``   10,166     0 s     ``an L1 copy that the home does not know of``
-``cex_victim_wait``      293,875    1 s     ``deadlock``
-``cex_sync``             4,592      0 s     ``deadlock``
-``cex_home_holds``       101,852    1 s     ``a bank holds its own line and current data``
-``cex_order``            25,043     0 s     ``a FREQ overtook a write-back of its line``
-``cex_entry_margin``     2,382      0 s     ``no free transit entry at combine``
-``cex_command_first``    873        0 s     ``a lookup reads a row that lacks a completed write``
-``cex_pending_write``    6,440,058  130 s   ``a tag write lands on a way that holds another line``
-``cex_same_set``         201        0 s     ``a lookup misses a commanded update of its set``
+``cex_fill_requester``   2,454      0 s     ``an L1 copy that the home does not know of``
+``cex_marked_data``      8,853      0 s     ``an L1 copy that the home does not know of``
+``cex_victim_sharers``   14,212     1 s     ``an L1 copy that the home does not know of``
+``cex_victim_wait``      2,181,582  42 s    ``deadlock``
+``cex_sync``             32,252     1 s     ``deadlock``
+``cex_sync_number``      8,111      0 s     ``answer the home did not expect``
+``cex_sync_wrap``        37,844     1 s     ``answer the home did not expect``
+``cex_home_holds``       126,030    3 s     ``a bank holds its own line and current data``
+``cex_order``            45,314     1 s     ``a FREQ overtook a write-back of its line``
+``cex_entry_margin``     8,952      0 s     ``no free transit entry at combine``
+``cex_command_first``    338        0 s     ``a lookup reads a row that lacks a completed write``
+``cex_pending_write``    8,692,113  231 s   ``a tag write lands on a way that holds another line``
+``cex_same_set``         163        0 s     ``a lookup misses a commanded update of its set``
 ======================== ========== ======= ===================================================
+
+Note that ``cex_pending_write`` used 231 s of its 300 s limit on three
+threads.
 
 Some checks did not complete, and these are not passes:
 
@@ -248,7 +275,9 @@ Some checks did not complete, and these are not passes:
   million states in 290 s without an error, and was stopped unfinished.
 * The message model at three requests a core explored 42.3 million states
   in 240 s without an error, and was stopped unfinished. At two requests a
-  core it finishes, and that is the size in the table.
+  core it finishes, and that is the size in the table. That run was made
+  with one reset, before the second reset and the exchange number were
+  added, and was not repeated.
 
 Findings
 --------
@@ -335,6 +364,36 @@ until the ``WB`` has arrived. Bench case: withhold link 1's virtual channel 0
 credits after the ``INVAL`` hit, let core 0 read X, and release them. The
 bench's home model must receive the ``FREQ`` first, and the ``FILL`` must
 follow the ``WB``.
+
+**An answer of a cut exchange ends the next one** (``SYNC_NUMBER_MATCHES``,
+``cex_sync_number``). After a ``clk_l2`` reset the cluster sends its
+``SYNC``, and a second reset cuts the exchange while that ``SYNC`` is still in
+the mesh. The home takes it and answers. After the walk the cluster sends its
+next ``SYNC`` and then takes the old answer as its own, so its request ports
+become ready. The home sends ``INVAL`` X, which searches. The home then takes
+the second ``SYNC`` and ends that ``INVAL`` as a miss, and the cluster's
+answer to it is one that the home did not expect. A cluster that takes any
+``SYNC`` after the reset shows the same trace. Change: the cluster's ``SYNC``
+carries a 4-bit exchange number in payload bits [3:0], and the home returns
+it in both answers. The number is kept through a reset of either domain
+alone, cleared only while both resets are low together, and advanced by one
+(modulo 16) at each ``SYNC`` sent. The cluster takes a ``SYNC`` as an answer
+only after its own ``SYNC`` of the exchange has left and only when the
+number matches, and drops and counts every other one in ``DROP_COUNT``. The
+check of its own ``SYNC`` is needed as well, because the number advances only
+when the ``SYNC`` is sent, so an old answer that arrives before that carries
+the current number. Bench case: reset ``clk_l2`` alone, reset it again after
+the cluster's ``SYNC`` has left, and have the home model answer that
+``SYNC`` only after the cluster's next one has left. The request ports must
+stay not ready until both answers with the new number have arrived, and
+``DROP_COUNT`` must count every old answer.
+
+The ``cex_sync_wrap`` target shows the limit of the number. With numbers
+modulo 2, three resets and room for two packets toward the cluster, the
+answers of the first two exchanges wait in the mesh when the third begins.
+The third ``SYNC`` carries the first one's number again, the cluster takes
+the first answer, and the trace ends as above. The design has 16 numbers, so
+an old answer would have to outlive fifteen later exchanges.
 
 **The grant does not count the entries of the slot being combined**
 (``ENTRY_MARGIN_FOR_COMBINE``, ``cex_entry_margin``). The grant of slot k is

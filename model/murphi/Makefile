@@ -1,15 +1,15 @@
 # Protocol models
 
-THREADS ?= 4
+THREADS ?= 3
 LIMIT ?= 300
 BUILD := ../../build/model
 
 MESSAGES := l2c_messages.m
 PIPELINE := l2c_tag_pipeline.m
 
-.PHONY: all messages messages_two_sets tag_pipeline counterexamples clean
+.PHONY: all messages messages_two_sets messages_three_resets tag_pipeline counterexamples clean
 
-all: messages messages_two_sets tag_pipeline
+all: messages messages_two_sets messages_three_resets tag_pipeline
 
 # Build a verifier from model $(2) under the name $(1) and run it. It passes
 # when it finds no error, or with $(3) given, when it reports exactly that
@@ -47,12 +47,23 @@ TWO_SETS := -e 's/LineId : scalarset(LINES);/LineId : 0..LINES-1;/' \
 	-e 's/^  return 0;$$/  return x % SETS;/' \
 	-e 's/^  LINES : 2;/  LINES : 3;/' -e 's/^  SETS : 1;/  SETS : 2;/' \
 	-e 's/^  ENTRIES : 3;/  ENTRIES : 2;/' \
-	-e 's/^  RESETS : 1;/  RESETS : 0;/' -e 's/^  INVALS : 2;/  INVALS : 0;/'
+	-e 's/^  RESETS : 2;/  RESETS : 0;/' -e 's/^  INVALS : 2;/  INVALS : 0;/'
 
 messages_two_sets:
 	@mkdir -p $(BUILD)
 	sed $(TWO_SETS) $(MESSAGES) > $(BUILD)/l2c_messages_two_sets.m
 	$(call check,l2c_messages_two_sets,$(BUILD)/l2c_messages_two_sets.m)
+
+# Two exchanges cut in a row leave two old answers in the mesh, so the channel
+# to the cluster holds two packets.
+THREE_RESETS := -e 's/^  RESETS : 2;/  RESETS : 3;/' \
+	-e 's/^  CLUSTER_BUFFERS : 1;/  CLUSTER_BUFFERS : 2;/'
+
+messages_three_resets:
+	@mkdir -p $(BUILD)
+	sed $(THREE_RESETS) -e 's/^  SYNC_NUMBERS : 2;/  SYNC_NUMBERS : 4;/' \
+	  $(MESSAGES) > $(BUILD)/l2c_messages_three_resets.m
+	$(call check,l2c_messages_three_resets,$(BUILD)/l2c_messages_three_resets.m)
 
 tag_pipeline:
 	$(call check,l2c_tag_pipeline,$(PIPELINE))
@@ -60,9 +71,17 @@ tag_pipeline:
 # Each counterexample switches one proposed change off and must fail with its
 # own error.
 
+# Run the message model's counterexamples on one thread. With more, the order
+# of the search varies and the first error met can be another symptom of the
+# same fault.
+MESSAGE_COUNTEREXAMPLES := cex_fill_requester cex_marked_data cex_victim_sharers \
+	cex_victim_wait cex_sync cex_sync_number cex_sync_wrap cex_home_holds cex_order \
+	cex_entry_margin
+$(MESSAGE_COUNTEREXAMPLES): override THREADS := 1
+
 counterexamples: cex_fill_requester cex_marked_data cex_victim_sharers cex_victim_wait \
-	cex_sync cex_home_holds cex_order cex_entry_margin cex_command_first \
-	cex_pending_write cex_same_set
+	cex_sync cex_sync_number cex_sync_wrap cex_home_holds cex_order cex_entry_margin \
+	cex_command_first cex_pending_write cex_same_set
 
 cex_fill_requester:
 	@mkdir -p $(BUILD)
@@ -88,11 +107,27 @@ cex_victim_wait:
 	  $(MESSAGES) > $(BUILD)/$@.m
 	$(call check,$@,$(BUILD)/$@.m,deadlock)
 
+# With a second reset the checker meets another symptom of this fault first
+# (the home holds two fill requests for one line), so the target keeps one.
 cex_sync:
 	@mkdir -p $(BUILD)
-	sed 's/SYNC_ENDS_HOME_WAITS : true/SYNC_ENDS_HOME_WAITS : false/' \
+	sed -e 's/SYNC_ENDS_HOME_WAITS : true/SYNC_ENDS_HOME_WAITS : false/' \
+	  -e 's/^  RESETS : 2;/  RESETS : 1;/' \
 	  $(MESSAGES) > $(BUILD)/$@.m
 	$(call check,$@,$(BUILD)/$@.m,deadlock)
+
+cex_sync_number:
+	@mkdir -p $(BUILD)
+	sed 's/SYNC_NUMBER_MATCHES : true/SYNC_NUMBER_MATCHES : false/' \
+	  $(MESSAGES) > $(BUILD)/$@.m
+	$(call check,$@,$(BUILD)/$@.m,answer the home did not expect)
+
+# With three exchanges and numbers modulo 2, the first answer can wait in the
+# mesh until the third exchange carries its number again.
+cex_sync_wrap:
+	@mkdir -p $(BUILD)
+	sed $(THREE_RESETS) $(MESSAGES) > $(BUILD)/$@.m
+	$(call check,$@,$(BUILD)/$@.m,answer the home did not expect)
 
 cex_home_holds:
 	@mkdir -p $(BUILD)

@@ -10,7 +10,8 @@ const
   TX_DEPTH : 4;
   HOME_BUFFERS : 1;
   CLUSTER_BUFFERS : 1;
-  RESETS : 1;
+  RESETS : 2;
+  SYNC_NUMBERS : 2;
 
   -- Bound the history: requests a core sends, and INVALs the home sends.
   -- Only core 0 asks for ownership.
@@ -26,6 +27,7 @@ const
   HOME_HOLDS_FREQ_FOR_WB : true;
   VICTIM_SHARERS_WRITTEN_BACK : true;
   INVAL_WAITS_FOR_VICTIM : true;
+  SYNC_NUMBER_MATCHES : true;
 
   -- The specification leaves free the order of packets from different tiles.
   CHECK_INVAL_WB_ORDER : false;
@@ -35,6 +37,8 @@ type
   CoreId : 0..CORES-1;
   LineId : scalarset(LINES);
   SetId : 0..SETS-1;
+  Era : 0..RESETS;
+  SyncNumber : 0..SYNC_NUMBERS-1;
   EntryId : 0..ENTRIES-1;
   SharerSet : array [CoreId] of boolean;
 
@@ -100,7 +104,8 @@ type
     flag : boolean;
     data : Data;
     sharers : SharerSet;
-    era : boolean;
+    number : SyncNumber;
+    era : Era;
   end;
 
   ClusterKind : enum { FILL, WBACK, SYNC_IN };
@@ -110,7 +115,8 @@ type
     index : EntryId;
     epoch : boolean;
     data : Data;
-    era : boolean;
+    number : SyncNumber;
+    era : Era;
   end;
 
   MigratePacket : record
@@ -176,7 +182,7 @@ type
     parked_bank : BankId;
     parked_index : EntryId;
     parked_epoch : boolean;
-    parked_era : boolean;
+    parked_era : Era;
   end;
 
   CoreState : record
@@ -188,7 +194,8 @@ type
 
 var
   phase : Phase;
-  era : boolean;
+  exchange : SyncNumber;
+  era : Era;
   resets : 0..RESETS;
   requests : array [CoreId] of 0..REQUESTS;
   invals : 0..INVALS;
@@ -994,8 +1001,12 @@ begin
   if p.kind != SYNC_IN then b := p.bank; endif;
   switch p.kind
   case SYNC_IN:
-    assert phase = SYNC_WAITING "SYNC the cluster did not ask for";
-    phase := RUNNING;
+    -- A SYNC that is not the answer to this exchange is dropped and counted.
+    -- Before the cluster's own SYNC leaves, the number still matches the
+    -- exchange that the reset cut, so the phase is checked as well.
+    if phase = SYNC_WAITING & (p.number = exchange | !SYNC_NUMBER_MATCHES) then
+      phase := RUNNING;
+    endif;
   case FILL:
     if phase = SYNC_WAITING then
       assert p.era != era "a FILL of this era dropped before SYNC";
@@ -1033,12 +1044,15 @@ endrule;
 
 -- reset of clk_l2 alone
 
-rule "reset clk_l2 in mid-traffic"
-  resets < RESETS & phase = RUNNING
+-- A reset can cut a SYNC exchange. Its SYNC and the home's answer stay in
+-- the mesh and can reach the cluster after the reset. The exchange number is
+-- kept, because only a reset of both domains together clears it.
+rule "reset clk_l2"
+  resets < RESETS & phase != WALKING
 ==>
 begin
   resets := resets + 1;
-  era := !era;
+  era := era + 1;
   phase := WALKING;
   for b : BankId do
     ClearBank(b);
@@ -1077,6 +1091,8 @@ var p : HomePacket;
 begin
   undefine p;
   p.kind := SYNC_OUT;
+  exchange := (exchange + 1) % SYNC_NUMBERS;
+  p.number := exchange;
   p.era := era;
   PushHome(p);
   phase := SYNC_WAITING;
@@ -1160,6 +1176,7 @@ begin
       endif;
       undefine q;
       q.kind := SYNC_IN;
+      q.number := p.number;
       q.era := p.era;
       PushCluster(q);
       PopHome();
@@ -1265,7 +1282,8 @@ endrule;
 startstate
 begin
   phase := RUNNING;
-  era := false;
+  exchange := 0;
+  era := 0;
   resets := 0;
   invals := 0;
   idle_tick := false;
