@@ -37,7 +37,8 @@ Normal operation
 ----------------
 
 A core port sends a request for a line. The hub grants one request in each
-slot, in round-robin order over the five request ports. Six cycles after the
+slot, in round-robin order over the five request ports (core ports 0 to 3,
+then the home port). Six cycles after the
 grant the response leaves on the requesting port's response bus:
 
 * A hit names the bank that will hold the line after this request, and gives
@@ -82,7 +83,9 @@ port           dir    width        description
 ``rst_l2_n``   in     1            reset of the ``clk_l2`` domain,
                                    asynchronous, active low
 ``clk_fab``    in     1            AHB-Lite clock, 200 MHz, asynchronous to
-                                   ``clk_l2``
+                                   ``clk_l2``. It may stop between AHB
+                                   transfers; the rest of the cluster does
+                                   not need it
 ``rst_fab_n``  in     1            reset of the ``clk_fab`` domain,
                                    asynchronous, active low
 ``scan_en``    in     1            scan shift enable
@@ -259,10 +262,10 @@ response port in the cycle after edge 6 of its slot. The hub launches a
 broadcast every six cycles, whether or not it granted a request, because each
 broadcast also carries the commands that end the previous slot.
 
-Every request port has a four-entry queue. ``ready`` is driven from the
-queue's occupancy, so up to three requests sent after ``ready`` falls are
-still accepted, and a request that is valid while ``ready`` is low is not
-taken.
+Every request port has a four-entry queue, and ``ready`` is driven from the
+queue's occupancy. A request is taken only at an edge at which both ``valid``
+and ``ready`` are high, so a request that is valid while ``ready`` is low is
+not taken.
 
 Grant rules
 -----------
@@ -271,7 +274,8 @@ The hub grants the oldest request of the next port in round-robin order whose
 request can go. A port's request can't go while any of these is true:
 
 * a bank asserts hold in the last acknowledge,
-* its set index equals that of the slot being combined,
+* its set index equals that of the slot being combined, also when that
+  slot's request was refused,
 * a core request's line matches a live transit entry,
 * a core request finds fewer than two free transit entries, counted after the
   completions and the allocation of the slot being combined, or fewer than
@@ -280,6 +284,14 @@ request can go. A port's request can't go while any of these is true:
 
 A blocked port does not stop the others. An ``INVAL`` that matches a fill
 entry goes on, and is answered from the entry (see Transit table).
+
+The rule of two banks reads the acknowledges of the slot being combined,
+which searched another set, and that slot's own ``FILL`` or ``INSTALL`` can
+take the last buffers of one bank only. A granted miss therefore always finds
+a bank with a free fill buffer and a free victim buffer among its own
+acknowledges. Its set always has a way to replace there, because the hold rule
+leaves at most four queued packets, and with the two fill buffers at most six
+of the eight ways can be in use.
 
 Transit table
 -------------
@@ -332,7 +344,14 @@ migration or write-back in flight              entry is freed; other ports go on
                                                the requester as a sharer; the
                                                line reaches its requester
                                                marked for one use and is
-                                               installed invalid
+                                               installed invalid. A ``FILL``
+                                               that arrives in or after the
+                                               cycle of the ``INVAL``'s
+                                               response always leaves marked.
+                                               One that arrives up to 15
+                                               cycles earlier may leave
+                                               unmarked, as the integration
+                                               rules allow
 ``INVAL`` against a migration                  waits for the migration to end,
                                                then invalidates the single copy
 ``INVAL`` against an eviction in flight        waits until the bank has
@@ -352,6 +371,10 @@ two packets to one destination node            leave the cluster in the order
                                                both come from one bank; the
                                                order is free otherwise
 responses of different ports                   the order is free
+a fill's ``DATA`` and the ``DATA`` of a later  the order is free. A fill can be
+hit of the same line to the same core          reported done, and the hit
+                                               granted, before its forward is
+                                               queued
 ============================================== ================================
 
 Back-pressure
@@ -365,7 +388,10 @@ requests
 responses        none
 mesh transmit    credits from the neighbour, per virtual channel. The cluster
                  starts a packet only with credits for the whole packet and
-                 sends it in consecutive cycles
+                 sends it in consecutive cycles. A bank's packets leave in the
+                 order it queued them on both virtual channels, so a bank
+                 whose ``DATA`` waits for virtual channel 1 credits also holds
+                 its ``FREQ`` and ``WB``, while other banks' packets go on
 mesh receive     the cluster has five receive buffers per virtual channel and
                  link, and returns a credit when a buffer empties
 AHB-Lite         ``ahb_hreadyout`` low during the crossing into ``clk_l2``. It is high
@@ -394,7 +420,8 @@ bits        field
             a ``DATA`` packet: bits ``[137:128]`` hold the request tag.
             Elsewhere 0
 [131:128]   head flit: ``aux``, ``{epoch, index[2:0]}`` of a transit entry
-            where the kind has one, else 0
+            where the kind has one, else 0, and 0 for the write-back of an
+            invalidation
 [127:0]     payload
 =========== ================================================================
 
@@ -410,8 +437,8 @@ kind        code  direction VC  flits  payload
 ``SYNC``    6     both      0/1 1      none
 =========== ===== ========= === ====== ======================================
 
-Code 7 is reserved. An incoming flit of another kind than ``FILL``,
-``WBACK`` or ``SYNC`` is dropped and counted.
+Code 7 is reserved. An incoming packet of another kind than ``FILL``,
+``WBACK`` or ``SYNC`` is dropped and counted once.
 
 The ``FREQ`` payload and the ``WB`` head payload:
 
@@ -420,7 +447,8 @@ bits      field
 ========= ====================================================================
 [30:0]    line address
 [34:32]   bank that sends it
-[38:36]   transit index (``FREQ``: the fill entry; ``WB``: the victim entry)
+[38:36]   transit index (``FREQ``: the fill entry; ``WB``: the victim entry,
+          0 for the write-back of an invalidation)
 [39]      epoch
 [40]      ``FREQ``: the line is wanted for ownership. ``WB``: a ``WBACK``
           is wanted (an eviction); 0 for the write-back of an invalidation
@@ -440,25 +468,47 @@ for a request credit.
 The ``DATA`` packet's ``head`` flit also holds the first 16 bytes of the line,
 so a line takes exactly four flits. Its ``aux[0]`` is 1 when the line comes
 from a fill that a home invalidation has marked: the requester must use the
-line for the miss that asked for it and must not keep it. The ``poison`` bit is set on a ``DATA``
-or ``MIGRATE`` flit whose 64-bit words hold an uncorrectable error.
+line for the miss that asked for it and must not keep it. The ``poison`` bit
+is set on a ``DATA``, ``MIGRATE`` or ``WB`` flit whose 64-bit words hold an
+uncorrectable error. The head flit of a ``WB`` carries no line data, so its
+``poison`` is 0.
 
 Link protocol
 -------------
 
 A flit is sent in a cycle with ``tx_valid`` high. The sender holds a credit
 counter for each virtual channel of the receiver, and a credit pulse on
-``credit[vc]`` adds one. After a reset every transmit counter of the cluster
-is zero, and the neighbour advertises its buffers by credit pulses. The
+``credit[vc]`` adds one. Each transmit counter of the cluster stops at 63,
+and a pulse that arrives while it is at 63 and no flit leaves on that virtual
+channel is not counted. A router may therefore advertise any number of
+buffers from five up, and the cluster uses at most 63 of them a virtual
+channel. After a reset every transmit counter of the cluster is zero, and the
+neighbour advertises its buffers by credit pulses. The cluster counts a pulse
+from the third rising edge of ``clk_l2`` after ``rst_l2_n`` rises, or from the
+fourth when the release misses the reset synchronizer's setup (see Reset), and
+loses earlier ones, so the neighbour must send none before the fourth edge. The
 cluster advertises its five receive buffers per virtual channel the same way,
-once its reset walk has ended.
+once its reset walk has ended. The home may send ``FILL`` and ``WBACK`` on
+either link.
 
 After the walk the cluster sends one ``SYNC`` packet to the home on link 1,
-virtual channel 0. The home answers with a ``SYNC`` packet on each link,
-virtual channel 1, after every fill and ``WBACK`` that it sent to this cluster
-before. Until both have arrived the cluster drops every ``FILL`` and
-``WBACK``, returns their credits and counts them, and every request port stays
-not ready.
+virtual channel 0. Its payload bits ``[3:0]`` carry an exchange number, and
+the other payload bits are 0. The home answers with a ``SYNC`` packet on each
+link, virtual channel 1, after every fill and ``WBACK`` that it sent to this
+cluster before, with the same exchange number in payload bits ``[3:0]``. The
+cluster takes an incoming ``SYNC`` as an answer only once its own ``SYNC``
+has left and only when the number matches. Any other incoming ``SYNC`` is
+dropped and counted once in ``DROP_COUNT``. Until both answers have arrived the
+cluster drops every ``FILL`` and ``WBACK``, returns their credits and counts
+them, and every request port stays not ready.
+
+The exchange number advances by one, modulo 16, at each ``SYNC`` that the
+cluster sends. It is cleared only while both resets are low together and
+keeps its value through a reset of either clock domain alone. An answer of an
+exchange that a ``clk_l2`` reset cut may still be in the mesh after the
+reset, and it then carries another number than the new exchange, so it is
+dropped. Only an answer delayed across 16 such resets could be taken for a
+new one.
 
 Errors
 ------
@@ -466,17 +516,29 @@ Errors
 ================================ ==============================================
 error                            outcome
 ================================ ==============================================
-single-bit error in a 64-bit     corrected on read, counted in ``CE_COUNT``
-data word
+single-bit error in a 64-bit     corrected on read and counted in
+data word                        ``CE_COUNT`` at every read that corrects it;
+                                 the stored word is not rewritten. A migration
+                                 reads the line once for its ``DATA`` and
+                                 ``MIGRATE``
 double-bit error in a data word  the flit carrying the word is poisoned,
-                                 counted in ``UE_COUNT``; a bank that receives
-                                 a poisoned ``MIGRATE`` or ``FILL`` flit
-                                 installs the line invalid and still reports
-                                 it installed
+                                 counted in ``UE_COUNT`` at every read
+poisoned ``MIGRATE`` or ``FILL`` the bank installs the line valid, with the
+flit                             state and sharers that a good packet would
+                                 give, and stores every word of a poisoned
+                                 flit so that it reads back as a double-bit
+                                 error. Later reads are poisoned and counted,
+                                 and an ``INVAL`` or an eviction writes the
+                                 line back as for any other line. The arrival
+                                 itself is not counted. A marked fill is
+                                 installed invalid, poisoned or not
 parity error in a valid way of   error response, no fill bank, no migration,
 the searched set                 counted in ``TAG_COUNT``; the bank then
                                  invalidates every way of the set whose parity
-                                 fails
+                                 fails. The lines of those ways are lost with
+                                 their sharers and dirty state. Nothing is
+                                 written back, and only the error response
+                                 and ``TAG_COUNT`` report it
 ================================ ==============================================
 
 Error responses are counted in ``ERR_COUNT``.
@@ -516,12 +578,16 @@ offset  register          access   reset        fields
 RW1C here means that any write clears the counter. Each counter adds the
 events of all banks in the cycle they happen.
 
-A write to ``INJECT`` with ``KIND`` other than 0 arms it. The named bank then
-corrupts the next line that it installs: ``KIND`` 1 flips bit 0 of word 0 as
-stored, ``KIND`` 2 flips bits 0 and 1 of word 0, and ``KIND`` 3 flips the
-parity bit of the installed way. Hardware clears ``ARMED`` when this has
-happened. The corruption is made after encoding, so it is found at the next
-read of the line.
+A write to ``INJECT`` with ``KIND`` other than 0 arms it. Every write sets
+``ARMED`` to ``KIND`` != 0, so ``KIND`` 0 disarms and the written ``ARMED``
+bit is ignored. ``BANK`` reads back as written, and a bank number of
+``BANKS`` or more injects nothing. The named bank then corrupts the next line
+that it installs: ``KIND`` 1 flips bit 0 of word 0 as stored, ``KIND`` 2 flips
+bits 0 and 1 of word 0, and ``KIND`` 3 flips the parity bit of the installed
+way. Hardware clears ``ARMED`` when this has happened. The corruption is made
+after encoding, so it is found at the next read of the line. An install that
+is marked, or that comes from a packet with a poisoned flit, does not take
+the injection, and ``INJECT`` stays armed for the next install.
 
 Reset
 -----
@@ -530,18 +596,46 @@ Reset
 event               behaviour
 =================== ===========================================================
 ``rst_l2_n`` low    every ``clk_l2`` register returns to reset, including
-                    configuration and counters. After release the tags are
-                    invalidated by a 64-cycle walk. The request ports stay not
-                    ready, no credit is advertised and the AHB port answers
-                    ERROR until the walk has ended, and the request ports
-                    stay not ready until both ``SYNC`` packets have arrived.
-                    It is also a reset of both mesh links.
+                    configuration and counters, but not the ``SYNC``
+                    exchange number. After release the tags are invalidated
+                    by a 64-cycle walk. The request ports stay not ready, no
+                    credit is advertised and the AHB port answers ERROR until
+                    the walk has ended, and the request ports stay not ready
+                    until both ``SYNC`` answers have arrived. It is also a
+                    reset of both mesh links.
 ``rst_fab_n`` low   only the AHB interface and its side of the handshake
                     reset. Configuration and counters keep their values. A
                     transfer in progress on ``clk_l2`` completes there and its
-                    answer is discarded.
+                    answer is discarded. ``ahb_hreadyout`` is high from the
+                    first ``clk_fab`` rising edge after ``rst_fab_n`` falls,
+                    and no transfer is taken until the reset synchronizer
+                    has released the AHB side. The first transfer taken is
+                    one whose address phase is at the third ``clk_fab``
+                    rising edge after ``rst_fab_n`` rises, or the fourth
+                    when the release misses the synchronizer's setup.
+                    Earlier ones end at once with OKAY and are not made.
 both                as each alone
 =================== ===========================================================
+
+Hold each reset low across at least two rising edges of its clock, with the
+clock running. Outputs take their reset values by the second edge. With a
+pulse across one edge only, ``core_req_ready`` still shows its value from
+before the reset after the pin has risen, while the hub behind it is in
+reset.
+
+The walk's timing counts ``clk_l2`` rising edges from the first edge at or
+after ``rst_l2_n`` rises, and every figure is one edge later when the release
+misses the reset synchronizer's setup:
+
+=========================================================  ======
+event                                                      edge
+=========================================================  ======
+transmit credit pulses are counted from                    3
+last tag row invalidated; the walk ends                    67
+AHB transfers served on ``clk_l2`` from here on end OKAY   68
+first receive credit pulse on ``rx_credit`` (five a        70
+virtual channel, sampled by the neighbour)
+=========================================================  ======
 
 Each side of the handshake is also reset by the other side's reset, through a
 synchronizer, so a reset of one side can't leave a transfer half done.
@@ -554,7 +648,8 @@ Integration rules
   has partly forwarded with a poisoned tail flit, and must discard the rest of
   any packet it was delivering to the cluster.
 * The home must always accept ``WB`` packets, and must answer ``SYNC`` as
-  stated above.
+  stated above, each answer carrying the exchange number of the cluster's
+  ``SYNC``.
 * When the cluster's ``SYNC`` arrives, the home must end every ``INVAL`` of
   that cluster that is still unanswered, or that waits for its ``WB``, as a
   miss with no sharers, and drop every ``FREQ`` of the cluster that it
@@ -572,7 +667,14 @@ Integration rules
   after the ``SYNC`` exchange, and discard ``DATA`` of a dropped request by
   its tag.
 * The routers must provide at least five buffers per virtual channel, so a
-  five-flit ``WB`` can leave in consecutive cycles.
+  five-flit ``WB`` can leave in consecutive cycles. The cluster uses at most
+  63 of them a virtual channel.
+* After ``rst_fab_n`` rises the AHB master must start no transfer before the
+  fourth rising edge of ``clk_fab`` (see Reset), and it must keep
+  ``ahb_htrans`` IDLE while ``rst_fab_n`` is low, as AHB-Lite requires.
+* At power-on both resets must be held low together for at least two rising
+  edges of each clock, with both clocks running, so that the ``SYNC``
+  exchange number is cleared.
 * Response ports have no back-pressure.
 * The port timing of the cluster counts from the mean clock arrival at its
   port registers, which the timing model states as the clock's latency. The
@@ -658,7 +760,8 @@ slot takes the tile's first tag and directory read-modify-write after the
 lookup, ahead of installs and migration invalidations, so that an eviction
 can never follow the install that replaces it. A way stays out of victim
 choice while a fill buffer, a queued packet or a queued tag write still
-names it. An acknowledge reports the free buffers after the command that
+names it. An invalid way is taken first, so a fill or migration into a set with
+room evicts nothing. An acknowledge reports the free buffers after the command that
 came with the same broadcast. The ``INSTALL`` command carries the dirty state
 and sharer vector after the request's own operation.
 
@@ -697,8 +800,9 @@ reports one completion a slot and queues the rest.
 The tile's receive side has four buffers shared by both virtual channels. The
 mesh stop's credit counter for each tile starts at four after reset and the
 tile returns a credit for each flit it has taken. The tile's transmit credit
-counter starts at five after reset, the depth of the mesh stop's buffer for the
-tile.
+counter starts at eight after reset, the depth of the mesh stop's buffer for
+the tile. The mesh stop forwards a packet's flits as they arrive, and eight
+buffers cover the credit loop when the tile starts a line every six cycles.
 
 Because the tile has no identity, it sends 0 in the bank field (bits
 ``[34:32]``) of the ``FREQ`` and ``WB`` headers, and the column slice writes

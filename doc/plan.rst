@@ -235,9 +235,13 @@ scan, shift        4,000        5,850        chain ends        1 mm     690     
 
 All times are in ps, with the budget of the late change (ECO) in parentheses.
 AHB-Lite is on ``clk_fab`` (5 ns, 150 ps uncertainty), and the scan row takes
-the ``clk_fab`` uncertainty, which leaves the smaller time inside. The flow
-closes the core, home and link 0 ports against the ECO budgets from the start,
-so that the late change only has to deal with link 1.
+the ``clk_fab`` uncertainty, which leaves the smaller time inside. Every
+stage of the flow reads the base's functional constraints (core 470 ps, mesh
+530 ps), so the base is closed to the base budgets only. The late change's
+instance share rests on the slack that the base leaves on the core and link 0
+paths at the ECO budgets, which the ECO's own repair must take up beside
+link 1's legs (run 027's trial on the global routes touched 4.79% of the
+spine's instances).
 
 Link 1's base output leg is the tightest port path, at 565 ps of 611 ps. If
 the leg is routed on M6 it drops to about 400 ps, so the flow must keep link
