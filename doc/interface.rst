@@ -391,7 +391,9 @@ mesh transmit    credits from the neighbour, per virtual channel. The cluster
                  sends it in consecutive cycles. A bank's packets leave in the
                  order it queued them on both virtual channels, so a bank
                  whose ``DATA`` waits for virtual channel 1 credits also holds
-                 its ``FREQ`` and ``WB``, while other banks' packets go on
+                 its ``FREQ`` and ``WB``. The column slice offers one packet
+                 of its two banks at a time, so the other bank of that column
+                 waits too, while the other columns' packets go on
 mesh receive     the cluster has five receive buffers per virtual channel and
                  link, and returns a credit when a buffer empties
 AHB-Lite         ``ahb_hreadyout`` low during the crossing into ``clk_l2``. It is high
