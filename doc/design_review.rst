@@ -329,8 +329,9 @@ found the cases below. Neither is fixed in the design; both stand as misses.
    * - P1
      - With a miss-heavy workload and the home's invalidations at full rate,
        every core port is held by the rule of two free transit entries in 77
-       of 10,000 search slots, so ``FIGURE slot_cycles`` reads 6.047 against
-       6.0. Fill entries live 51 cycles on average, most of it in the tile's
+       of 10,000 search slots, so ``FIGURE slot_cycles`` reads 6.0175
+       against 6.0 (6.047 before the column slice forwarded flits as they
+       arrive, finding I3). Fill entries live 51 cycles on average, most of it in the tile's
        stream queue and on the outbound link.
      - serious
      - None in the design yet. A variant with sixteen transit entries, named
@@ -369,3 +370,75 @@ found the cases below. Neither is fixed in the design; both stand as misses.
        response back) or the routers' integration rule, and neither was
        made.
      - ``+test=outbound`` (``make outbound-rate``, failing)
+
+Findings of the interface cases
+-------------------------------
+
+Cases worked at the cluster's ports, on both bank counts, found the defects
+below. Each is mended in the RTL, and each test named here fails on the
+design before the mend and passes after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - A line installed with a double-bit error in word 0 is invalidated by
+       the home. The ``WB``'s flit 1 carries the flipped word with
+       ``poison`` 0, so the home stores wrong data as good.
+     - serious
+     - Each data flit of a ``WB`` carries the poison of its own words, and
+       the head carries none, for invalidations and evictions alike.
+     - ``+test=ecc``, ``+test=stored_errors``
+   * - I2
+     - A line with a double-bit error migrates. The poisoned ``MIGRATE`` is
+       installed invalid, so a later ``INVAL`` misses with no sharers and no
+       write-back, and a dirty line is lost without a report.
+     - serious
+     - A poisoned ``MIGRATE`` or ``FILL`` installs the line valid with its
+       state and sharers and stores the poisoned words so that they read
+       back uncorrectable. A marked fill stays invalid.
+     - ``+test=ecc``, ``+test=stored_errors``
+   * - I3
+     - Every slot hits one bank. The bank streams one line every 14 cycles
+       and a column one every 7.7, because the column slice stored whole
+       packets and picked the next one only after the last had left, with
+       five credits a tile.
+     - serious
+     - The slice forwards flits as they arrive and picks the next packet
+       while one is sent. Eight buffers a tile cover the credit loop of nine
+       register stages at one line every six cycles.
+     - ``+test=workload`` (``FIGURE bank_slot_cycles``,
+       ``FIGURE column_slot_cycles``)
+   * - I4
+     - A router advertises 64 buffers. Link 1's transmit count wraps to 0
+       and no ``FREQ`` ever leaves.
+     - serious
+     - Each transmit count stops at 63 and drops only pulses that would
+       pass it.
+     - ``+test=backpressure`` (63, 64, 65 and 200 buffers)
+   * - I5
+     - An answer of a ``SYNC`` exchange that a ``clk_l2`` reset cut reaches
+       the cluster after the walk. The request ports become ready before the
+       cluster's own ``SYNC`` has left, and an ``INVAL`` taken then is
+       answered twice.
+     - serious
+     - ``SYNC`` carries an exchange number that the home echoes. An answer
+       counts only after the cluster's own ``SYNC`` has left and with a
+       matching number.
+     - ``+test=reset_l2``; message model (``cex_sync_number``,
+       ``cex_sync_wrap``)
+   * - I6
+     - ``rst_fab_n`` falls while a read of ``CTRL`` waits. ``ahb_hreadyout``
+       stays low until the second ``clk_fab`` edge, against AHB-Lite's
+       reset rule.
+     - moderate
+     - ``ahb_hreadyout`` is forced high from the reset synchronizer's
+       output, which falls with the pin. The port takes its first transfer
+       at the third edge after release.
+     - ``+test=reset_fab``

@@ -82,9 +82,11 @@ module l2c_cluster
   logic [COLUMNS-1:0]                   column_rst_n;
   logic [BANKS-1:0]                     tile_rst_n;
   logic                                 link_rst_n;
+  logic                                 exchange_rst_n;
   logic                                 register_rst_n;
   logic                                 handshake_l2_rst_n;
   logic                                 ahb_rst_n;
+  logic                                 ahb_sync_rst_n;
   logic                                 handshake_fab_rst_n;
 
   // request and response ports
@@ -208,9 +210,11 @@ module l2c_cluster
     .column_rst_n(column_rst_n),
     .tile_rst_n(tile_rst_n),
     .link_rst_n(link_rst_n),
+    .exchange_rst_n(exchange_rst_n),
     .register_rst_n(register_rst_n),
     .handshake_l2_rst_n(handshake_l2_rst_n),
     .ahb_rst_n(ahb_rst_n),
+    .ahb_sync_rst_n(ahb_sync_rst_n),
     .handshake_fab_rst_n(handshake_fab_rst_n)
   );
 
@@ -317,6 +321,7 @@ module l2c_cluster
   l2c_ahb_port u_ahb_port (
     .clk(clk_fab),
     .rst_n(ahb_rst_n),
+    .sync_rst_n(ahb_sync_rst_n),
     .hsel(ahb_hsel),
     .haddr(ahb_haddr),
     .htrans(ahb_htrans),
@@ -394,6 +399,7 @@ module l2c_cluster
     .clk(clk_l2),
     .column_rst_n(column_rst_n),
     .link_rst_n(link_rst_n),
+    .exchange_rst_n(exchange_rst_n),
     .scan_en(scan_en),
     .walk_done(walk_done),
     .synced(synced),
@@ -464,6 +470,7 @@ module l2c_cluster
     .register_rst_n(register_rst_n),
     .handshake_l2_rst_n(handshake_l2_rst_n),
     .ahb_rst_n(ahb_rst_n),
+    .ahb_sync_rst_n(ahb_sync_rst_n),
     .handshake_fab_rst_n(handshake_fab_rst_n),
     .scan_en(scan_en),
     .hsel_q(hsel_q),

@@ -87,6 +87,17 @@ module l2c_ahb_master (
     haddr = '0;
   endtask
 
+  // Drive an address phase with its write data and leave it on the bus,
+  // for a transfer that the slave must not take
+  task automatic offer(input bit write, input logic [11:0] address, input logic [31:0] write_data);
+    hsel = 1'b1;
+    haddr = address;
+    htrans = TRANS_NONSEQ;
+    hwrite = write;
+    hsize = 3'd2;
+    hwdata = write_data;
+  endtask
+
   // One transfer; aborted is set when rst_fab_n cut it short
   task automatic transfer(input bit write, input logic [11:0] address, input logic [2:0] size,
                           input logic [31:0] write_data, output logic [31:0] read_data,

@@ -611,6 +611,7 @@ module l2c_cluster_tb;
     if (sb.model.misses == 0 || sb.model.hits == 0 || sb.model.migrations == 0 || sb.model.evictions == 0) begin
       sb.fail("workload did not reach hits, misses, migrations and dirty evictions");
     end
+    slot_rate();
     end_run();
   endtask
 
@@ -786,6 +787,7 @@ module l2c_cluster_tb;
     int open_lines[$];
     reset_transfers = 0;
     start_cluster();
+    power_on_number = u_link1.exchange_number;
     reg_write(REG_INJECT, 32'h5);
     working_set(8, 6, 40, 60);
     hot_percent = 20;
@@ -873,7 +875,7 @@ module l2c_cluster_tb;
     cycles(100);
     reg_expect(REG_STATUS, 32'h0, "STATUS before the home's SYNC");
     sb.note($sformatf("reset_l2: SYNC from the cluster %0d cycles after release, the home answers it now", sb.sync_sent_at - released_at));
-    sb.home.hold_sync = 0;
+    u_link1.answer_held_sync();
     wait_synced(3000);
     check_walk();
     sb.note($sformatf("reset_l2: ports ready %0d cycles after release, %0d packets cut, %0d AHB transfers in reset, %0d old packets dropped",
@@ -904,6 +906,7 @@ module l2c_cluster_tb;
                       sb.home.ended_invals, sb.home.dropped_requests, sb.asked_again));
     traffic(1, 1);
     cycles(3000);
+    stale_answers();
     end_run();
   endtask
 
@@ -912,6 +915,61 @@ module l2c_cluster_tb;
   bit cut_error;
   int cut_waits;
   bit cut_aborted;
+
+  // Cut a read of CTRL in its wait state with a clk_fab reset of six
+  // cycles, and read INJECT as soon as the port may take a transfer. With offer set, a
+  // write of 1 to CTRL is offered at every edge of the reset after the first.
+  task automatic reset_fab_in_wait_state(bit offer);
+    string bus = offer ? "writes offered" : "bus idle";
+    logic [31:0] value;
+    bit error;
+    int waited = 0;
+    int low_edges = 0;
+    fork
+      u_ahb.transfer(0, REG_CTRL, 3'd2, 32'h0, cut_data, cut_error, cut_waits, cut_aborted);
+    join_none
+    do begin
+      @(negedge clk_fab);
+      waited++;
+    end while (!(u_ahb.data_phase && !ahb_hreadyout) && waited < 100);
+    if (waited >= 100) sb.fail("no wait state in the AHB read of CTRL to cut short");
+
+    // pull rst_fab_n low between two edges, and look just after each edge
+    #0.7;
+    rst_fab_n = 1'b0;
+    sb.note($sformatf("reset_fab: rst_fab_n low in the wait state of a read of CTRL for six clk_fab cycles, %0s", bus));
+    for (int edge_count = 1; edge_count <= 6; edge_count++) begin
+      @(posedge clk_fab);
+      #0.5;
+      if (ahb_hreadyout !== 1'b1) begin
+        if (low_edges == 0) begin
+          sb.fail($sformatf("HREADYOUT in reset: ahb_hreadyout is %b after clk_fab edge %0d of the reset (%0s), expected 1 from edge 1",
+                            ahb_hreadyout, edge_count, bus));
+        end
+        low_edges++;
+      end
+      if (offer && edge_count < 6) u_ahb.offer(1, REG_CTRL, 32'h1);
+      else u_ahb.idle();
+    end
+    if (low_edges > 0) sb.note($sformatf("reset_fab: ahb_hreadyout low after %0d of the 6 edges in reset", low_edges));
+    #0.6;
+    rst_fab_n = 1'b1;
+
+    // Read INJECT at the first edge at which the port may take a transfer,
+    // the fourth after the release, because its value is not 0 and so a
+    // dropped read shows in the data.
+    repeat (3) @(posedge clk_fab);
+    ahb_access(0, REG_INJECT, 3'd2, '0, value, error);
+    if (error || value !== 32'h5) begin
+      sb.fail($sformatf("first AHB access after the clk_fab reset: INJECT reads 0x%08h with error %0d, expected 0x00000005 OKAY (%0s)",
+                        value, error, bus));
+    end
+
+    // read CTRL, after any write taken in the reset would have landed
+    reg_read(REG_CTRL, value);
+    if (value !== 32'h0) sb.fail($sformatf("no transfer in reset: CTRL reads 0x%08h after the clk_fab reset (%0s)", value, bus));
+    sb.note($sformatf("reset_fab: INJECT read at the fourth clk_fab edge after the reset, %0s", bus));
+  endtask
 
   task automatic test_reset_fab();
     logic [31:0] value;
@@ -950,7 +1008,8 @@ module l2c_cluster_tb;
       #1.1;
       rst_fab_n = 1'b1;
 
-      // the first cycle after the reset
+      // the first edge at which the port may take a transfer
+      repeat (3) @(posedge clk_fab);
       ahb_access(0, REG_INJECT, 3'd2, '0, value, error);
       if (error || value !== 32'h5) sb.fail($sformatf("first AHB read after the clk_fab reset: INJECT 0x%08h, error %0d", value, error));
       reg_expect(REG_CTRL, 32'h0, "CTRL after the clk_fab reset");
@@ -960,6 +1019,10 @@ module l2c_cluster_tb;
       if (round == 1) sb.model.count_low[COUNT_ERR] = 0;
       cycles(300);
     end
+    reset_fab_in_wait_state(0);
+    cycles(300);
+    reset_fab_in_wait_state(1);
+    cycles(300);
 
     reg_expect(REG_ID, ID_VALUE, "ID after the clk_fab reset");
     end_run();
@@ -1039,6 +1102,250 @@ module l2c_cluster_tb;
     sb.note("ecc: poisoned FILLs installed invalid, their lines refilled clean");
   endtask
 
+  // Arm an injection and check that INJECT reads it back armed
+  task automatic arm_injection(int bank, int kind);
+    logic [31:0] value;
+    reg_write(REG_INJECT, {23'd0, 1'b0, 2'd0, 2'(kind), 1'b0, 3'(bank)});
+    sb.model.arm(bank, kind);
+    reg_read(REG_INJECT, value);
+    if (value[8] != 1'b1 || value[5:4] != 2'(kind) || value[2:0] != 3'(bank)) begin
+      sb.fail($sformatf("INJECT reads 0x%08h after arming kind %0d in bank %0d", value, kind, bank));
+    end
+  endtask
+
+  // Read INJECT.ARMED some cycles after an install
+  task automatic expect_armed(bit armed, string install);
+    logic [31:0] value;
+    cycles(20);
+    reg_read(REG_INJECT, value);
+    if (value[8] != armed) begin
+      sb.fail($sformatf("%s: INJECT reads 0x%08h after %s, expected ARMED %0d",
+                        armed ? "INJECT stays armed" : "INJECT taken by the next install", value, install, armed));
+    end
+  endtask
+
+  // Compare a response with the one that a rule asks for
+  function automatic void expect_response(l2c_request item, bit hit, int bank, logic [31:0] sharers, bit write_back, string rule);
+    if (item.error || item.hit != hit || item.bank != bank || item.sharers !== sharers || item.write_back != write_back) begin
+      sb.fail($sformatf("%s: op %0d of line %h on port %0d answered hit %0d error %0d wb %0d bank %0d sharers %h, expected hit %0d wb %0d bank %0d sharers %h",
+                        rule, item.op, item.line, item.port, item.hit, item.error, item.write_back, item.bank, item.sharers,
+                        hit, write_back, bank, sharers));
+    end
+  endfunction
+
+  // Request a line for a core and wait for its DATA, returning the DATA's poison
+  task automatic read_line(int port, int op, int core, int line, output l2c_request item, output logic [3:0] poison);
+    l2c_data_expect outcome;
+    item = sb.add(port, op, core, line);
+    wait_response(item);
+    outcome = sb.expected.exists(item.tag) ? sb.expected[item.tag] : null;
+    wait_done(item);
+    poison = outcome == null ? 4'bxxxx : outcome.poison_seen;
+  endtask
+
+  // Compare the poison of a DATA packet with the one expected
+  function automatic void expect_poison(logic [3:0] poison, logic [3:0] expected, string rule, string what);
+    if (poison !== expected) sb.fail($sformatf("%s: %s has poison %b on flits 3 to 0, expected %b", rule, what, poison, expected));
+  endfunction
+
+  // Read UE_COUNT after an event and compare its rise with the reads that it saw
+  task automatic expect_ue_rise(logic [31:0] uncorrectable_before, int rise, string what);
+    logic [31:0] uncorrectable_after;
+    cycles(40);
+    reg_read(REG_UE_COUNT, uncorrectable_after);
+    if (uncorrectable_after - uncorrectable_before != 32'(rise)) begin
+      sb.fail($sformatf("poisoned arrival not counted: UE_COUNT rose by %0d over %s, expected %0d",
+                        uncorrectable_after - uncorrectable_before, what, rise));
+    end
+  endtask
+
+  // Check that a WB of the line left after a cycle, with these data flits poisoned
+  function automatic void expect_write_back(int line, int since, logic [3:0] poison);
+    l2c_line state = sb.model.lines[line];
+    if (state.wb_seen_at < since) begin
+      sb.fail($sformatf("write-back poison: no WB of line %h left the cluster", line));
+    end else if (state.wb_poison !== poison) begin
+      sb.fail($sformatf("write-back poison: WB of line %h has poison %b on data flits 4 to 1, expected %b", line, state.wb_poison, poison));
+    end
+  endfunction
+
+  // Write back lines of bank 0 with a double-bit error in word 0, which
+  // travels in WB flit 1, first for an INVAL and then for an eviction
+  task automatic poisoned_write_backs();
+    int line = make_line(32'h0133_0000, 36);
+    int start;
+    l2c_request item;
+    logic [3:0] poison;
+    drain(3000);
+    cycles(30);
+    arm_injection(0, INJECT_TWO_BITS);
+    read_line(0, OP_READ_OWN, 2, line, item, poison);
+    expect_response(item, 0, 0, 32'h0, 0, "miss into the south bank of an idle cluster");
+    expect_armed(0, "a good FILL into bank 0");
+
+    // the INVAL finds it dirty
+    start = sb.cycle;
+    item = sb.add(HOME_PORT, OP_INVAL, 0, line);
+    wait_done(item);
+    expect_response(item, 1, 0, 32'h4, 1, "write-back poison");
+    drain(2000);
+    expect_write_back(line, start, 4'b0001);
+    check_counters();
+    sb.note("ecc: WB of an INVAL checked for the poison of word 0");
+
+    // evict the next one from set 37 of bank 0
+    line = make_line(32'h0134_0000, 37);
+    drain(3000);
+    cycles(30);
+    arm_injection(0, INJECT_TWO_BITS);
+    read_line(0, OP_READ_OWN, 3, line, item, poison);
+    expect_response(item, 0, 0, 32'h0, 0, "miss into the south bank of an idle cluster");
+    expect_armed(0, "a good FILL into bank 0");
+    start = sb.cycle;
+    for (int index = 1; index < 3 * WAYS && sb.model.lines[line].wb_seen_at < start; index++) begin
+      settled(0, OP_READ, make_line(32'h0134_0000 + index, 37));
+    end
+    drain(2000);
+    expect_write_back(line, start, 4'b0001);
+    check_counters();
+    sb.note("ecc: WB of an eviction checked for the poison of word 0");
+  endtask
+
+  // Migrate a line with a double-bit error from bank 0 to bank 3, read it
+  // there and invalidate it. With arm set, bank 3 has an injection armed
+  // that the poisoned MIGRATE must leave for the next install.
+  task automatic poisoned_migration(int set, int first_op, int second_op, bit arm);
+    int line = make_line(32'h0135_0000 + set, set);
+    bit dirty = first_op == OP_READ_OWN || second_op == OP_READ_OWN;
+    logic [31:0] sharers = second_op == OP_READ_OWN ? 32'h200 : 32'h220;
+    string rule = "poisoned install keeps the line";
+    int start;
+    logic [31:0] uncorrectable_before;
+    l2c_request item;
+    logic [3:0] poison;
+    drain(3000);
+    cycles(30);
+    arm_injection(0, INJECT_TWO_BITS);
+
+    // core 5 misses into bank 0 and takes its DATA from the fill buffer
+    read_line(0, first_op, 5, line, item, poison);
+    expect_response(item, 0, 0, 32'h0, 0, "miss into the south bank of an idle cluster");
+    expect_poison(poison, 4'b0000, "DATA from the fill buffer", "DATA of the fill");
+    expect_armed(0, "a good FILL into bank 0");
+
+    // core 9 hits from port 3, and the line moves to bank 3
+    if (arm) arm_injection(3, INJECT_ONE_BIT);
+    reg_read(REG_UE_COUNT, uncorrectable_before);
+    read_line(3, second_op, 9, line, item, poison);
+    expect_response(item, 1, 3, 32'h20, 0, "migration to the south bank of the near column");
+    expect_poison(poison, 4'b0001, rule, "DATA of the migrating read");
+    expect_ue_rise(uncorrectable_before, 1, "the one read and the poisoned MIGRATE of a migration");
+    if (arm) expect_armed(1, "a poisoned MIGRATE into bank 3");
+    check_counters();
+
+    // read it again in bank 3
+    read_line(3, OP_READ, 9, line, item, poison);
+    expect_response(item, 1, 3, sharers, 0, rule);
+    expect_poison(poison, 4'b0001, rule, "DATA of the line in bank 3");
+    check_counters();
+
+    // the home invalidates it
+    start = sb.cycle;
+    item = sb.add(HOME_PORT, OP_INVAL, 0, line);
+    wait_done(item);
+    expect_response(item, 1, 3, sharers, dirty, rule);
+    drain(2000);
+    if (dirty) expect_write_back(line, start, 4'b0001);
+    check_counters();
+
+    // a good fill into bank 3 takes the injection, and its next read is corrected
+    if (arm) begin
+      line = make_line(32'h0135_0100 + set, set);
+      read_line(3, OP_READ, 25, line, item, poison);
+      expect_response(item, 0, 3, 32'h0, 0, "miss into the south bank of an idle cluster");
+      expect_armed(0, "a good FILL into bank 3");
+      read_line(3, OP_READ, 25, line, item, poison);
+      check_counters();
+    end
+    sb.note($sformatf("ecc: poisoned migration after ops %0d and %0d, %0s", first_op, second_op,
+                      dirty ? "invalidated dirty with a poisoned WB" : "invalidated clean"));
+  endtask
+
+  // Install poisoned FILLs, first one that is kept and written back, then
+  // marked ones, with an injection armed in the fill bank each time
+  task automatic poisoned_fill_installs();
+    int line = make_line(32'h0136_0000, 40);
+    string rule = "poisoned install keeps the line";
+    int start;
+    logic [31:0] uncorrectable_before;
+    l2c_request item;
+    l2c_request inval;
+    logic [3:0] poison;
+
+    // a FILL for ownership into bank 1, poisoned on flits 1 and 3
+    drain(3000);
+    cycles(30);
+    arm_injection(1, INJECT_ONE_BIT);
+    sb.home.poison_line = line;
+    sb.home.poison_flits = 4'b1010;
+    reg_read(REG_UE_COUNT, uncorrectable_before);
+    read_line(1, OP_READ_OWN, 11, line, item, poison);
+    expect_response(item, 0, 1, 32'h0, 0, "miss into the south bank of an idle cluster");
+    expect_poison(poison, 4'b1010, "DATA from the fill buffer", "DATA of a poisoned fill");
+    expect_ue_rise(uncorrectable_before, 0, "the arrival of a poisoned FILL");
+    expect_armed(1, "a poisoned FILL into bank 1");
+    check_counters();
+    read_line(1, OP_READ, 12, line, item, poison);
+    expect_response(item, 1, 1, 32'h800, 0, rule);
+    expect_poison(poison, 4'b1010, rule, "DATA of a line installed from a poisoned FILL");
+    check_counters();
+    start = sb.cycle;
+    item = sb.add(HOME_PORT, OP_INVAL, 0, line);
+    wait_done(item);
+    expect_response(item, 1, 1, 32'h1800, 1, rule);
+    drain(2000);
+    expect_write_back(line, start, 4'b1010);
+    check_counters();
+
+    // a good fill into bank 1 takes the injection
+    line = make_line(32'h0136_0001, 40);
+    read_line(1, OP_READ, 13, line, item, poison);
+    expect_armed(0, "a good FILL into bank 1");
+    read_line(1, OP_READ, 13, line, item, poison);
+    check_counters();
+    sb.note("ecc: poisoned FILL installed valid, read poisoned and written back");
+
+    // marked FILLs into bank 0, poisoned and then clean
+    for (int round = 0; round < 2; round++) begin
+      line = make_line(32'h0137_0000 + round, 41 + round);
+      drain(3000);
+      cycles(30);
+      arm_injection(0, INJECT_ONE_BIT);
+      sb.home.hold_line = line;
+      sb.home.poison_line = round == 0 ? line : -1;
+      sb.home.poison_flits = 4'b0100;
+      reg_read(REG_UE_COUNT, uncorrectable_before);
+      item = sb.add(0, OP_READ, 2, line);
+      wait_response(item);
+      while (!sb.model.fills[line].requested) cycles(1);
+      inval = sb.add(HOME_PORT, OP_INVAL, 0, line);
+      wait_response(inval);
+      expect_response(inval, 0, 0, 32'h4, 0, "INVAL against a pending fill");
+      sb.home.hold_line = -1;
+      wait_done(item);
+      expect_ue_rise(uncorrectable_before, 0, round == 0 ? "the arrival of a marked poisoned FILL" : "the arrival of a marked FILL");
+      expect_armed(1, round == 0 ? "a marked poisoned FILL into bank 0" : "a marked FILL into bank 0");
+
+      // the line was installed invalid, so it misses and the refill takes the injection
+      read_line(0, OP_READ, 3, line, item, poison);
+      if (item.hit) sb.fail($sformatf("marked fill installed invalid: line %h hit in bank %0d after a marked FILL", line, item.bank));
+      expect_armed(0, "a good FILL into bank 0");
+      read_line(0, OP_READ, 3, line, item, poison);
+      check_counters();
+    end
+    sb.note("ecc: marked FILLs installed invalid with INJECT left armed");
+  endtask
+
   task automatic test_ecc();
     int bank;
     int line;
@@ -1068,7 +1375,7 @@ module l2c_cluster_tb;
     if (sb.model.lines[line].bank == bank) sb.fail("a far read of a line in an idle cluster did not migrate it");
     single(far_port, OP_READ, line);
     check_counters();
-    sb.note($sformatf("ecc: two-bit error poisoned in bank %0d, migration installed it invalid", bank));
+    sb.note($sformatf("ecc: two-bit error poisoned in bank %0d and kept poisoned by the migration", bank));
 
     // tag parity, found by a core read and by an INVAL
     line = make_line(103, 5);
@@ -1087,6 +1394,13 @@ module l2c_cluster_tb;
     poisoned_fills();
     poisoned_second_buffer();
     check_counters();
+
+    // poison carried into write-backs and installs
+    poisoned_write_backs();
+    poisoned_migration(44, OP_READ, OP_READ, 1);
+    poisoned_migration(45, OP_READ_OWN, OP_READ, 0);
+    poisoned_migration(46, OP_READ, OP_READ_OWN, 0);
+    poisoned_fill_installs();
 
     // operations that a port does not take
     single(0, OP_INVAL, make_line(106, 8));
@@ -1311,6 +1625,7 @@ module l2c_cluster_tb;
       sb.note($sformatf("backpressure: bank %0d held for 600 cycles, %0d lines in it", bank, held.size()));
     end
     sb.measure = 0;
+    link_credits();
     end_run();
   endtask
 
@@ -1810,51 +2125,132 @@ module l2c_cluster_tb;
     sb.note("migrate: installs beside packets waiting in every queue entry of banks 0 and 6 done");
   endtask
 
+  // Return one packet's worth of credits on a link's DATA channel, then
+  // hold them again. A router with fewer flits to free returns what it has.
+  task automatic release_packet(int link);
+    int pulses = 0;
+    sb.hold_credit[link][1] = 0;
+    for (int waited = 0; waited < 40 && pulses < 4; waited++) begin
+      @(negedge clk_l2);
+      if (link == 0 ? mesh0_tx_credit[1] : mesh1_tx_credit[1]) pulses++;
+    end
+    sb.hold_credit[link][1] = 1;
+  endtask
+
+  // Wait a while for a response, and report whether it came
+  task automatic answered(l2c_request item, int limit, output bit seen);
+    for (int waited = 0; waited < limit && !item.responded; waited++) cycles(1);
+    seen = item.responded;
+  endtask
+
+  // Tell whether a fill's FREQ has reached the home
+  function automatic bit freq_left(int line);
+    return sb.model.fills.exists(line) && sb.model.fills[line].requested;
+  endfunction
+
+  // Wait for a fill's FREQ to reach the home, or for its FILL to arrive
+  task automatic wait_fill(int line, bit arrival, string what);
+    int start = sb.cycle;
+    while (!(arrival ? sb.model.fills[line].arrived : sb.model.fills[line].requested)) begin
+      cycles(1);
+      if (sb.cycle - start > 2000) begin
+        sb.fail($sformatf("migrate: %s of line %h not seen in 2000 cycles", what, line));
+        stop();
+      end
+    end
+  endtask
+
   // Use up both fill buffers of a port's south bank with installed lines
-  // whose DATA can't leave, and free their transit entries. Link 0 must be
-  // blocked already. Eight reads to odd cores, with link 1's DATA credits
-  // held, leave four DATA packets in the tile's queue, one short of hold.
-  // The first fill's DATA is then queued only behind the second FREQ and a
-  // DATA packet for link 0, which fills the bank's buffer in the mesh stop
-  // and keeps both fills' DATA in the tile.
-  task automatic fill_both_buffers(int port, int resident[2], int first, int second);
+  // whose DATA can't leave the tile, and free their transit entries. All of
+  // the bank's DATA goes to cores on one link, whose DATA credits stay held.
+  // The bank's packets leave in order, so the second FREQ must be queued
+  // ahead of the first fill's DATA, which a full queue keeps back while the
+  // first fill is installed. The queued reads then leave one packet at a
+  // time, each replaced by a read that stays stuck, so the stuck reads fill
+  // the bank's buffer in the mesh stop whatever its depth.
+  task automatic fill_both_buffers(int port, int link, int resident[2], int first, int second);
     l2c_request item;
-    l2c_request behind;
+    l2c_request held;
+    l2c_request waiting;
+    l2c_request next_miss;
+    l2c_request probe;
+    int bank = near_column(port);
+    int core = 8 * port + link;
+    int stuck = 0;
+    bit seen;
 
-    // take the first buffer, with its FILL held until the queue is full
+    // take the first buffer, with its FILL held
+    sb.hold_credit[link][1] = 1;
     sb.home.hold_line = first;
-    item = sb.add(port, OP_READ, 8 * port, first);
+    item = sb.add(port, OP_READ, core, first);
     wait_response(item);
-    while (!sb.model.fills[first].requested) cycles(1);
-    cycles(10);
-
-    // stall four DATA packets in the tile's queue
-    sb.hold_credit[1][1] = 1;
-    for (int index = 0; index < 8; index++) begin
-      item = sb.add(port, OP_READ, 8 * port + 1 + 2 * (index % 4), resident[index % 2]);
-      wait_response(item);
+    if (sb.model.fills[first].bank != bank) begin
+      sb.fail($sformatf("first miss of port %0d went to bank %0d, expected bank %0d", port, sb.model.fills[first].bank, bank));
     end
+    wait_fill(first, 0, "FREQ of the first fill");
 
-    // install the first fill, which frees its entry
+    // read resident lines until the bank holds
+    held = null;
+    for (int index = 0; index < 40 && held == null; index++) begin
+      item = sb.add(port, OP_READ, core + 4 + 2 * (index % 2), resident[index % 2]);
+      answered(item, 60, seen);
+      if (!seen) held = item;
+    end
+    if (held == null) begin
+      sb.fail($sformatf("migrate: bank %0d never held with its DATA stopped on link %0d", bank, link));
+      stop();
+    end
+    sb.note($sformatf("migrate: bank %0d holds with its DATA stopped on link %0d", bank, link));
+
+    // install the first fill while the queue is full
     sb.home.hold_line = -1;
-    while (!sb.model.fills[first].arrived) cycles(1);
-    cycles(20);
+    wait_fill(first, 1, "FILL of the first fill");
+    cycles(40);
 
-    // take the second buffer, with a read for link 0 right behind it
-    item = sb.add(port, OP_READ, 8 * port + 2, second);
-    behind = sb.add(port, OP_READ, 8 * port + 4, resident[0]);
-    wait_response(item);
-    wait_response(behind);
-    if (sb.model.fills[second].bank != near_column(port)) begin
-      sb.fail($sformatf("second miss of port %0d went to bank %0d, expected bank %0d", port, sb.model.fills[second].bank,
-                        near_column(port)));
+    // let the reads go one packet at a time until the second FREQ leaves
+    next_miss = sb.add(port, OP_READ, core + 2, second);
+    waiting = held;
+    for (int step = 0; step < 80 && !freq_left(second); step++) begin
+      release_packet(link);
+      answered(waiting, 60, seen);
+      if (seen && waiting == held) begin
+        waiting = next_miss;
+      end else if (seen && !freq_left(second)) begin
+        waiting = sb.add(port, OP_READ, core + 4 + 2 * (step % 2), resident[step % 2]);
+        stuck++;
+      end
+    end
+    if (!next_miss.responded) begin
+      sb.fail($sformatf("migrate: second miss of port %0d not answered while the reads ahead of it left", port));
+      stop();
+    end
+    if (sb.model.fills[second].bank != bank) begin
+      sb.fail($sformatf("second miss of port %0d went to bank %0d, expected bank %0d", port, sb.model.fills[second].bank, bank));
+    end
+    wait_fill(second, 0, "FREQ of the second fill");
+
+    // end the hold, so that later slots are granted
+    probe = null;
+    for (int step = 0; step < 16; step++) begin
+      if (!waiting.responded) begin
+        answered(waiting, 60, seen);
+        if (!seen) release_packet(link);
+      end else begin
+        if (probe == null) probe = sb.add(HOME_PORT, OP_INVAL, 0, make_line(32'h0165_0040, 40));
+        answered(probe, 60, seen);
+        if (seen) break;
+        release_packet(link);
+      end
+    end
+    if (probe == null || !probe.responded) begin
+      sb.fail($sformatf("migrate: bank %0d still holds after the second FREQ left", bank));
+      stop();
     end
 
-    // let the queue drain up to the read, and install the second fill
-    cycles(10);
-    sb.hold_credit[1][1] = 0;
-    while (!sb.model.fills[second].arrived) cycles(1);
+    // install the second fill
+    wait_fill(second, 1, "FILL of the second fill");
     cycles(40);
+    sb.note($sformatf("migrate: bank %0d filled twice, with %0d reads queued behind the second FREQ", bank, stuck));
   endtask
 
   // Leave no bank both free and idle, then miss from port 3. Banks 0 and 1
@@ -1862,12 +2258,12 @@ module l2c_cluster_tb;
   // the miss must go to port 3's south bank although bank 2 is lower.
   task automatic fill_into_waiting_bank();
     l2c_request item;
-    int resident[3][2];
+    int resident[2][2];
     int base = 32'h0165_0000;
     int line;
 
-    // place two lines in each of banks 0 to 2
-    for (int bank = 0; bank < 3; bank++) begin
+    // place two lines in each of banks 0 and 1
+    for (int bank = 0; bank < 2; bank++) begin
       for (int index = 0; index < 2; index++) begin
         resident[bank][index] = make_line(32'h0164_0000 + 4 * bank + index, 50 + 4 * bank + index);
         idle_miss(bank, OP_READ, resident[bank][index]);
@@ -1876,17 +2272,9 @@ module l2c_cluster_tb;
     drain(3000);
     cycles(30);
 
-    // block link 0 with two DATA packets of bank 2
-    sb.hold_credit[0][1] = 1;
-    for (int index = 0; index < 2; index++) begin
-      item = sb.add(2, OP_READ, 16 + 2 * index, resident[2][0]);
-      wait_response(item);
-      cycles(12);
-    end
-
-    // use up every fill buffer of banks 0 and 1
+    // use up every fill buffer of banks 0 and 1, with bank 0's DATA on link 0 and bank 1's on link 1
     for (int port = 0; port < 2; port++) begin
-      fill_both_buffers(port, resident[port], make_line(base + 2 * port, 10 + 2 * port), make_line(base + 2 * port + 1, 11 + 2 * port));
+      fill_both_buffers(port, port, resident[port], make_line(base + 2 * port, 10 + 2 * port), make_line(base + 2 * port + 1, 11 + 2 * port));
     end
     sb.note("migrate: banks 0 and 1 hold two fills each whose DATA waits");
 
@@ -2162,11 +2550,417 @@ module l2c_cluster_tb;
     end_run();
   endtask
 
+  // Slot rate of one bank and of one column
+
+  localparam real SLOT_CYCLES_REQUIRED = 6.0;
+  localparam int SLOT_READS = 300;
+  localparam int SLOT_BUFFERS = 32;
+
+  function automatic bit all_finished(l2c_request items[$]);
+    foreach (items[index]) begin
+      if (items[index].accepted_at < 0 || sb.by_tag.exists(items[index].tag)) return 0;
+    end
+    return 1;
+  endfunction
+
+  // Put lines into bank 5 by misses from port 1. A FILL held on its way
+  // into bank 1 keeps that bank out of the fill bank choice meanwhile.
+  task automatic north_lines(int lines[$]);
+    l2c_request held;
+    sb.home.hold_line = make_line(32'h0157_0000, 63);
+    held = request(1, OP_READ, sb.home.hold_line);
+    wait_response(held);
+    foreach (lines[index]) settled(1, OP_READ, lines[index]);
+    sb.home.hold_line = -1;
+    wait_done(held);
+  endtask
+
+  // Read the lines from the four core ports in turn with every port's queue
+  // full, and give the mean cycles between grants
+  task automatic slot_reads(int lines[$], string figure);
+    int issued[4] = '{0, 0, 0, 0};
+    int hits_before = sb.model.hits;
+    int start = sb.cycle;
+    l2c_request items[$];
+    real mean;
+
+    // keep every queue full until each port has had its share
+    sb.grant_count = 0;
+    sb.line_span_max = 0;
+    sb.measure = 1;
+    while (items.size() < SLOT_READS || !all_finished(items)) begin
+      for (int port = 0; port < 4; port++) begin
+        while (issued[port] < SLOT_READS / 4 && sb.queue[port].size() < 4) begin
+          int order = 4 * issued[port] + port;
+          items.push_back(sb.add(port, OP_READ, 8 * port + order % 8, lines[order % lines.size()]));
+          issued[port]++;
+        end
+      end
+      cycles(1);
+      if (sb.cycle - start > 20 * SLOT_READS) begin
+        sb.fail($sformatf("slot rate: %0d reads for %s not finished in %0d cycles", SLOT_READS, figure, 20 * SLOT_READS));
+        stop();
+      end
+    end
+    sb.measure = 0;
+
+    // report the figure and hold it to the slot rate
+    if (sb.model.hits - hits_before != SLOT_READS || sb.grant_count != SLOT_READS) begin
+      sb.fail($sformatf("slot rate: %0d of %0d reads for %s hit, %0d answers counted", sb.model.hits - hits_before, SLOT_READS, figure,
+                        sb.grant_count));
+    end
+    mean = real'(sb.grant_last - sb.grant_first) / real'(sb.grant_count - 1);
+    $display("FIGURE %s %0.4f", figure, mean);
+    if (mean > SLOT_CYCLES_REQUIRED) begin
+      sb.fail($sformatf("slot rate: %s %0.4f, above %0.1f cycles between grants with every slot a hit", figure, mean, SLOT_CYCLES_REQUIRED));
+    end
+    if (sb.line_span_max > 4) sb.fail($sformatf("line cycles: a DATA line took %0d cycles on its link in the %s run", sb.line_span_max, figure));
+    sb.note($sformatf("slot rate: %s %0.4f over %0d hits, longest DATA %0d cycles", figure, mean, sb.grant_count, sb.line_span_max));
+  endtask
+
+  // Restart with routers of 32 buffers a virtual channel, then stream hits
+  // from bank 5 alone and from both banks of column 1
+  task automatic slot_rate();
+    int north[$];
+    int south[$];
+    int column[$];
+    u_link0.buffers = SLOT_BUFFERS;
+    u_link1.buffers = SLOT_BUFFERS;
+    start_cluster();
+    set_migrate(0);
+    sb.home.latency = 4;
+
+    // place eight lines in bank 5 and four in bank 1, each in its own set
+    for (int index = 0; index < 8; index++) north.push_back(make_line(32'h0156_0000 + index, index));
+    for (int index = 0; index < 4; index++) south.push_back(make_line(32'h0156_0100 + index, 8 + index));
+    north_lines(north);
+    foreach (south[index]) idle_miss(1, OP_READ, south[index]);
+    foreach (north[index]) begin
+      if (sb.model.lines[north[index]].bank != 5) begin
+        sb.fail($sformatf("slot rate: line %h went to bank %0d, expected bank 5", north[index], sb.model.lines[north[index]].bank));
+        stop();
+      end
+    end
+    drain(3000);
+    sb.note("slot rate: eight lines in bank 5 and four in bank 1");
+
+    slot_reads(north, "bank_slot_cycles");
+    drain(3000);
+
+    // alternate the banks of column 1
+    for (int index = 0; index < 4; index++) begin
+      column.push_back(south[index]);
+      column.push_back(north[index]);
+    end
+    slot_reads(column, "column_slot_cycles");
+    drain(3000);
+  endtask
+
+  task automatic test_slot_rate();
+    slot_rate();
+    end_run();
+  endtask
+
+  // Routers of 63 buffers and more
+
+  // Wait until every request is answered and both links are quiet, and
+  // report a hang without stopping, because the next round resets
+  task automatic credit_settle(int count, string what, output bit quiet);
+    int start = sb.cycle;
+    string problem;
+    quiet = 0;
+    while (!quiet) begin
+      cycles(1);
+      problem = u_link0.idle_problem();
+      if (problem == "") problem = u_link1.idle_problem();
+      if (problem == "") problem = sb.model.idle_problem();
+      quiet = sb.idle() && problem == "";
+      if (!quiet && sb.cycle - start > 3000) begin
+        sb.fail($sformatf("link credits: with %0d router buffers a virtual channel, %s hung: %0d requests open after 3000 cycles%s", count,
+                          what, sb.by_tag.size() + sb.queue[0].size() + sb.queue[1].size() + sb.queue[2].size() + sb.queue[3].size() +
+                          sb.queue[HOME_PORT].size(), problem == "" ? "" : {", ", problem}));
+        return;
+      end
+    end
+  endtask
+
+  // Count the DATA packets for a link that were answered before a cycle and have not left
+  function automatic int data_waiting(int link, int answered_by);
+    int waiting = 0;
+    foreach (sb.expected[tag]) begin
+      if (sb.expected[tag].core % 2 == link && sb.expected[tag].version_known && sb.by_tag.exists(tag) &&
+          sb.by_tag[tag].accepted_at < answered_by) begin
+        waiting++;
+      end
+    end
+    return waiting;
+  endfunction
+
+  // Reset clk_l2 alone with the routers advertising count buffers, then
+  // misses, hits, invalidations and credit stalls
+  task automatic credit_round(int count);
+    int lines[$];
+    int start;
+    int waiting;
+    int held;
+    bit quiet;
+    u_link0.buffers = count;
+    u_link1.buffers = count;
+    u_link0.most_used = 0;
+    u_link1.most_used = 0;
+
+    // reset clk_l2 alone for five cycles
+    @(negedge clk_l2);
+    #0.1;
+    rst_l2_n = 1'b0;
+    sb.reset_l2();
+    cycles(5);
+    #0.3;
+    foreach (first_ready_cycle[port]) first_ready_cycle[port] = -1;
+    rst_l2_n = 1'b1;
+    released_at = sb.cycle;
+    sb.reset_l2();
+    sb.note($sformatf("link credits: rst_l2_n released, routers advertise %0d buffers a virtual channel", count));
+
+    // wait for the SYNC exchange
+    start = sb.cycle;
+    while (!(sb.synced && core_req_ready == 4'hF && hdir_req_ready)) begin
+      cycles(1);
+      if (sb.cycle - start > 3000) begin
+        sb.fail($sformatf("link credits: with %0d router buffers a virtual channel, request ports not ready 3000 cycles after rst_l2_n (SYNC from the cluster %0d, answers %0d)",
+                          count, sb.sync_sent, sb.sync_arrivals));
+        return;
+      end
+    end
+
+    // misses, then hits that migrate, from every port in turn
+    for (int index = 0; index < 16; index++) lines.push_back(make_line(32'h0166_0000 + 16 * count + index, 32 + index));
+    foreach (lines[index]) void'(request(index % 4, index % 3 == 0 ? OP_READ_OWN : OP_READ, lines[index]));
+    credit_settle(count, "misses", quiet);
+    if (!quiet) return;
+    foreach (lines[index]) void'(request((index + 2) % 4, OP_READ, lines[index]));
+    credit_settle(count, "hits", quiet);
+    if (!quiet) return;
+
+    // write back the dirty lines
+    foreach (lines[index]) if (index % 3 == 0) void'(request(HOME_PORT, OP_INVAL, lines[index]));
+    credit_settle(count, "invalidations", quiet);
+    if (!quiet) return;
+
+    // hold both links' DATA credits while the ports ask for the lines again
+    sb.hold_credit = '{'{0, 1}, '{0, 1}};
+    for (int round = 0; round < 4; round++) foreach (lines[index]) void'(request((index + round) % 4, OP_READ, lines[index]));
+    cycles(300);
+    sb.hold_credit = '{'{0, 0}, '{0, 0}};
+    credit_settle(count, "reads after a credit stall", quiet);
+    if (!quiet) return;
+    sb.note($sformatf("link credits: %0d buffers, at most %0d and %0d flits held in the routers of links 0 and 1", count,
+                      u_link0.most_used, u_link1.most_used));
+
+    // Withhold link 0's DATA credits while even cores read every line. A
+    // credit lost at the top of the count never comes back, so DATA that
+    // still waits at the end must find 60 flits sent, fifteen lines in 63 credits.
+    u_link0.most_used = 0;
+    sb.hold_credit[0][1] = 1;
+    for (int round = 0; round < 3; round++) begin
+      foreach (lines[index]) void'(sb.add(index % 4, OP_READ, 8 * (index % 4) + 2 * round, lines[index]));
+    end
+    cycles(300);
+    waiting = data_waiting(0, sb.cycle - 100);
+    held = u_link0.most_used;
+    sb.hold_credit[0][1] = 0;
+    if (waiting > 0 && held < 60) begin
+      sb.fail($sformatf("link credits: with %0d router buffers link 0 took %0d flits while its DATA credits were held and %0d DATA packets waited, expected 60",
+                        count, held, waiting));
+    end
+    credit_settle(count, "reads after a stall of link 0", quiet);
+    if (!quiet) return;
+    sb.note($sformatf("link credits: %0d buffers, %0d flits held on link 0 alone with %0d DATA packets waiting", count, held, waiting));
+  endtask
+
+  task automatic link_credits();
+    int counts[4] = '{63, 64, 65, 200};
+    traffic(0, 0);
+    drain(20000);
+    foreach (counts[index]) credit_round(counts[index]);
+  endtask
+
+  task automatic test_link_credits();
+    start_cluster();
+    link_credits();
+    end_run();
+  endtask
+
+  // SYNC answers of an exchange that a clk_l2 reset cut
+
+  logic [3:0] power_on_number;
+  bit open_reported;
+
+  // Queue a home SYNC answer that is still in the mesh, ahead of every packet
+  // on its link. The cluster must drop it, so it counts as a drop.
+  function automatic l2c_packet stale_sync(int link, logic [3:0] number);
+    l2c_packet packet = new;
+    packet.vc = 1;
+    packet.link = link;
+    packet.bogus = 1;
+    packet.first_cycle = -1;
+    packet.flits.push_back(make_flit(KIND_SYNC, 1, 1, '0, 128'(number)));
+    sb.home.out[link].entries.push_front(packet);
+    return packet;
+  endfunction
+
+  // Reset clk_l2 alone for five cycles, then queue a READ on every core port
+  // and an INVAL at the front of the home port
+  task automatic short_reset(output l2c_request inval);
+    traffic(0, 0);
+    @(negedge clk_l2);
+    #0.1;
+    rst_l2_n = 1'b0;
+    sb.reset_l2();
+    cycles(5);
+    #0.3;
+    foreach (first_ready_cycle[port]) first_ready_cycle[port] = -1;
+    rst_l2_n = 1'b1;
+    released_at = sb.cycle;
+    sb.reset_l2();
+    open_reported = 0;
+    for (int port = 0; port < 4; port++) void'(request(port, OP_READ, lines_all[$urandom_range(lines_all.size() - 1)]));
+    inval = request(HOME_PORT, OP_INVAL, lines_all[$urandom_range(lines_all.size() - 1)]);
+    repeat (sb.queue[HOME_PORT].size() - 1) sb.queue[HOME_PORT].rotate();
+  endtask
+
+  // Report a port that is ready before both answers to the cluster's SYNC have arrived
+  function automatic void check_closed(string phase);
+    if (open_reported || sb.synced || (core_req_ready == 0 && !hdir_req_ready)) return;
+    open_reported = 1;
+    sb.fail($sformatf("SYNC exchange (%s): request port ready %0d cycles after rst_l2_n rose, before both answers to the cluster's SYNC arrived (the cluster's SYNC %s)",
+                      phase, sb.cycle - released_at,
+                      sb.sync_sent ? $sformatf("left %0d cycles after the release", sb.sync_sent_at - released_at) : "had not left"));
+  endfunction
+
+  task automatic await_answers(string phase);
+    int start = sb.cycle;
+    while (!(sb.synced && core_req_ready == 4'hF && hdir_req_ready)) begin
+      cycles(1);
+      check_closed(phase);
+      if (sb.cycle - start > 3000) begin
+        sb.fail($sformatf("SYNC exchange (%s): request ports not ready 3000 cycles after the release (SYNC from the cluster %0d, answers %0d)",
+                          phase, sb.sync_sent, sb.sync_arrivals));
+        stop();
+      end
+    end
+  endtask
+
+  // Check the first access of every port, the INVAL taken with it, the
+  // exchange number, and that each stale answer arrived in time to matter
+  task automatic check_exchange(string phase, l2c_request inval, logic [3:0] cut_number, l2c_packet stale[2], int stale_before);
+    cycles(2);
+    for (int port = 0; port < PORTS; port++) begin
+      if (sb.first_accept[port] != first_ready_cycle[port]) begin
+        sb.fail($sformatf("SYNC exchange (%s): port %0d took its first request in cycle %0d, but was ready from cycle %0d", phase, port,
+                          sb.first_accept[port], first_ready_cycle[port]));
+      end
+    end
+    if (u_link1.exchange_number != cut_number + 4'd1) begin
+      sb.fail($sformatf("SYNC exchange (%s): the cluster's SYNC after the clk_l2 reset carries number %0d, the exchange that the reset cut carried %0d",
+                        phase, u_link1.exchange_number, cut_number));
+    end
+    foreach (stale[link]) begin
+      if (stale[link].first_cycle < 0 || stale[link].first_cycle > stale_before) begin
+        sb.fail($sformatf("SYNC exchange (%s): the stale answer on link %0d reached the cluster in cycle %0d, expected by cycle %0d", phase, link,
+                          stale[link].first_cycle, stale_before));
+      end
+    end
+
+    // The home ends at the cluster's SYNC every INVAL taken before it, so such an INVAL would be answered twice.
+    wait_response(inval);
+    if (inval.accepted_at <= sb.sync_sent_at) begin
+      sb.fail($sformatf("SYNC exchange (%s): INVAL of line %h taken in cycle %0d, before the cluster's SYNC reached the home in cycle %0d, is ended by the home and answered by the cluster",
+                        phase, inval.line, inval.accepted_at, sb.sync_sent_at));
+    end
+    sb.note($sformatf("SYNC exchange (%s): number %0d after %0d, SYNC left %0d cycles after the release, ports ready after %0d, INVAL taken in cycle %0d",
+                      phase, u_link1.exchange_number, cut_number, sb.sync_sent_at - released_at, sb.synced_at - released_at,
+                      inval.accepted_at));
+  endtask
+
+  task automatic stale_answers();
+    logic [3:0] cut_number;
+    l2c_request inval;
+    l2c_packet stale[2];
+    int start;
+    sb.home.latency = 8;
+
+    // Answers of the cut exchange arrive once the walk has ended, while
+    // link 1's router still keeps its buffers and the new SYNC can't leave.
+    traffic(1, 1);
+    cycles(800);
+    cut_number = u_link1.exchange_number;
+    u_link1.advertise_after = 300;
+    short_reset(inval);
+    foreach (stale[link]) stale[link] = stale_sync(link, cut_number);
+    await_answers("answers of the cut exchange before the new SYNC");
+    u_link1.advertise_after = 0;
+    check_exchange("answers of the cut exchange before the new SYNC", inval, cut_number, stale, sb.sync_sent_at);
+    drain(5000);
+    check_counters();
+
+    // a stale answer just after the new SYNC has left, with the home's own answers held
+    traffic(1, 1);
+    cycles(800);
+    cut_number = u_link1.exchange_number;
+    sb.home.hold_sync = 1;
+    short_reset(inval);
+    start = sb.cycle;
+    while (!sb.sync_sent) begin
+      cycles(1);
+      check_closed("stale answer after the new SYNC");
+      if (sb.cycle - start > 3000) begin
+        sb.fail("SYNC exchange: the cluster sent no SYNC after the reset");
+        stop();
+      end
+    end
+    foreach (stale[link]) stale[link] = stale_sync(link, cut_number);
+    repeat (60) begin
+      cycles(1);
+      check_closed("stale answer after the new SYNC");
+    end
+    u_link1.answer_held_sync();
+    await_answers("stale answer after the new SYNC");
+    check_exchange("stale answer after the new SYNC", inval, cut_number, stale, sb.sync_sent_at + 20);
+    drain(5000);
+    check_counters();
+
+    // Both resets together clear the number.
+    start_cluster();
+    if (u_link1.exchange_number != power_on_number) begin
+      sb.fail($sformatf("SYNC exchange: after both resets together the cluster's SYNC carries number %0d, after power-on %0d",
+                        u_link1.exchange_number, power_on_number));
+    end
+  endtask
+
+  task automatic test_stale_sync();
+    start_cluster();
+    power_on_number = u_link1.exchange_number;
+    working_set(8, 6, 40, 60);
+    hot_percent = 20;
+    own_percent = 40;
+    depth = 3;
+    stale_answers();
+    end_run();
+  endtask
+
   // Pick the run
 
-  initial begin
+  function automatic string test_name();
     string test = "workload";
+    void'($value$plusargs("test=%s", test));
+    return test;
+  endfunction
+
+  // Set up the run inside the block of its test, because initial blocks start in no fixed order
+  function automatic bit chosen(string name);
     int seed = 1;
+    if (test_name() != name) return 0;
     sb = new;
     l2_reset_edges = 0;
     ready_rule_broken = 0;
@@ -2175,30 +2969,44 @@ module l2c_cluster_tb;
     depth = 2;
     hot_percent = 0;
     own_percent = 0;
-    void'($value$plusargs("test=%s", test));
     sb.trace = $test$plusargs("trace");
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-    $display("[0] test %s, clk_l2 period %0.3f ns", test, period_ns);
-    case (test)
-      "workload": test_workload();
-      "outbound": test_outbound();
-      "reset_l2": test_reset_l2();
-      "reset_fab": test_reset_fab();
-      "ecc": test_ecc();
-      "backpressure": test_backpressure();
-      "dirty_evict": test_dirty_evict();
-      "inval_race": test_inval_race();
-      "same_set": test_same_set();
-      "migrate": test_migrate();
-      "ahb": test_ahb();
+    $display("[0] test %s, clk_l2 period %0.3f ns", name, period_ns);
+    return 1;
+  endfunction
+
+  // Start each test from its own block. Verilator inlines every task into its caller, and one block that called
+  // every test became a single C++ function that took half an hour to compile.
+  initial if (chosen("workload")) test_workload();
+  initial if (chosen("outbound")) test_outbound();
+  initial if (chosen("reset_l2")) test_reset_l2();
+  initial if (chosen("reset_fab")) test_reset_fab();
+  initial if (chosen("ecc")) test_ecc();
+  initial if (chosen("backpressure")) test_backpressure();
+  initial if (chosen("dirty_evict")) test_dirty_evict();
+  initial if (chosen("inval_race")) test_inval_race();
+  initial if (chosen("same_set")) test_same_set();
+  initial if (chosen("migrate")) test_migrate();
+  initial if (chosen("ahb")) test_ahb();
+  initial if (chosen("slot_rate")) test_slot_rate();
+  initial if (chosen("link_credits")) test_link_credits();
+  initial if (chosen("stale_sync")) test_stale_sync();
 `ifdef L2C_SRAM_BACKDOOR
-      "stored_errors": test_stored_errors();
+  initial if (chosen("stored_errors")) test_stored_errors();
 `endif
-      default: begin
-        sb.fail($sformatf("unknown test %s", test));
-        stop();
-      end
-    endcase
+
+  // Fail a name that no block above starts
+  function automatic bit known(string test);
+`ifdef L2C_SRAM_BACKDOOR
+    if (test == "stored_errors") return 1;
+`endif
+    return test inside {"workload", "outbound", "reset_l2", "reset_fab", "ecc", "backpressure", "dirty_evict",
+                        "inval_race", "same_set", "migrate", "ahb", "slot_rate", "link_credits", "stale_sync"};
+  endfunction
+
+  initial if (!known(test_name()) && chosen(test_name())) begin
+    sb.fail($sformatf("unknown test %s", test_name()));
+    stop();
   end
 
 endmodule

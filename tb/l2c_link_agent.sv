@@ -31,9 +31,17 @@ module l2c_link_agent #(
   int packet_number;
   int open_vc;
   int buffers;
+  int advertise_after;
+  int pulses[2];
+  int taken[2];
+  int most_used;
   l2c_packet building[2];
   l2c_packet sending;
   int send_index;
+
+  // SYNC exchange number of the cluster's last SYNC, and the answers that carry it
+  logic [3:0] exchange_number;
+  l2c_packet numbered[$];
 
   initial begin
     release_sync = '0;
@@ -44,12 +52,15 @@ module l2c_link_agent #(
     rx_vc = 1'b0;
     rx_flit = '0;
     open_vc = -1;
+    exchange_number = '0;
     foreach (unreturned[vc]) unreturned[vc] = new;
 
     // Keep five buffers, the least that the integration rules allow, unless
     // a trial of the outbound rate asks for another depth.
     buffers = LINK_BUFFERS;
     void'($value$plusargs("router_buffers=%d", buffers));
+    advertise_after = 0;
+    most_used = 0;
   end
 
   // Deliver a packet that the cluster has ended, or close a cut one with a poisoned tail
@@ -73,8 +84,39 @@ module l2c_link_agent #(
         sb.line_span_max = packet.last_cycle - packet.first_cycle + 1;
       end
     end
+    if (!truncated && packet.kind() == KIND_SYNC) begin
+      exchange_number = packet.flits[0][3:0];
+      if (packet.flits[0][127:4] != 0) begin
+        sb.fail($sformatf("SYNC exchange: the cluster's SYNC has payload %h, only bits [3:0] may be set", packet.flits[0][127:0]));
+      end
+    end
     sb.from_cluster(packet, truncated);
+    if (!truncated && packet.kind() == KIND_SYNC) number_answers();
   endtask
+
+  // Copy the exchange number into the home's SYNC answers that have none yet
+  function automatic void number_answers();
+    l2c_packet queued[$];
+    for (int link = 0; link < 2; link++) begin
+      foreach (sb.home.out[link].entries[index]) begin
+        l2c_packet packet = sb.home.out[link].entries[index];
+        bit known = 0;
+        if (packet.kind() != KIND_SYNC || packet.bogus) continue;
+        foreach (numbered[seen]) if (numbered[seen] == packet) known = 1;
+        if (!known) packet.flits[0][3:0] = exchange_number;
+        queued.push_back(packet);
+      end
+    end
+    numbered = queued;
+  endfunction
+
+  // Let the home answer a SYNC that it was told to hold, numbered at once so
+  // that neither router can take the answer before it carries the number
+  function automatic void answer_held_sync();
+    sb.home.hold_sync = 0;
+    if (sb.home.sync_owed) sb.home.send_sync();
+    number_answers();
+  endfunction
 
   // The cluster may hold this link back while the bank of the flit at the
   // head of its buffer takes another packet, because a tile has one receive
@@ -111,8 +153,10 @@ module l2c_link_agent #(
         for (int vc = 0; vc < 2; vc++) deliver(vc, 1);
         if (sending != null && send_index > 0) sb.cut_packets++;
         sending = null;
-        used = '{0, 0};
+        used = '{buffers, buffers};
         owed = '{0, 0};
+        pulses = '{0, 0};
+        taken = '{0, 0};
         credits = '{0, 0};
         returned = '{0, 0};
         foreach (unreturned[vc]) unreturned[vc] = new;
@@ -120,7 +164,7 @@ module l2c_link_agent #(
         advertise = 1;
       end else begin
         // advertise the router's buffers
-        if (advertise) begin
+        if (advertise && since_release >= advertise_after) begin
           used = '{buffers, buffers};
           owed = '{buffers, buffers};
           advertise = 0;
@@ -134,11 +178,20 @@ module l2c_link_agent #(
         end
         if (tx_valid) begin
           int vc;
+          int held;
           l2c_packet packet;
           vc = int'(tx_vc);
           if (used[vc] >= buffers) sb.fail($sformatf("link %0d: flit on virtual channel %0d without a credit", LINK, vc));
           used[vc]++;
           owed[vc]++;
+
+          // The first pulses advertise the buffers, and each later one frees a buffer that a flit held.
+          taken[vc]++;
+          held = taken[vc] - (pulses[vc] > buffers ? pulses[vc] - buffers : 0);
+          if (held > most_used) most_used = held;
+          if (held > 63) begin
+            sb.fail($sformatf("link credits: link %0d holds %0d flits in the router's buffers on virtual channel %0d, more than 63", LINK, held, vc));
+          end
           if (tx_flit[139]) begin
             if (building[vc] != null) sb.fail($sformatf("link %0d: head flit inside a packet", LINK));
             building[vc] = new;
@@ -162,6 +215,7 @@ module l2c_link_agent #(
             tx_credit[vc] <= 1'b1;
             owed[vc]--;
             used[vc]--;
+            pulses[vc]++;
           end
         end
 
@@ -178,6 +232,7 @@ module l2c_link_agent #(
         end
 
         // send to the cluster
+        if (LINK == 1) number_answers();
         if (sending == null && sb.home.out[LINK].size() > 0) begin
           sending = sb.home.out[LINK].pop();
           send_index = 0;

@@ -82,6 +82,15 @@ package l2c_tb_pkg;
       end
       return 0;
     endfunction
+
+    // Poison bits of four flits from first on, the first in bit 0
+    function logic [3:0] poison_of(int first);
+      logic [3:0] poison = '0;
+      for (int index = 0; index < 4; index++) begin
+        if (first + index < flits.size()) poison[index] = flits[first + index][143];
+      end
+      return poison;
+    endfunction
   endclass
 
   function automatic logic [143:0] make_flit(int kind, bit head, bit tail, logic [9:0] field, logic [127:0] payload);
@@ -111,6 +120,13 @@ package l2c_tb_pkg;
     int tag;
     int accepted_at = -1;
     bit responded;
+
+    // the response
+    bit hit;
+    bit error;
+    bit write_back;
+    int bank;
+    logic [31:0] sharers;
   endclass
 
   // Home item waiting to be sent
@@ -329,6 +345,7 @@ package l2c_tb_pkg;
     int cycle;
     int generation;
     int failures;
+    int shown_failures = 20;
     bit done;
     bit trace;
 
@@ -393,11 +410,12 @@ package l2c_tb_pkg;
         valid_percent[port] = 100;
         rotate_percent[port] = 0;
       end
+      void'($value$plusargs("shown_failures=%d", shown_failures));
     endfunction
 
     function void fail(string text);
       failures++;
-      if (failures <= 20) $display("ERROR %0d: %s", cycle, text);
+      if (failures <= shown_failures) $display("[%0d] BENCH FAIL: %s", cycle, text);
     endfunction
 
     function void note(string text);
@@ -488,6 +506,14 @@ package l2c_tb_pkg;
       return request;
     endfunction
 
+    function void keep_response(l2c_request request, bit hit, bit error, bit write_back, int bank, logic [31:0] sharers);
+      request.hit = hit;
+      request.error = error;
+      request.write_back = write_back;
+      request.bank = bank;
+      request.sharers = sharers;
+    endfunction
+
     function void core_response(int port, bit hit, bit error, int bank, logic [31:0] sharers, int tag);
       l2c_request request;
       l2c_data_expect expect_data;
@@ -496,6 +522,7 @@ package l2c_tb_pkg;
       if (trace) note($sformatf("port %0d response tag %0d hit %0d error %0d bank %0d sharers %h", port, tag, hit, error, bank, sharers));
       request = responded(port, tag);
       if (request == null) return;
+      keep_response(request, hit, error, 0, bank, sharers);
       problem = model.core_response(port, request.core, request.op, request.line, hit, error, bank, sharers, tag, cycle,
                                     expected, expect_data);
       if (problem != "") fail($sformatf("port %0d tag %0d: %s", port, tag, problem));
@@ -518,6 +545,7 @@ package l2c_tb_pkg;
       if (trace) note($sformatf("home response tag %0d hit %0d error %0d wb %0d bank %0d sharers %h", tag, hit, error, write_back, bank, sharers));
       request = responded(HOME_PORT, tag);
       if (request == null) return;
+      keep_response(request, hit, error, write_back, bank, sharers);
       problem = model.home_response(request.op, request.line, hit, error, write_back, bank, sharers, cycle, expected);
       if (problem != "") fail($sformatf("home tag %0d: %s", tag, problem));
       if (request.op == OP_INVAL) home.inval_answered(request.line, write_back);
@@ -529,7 +557,8 @@ package l2c_tb_pkg;
       finish(request);
     endfunction
 
-    // Check the framing of a packet from the cluster
+    // Check the framing of a packet from the cluster. The poison of WB flits
+    // is checked against the line.
     function string framing(l2c_packet packet, int kind, int size, int vc);
       if (packet.flits.size() != size) return $sformatf("has %0d flits, expected %0d", packet.flits.size(), size);
       if (packet.vc != vc) return $sformatf("came on virtual channel %0d, expected %0d", packet.vc, vc);
@@ -537,7 +566,7 @@ package l2c_tb_pkg;
         if (int'(packet.flits[index][142:140]) != kind) return "changes kind inside the packet";
         if (packet.flits[index][139] != (index == 0)) return "has a wrong head bit";
         if (packet.flits[index][138] != (index == size - 1)) return "has a wrong tail bit";
-        if (kind != KIND_DATA && packet.flits[index][143]) return "is poisoned";
+        if (kind != KIND_DATA && kind != KIND_WB && packet.flits[index][143]) return "is poisoned";
       end
       return "";
     endfunction
@@ -623,8 +652,9 @@ package l2c_tb_pkg;
         return;
       end
       if (payload[127:74] != 0 || payload[35] || payload[31]) fail("WB head has bits set outside its fields");
+      if (packet.flits[0][143]) fail($sformatf("write-back poison: the head flit of the WB of line %h is poisoned", line));
       for (int flit = 0; flit < 4; flit++) data[128*flit +: 128] = packet.flits[flit + 1][127:0];
-      problem = model.write_back_seen(line, bank, payload[40], payload[41], payload[73:42], data, cycle);
+      problem = model.write_back_seen(line, bank, payload[40], payload[41], payload[73:42], data, packet.poison_of(1), cycle);
       if (problem != "") fail(problem);
       if (!payload[40]) home.write_back_arrived(line);
       if (payload[40]) begin
@@ -697,10 +727,8 @@ package l2c_tb_pkg;
           fail($sformatf("the home sent a FILL of line %h that the model does not await", packet.line));
           return;
         end
-        if (packet.poisoned()) begin
-          foreach (packet.flits[index]) model.fills[packet.line].data.poison[index] = packet.flits[index][143];
-        end
-        model.fill_arrived(packet.line, packet.version, packet.poisoned(), packet.first_cycle);
+        if (packet.poisoned()) model.fills[packet.line].data.poison = packet.poison_of(0);
+        model.fill_arrived(packet.line, packet.version, packet.poison_of(0), packet.first_cycle);
         entry_line[int'(packet.flits[0][130:128])] = -1;
       end else if (kind == KIND_WBACK) begin
         model.wback_arrived(packet.line, cycle);

@@ -97,6 +97,12 @@ package l2c_ref_pkg;
     // data bits that the bench has flipped in the line's SRAM row
     logic [511:0] flipped = '0;
 
+    // flits written uncorrectable by the install of a poisoned packet
+    logic [3:0] bad_flits = '0;
+
+    // poison of the data flits of the last WB seen
+    logic [3:0] wb_poison;
+
     // eviction whose WB has left and whose WBACK has not yet arrived
     bit evicting;
     int wb_seen_at = -1000000;
@@ -106,6 +112,8 @@ package l2c_ref_pkg;
     int inval_banks[$];
     int inval_versions[$];
     logic [31:0] inval_sharers[$];
+    int inval_corrupt[$];
+    logic [3:0] inval_poison[$];
 
     function new(int line);
       this.line = line;
@@ -242,6 +250,13 @@ package l2c_ref_pkg;
       if (armed_kind == INJECT_PARITY) parity_bad[bank][set_of(state.line)] = 1;
       armed_kind = INJECT_NONE;
       armed_bank = -1;
+    endfunction
+
+    // Flits of a line that read back uncorrectable, from an injection or a poisoned install
+    function logic [3:0] stored_poison(l2c_line state);
+      logic [3:0] poison = state.bad_flits;
+      if (state.corrupt == INJECT_TWO_BITS) poison[0] = 1'b1;
+      return poison;
     endfunction
 
     // Expect a read of a row with flipped bits. One bit in a word is
@@ -397,9 +412,11 @@ package l2c_ref_pkg;
       if (hit) begin
         expect_data.version = state.version;
         expect_data.version_known = 1;
-        if (state.corrupt == INJECT_TWO_BITS) expect_data.poison[0] = 1;
+        // A migration reads the line once for its DATA and MIGRATE, and the
+        // arrival of a poisoned MIGRATE is not counted.
+        expect_data.poison = stored_poison(state);
         if (state.corrupt == INJECT_ONE_BIT) count(COUNT_CE, 1, 1);
-        if (state.corrupt == INJECT_TWO_BITS) count(COUNT_UE, 1, bank != state.bank ? 2 : 1);
+        if (expect_data.poison != 0) count(COUNT_UE, 1, 1);
         flipped_read(state, expect_data);
 
         if (sharers !== state.sharers && problem == "") problem = $sformatf("line %h sharers %h, expected %h", line, sharers, state.sharers);
@@ -428,19 +445,16 @@ package l2c_ref_pkg;
         // A granted request for the line means that its fill entry is free.
         if (fills.exists(line)) fills.delete(line);
 
-        // move the line
+        // Move the line. The MIGRATE carries the poison of the read, and a
+        // poisoned install keeps the line but leaves INJECT armed.
         if (bank != state.bank) begin
           migrations++;
           budget[bank][set]++;
           state.bank = bank;
           state.flipped = '0;
-          if (state.corrupt == INJECT_TWO_BITS) begin
-            state.present = 0;
-            state.corrupt = INJECT_NONE;
-          end else begin
-            state.corrupt = INJECT_NONE;
-            installed(state, bank);
-          end
+          state.corrupt = INJECT_NONE;
+          state.bad_flits = expect_data.poison;
+          if (expect_data.poison == 0) installed(state, bank);
         end
         return problem;
       end
@@ -455,6 +469,7 @@ package l2c_ref_pkg;
       state.dirty = op == OP_READ_OWN;
       state.corrupt = INJECT_NONE;
       state.flipped = '0;
+      state.bad_flits = '0;
       fills[line] = new;
       fills[line].line = line;
       fills[line].bank = bank;
@@ -516,7 +531,7 @@ package l2c_ref_pkg;
       if (fills.exists(line)) begin
         fill = fills[line];
 
-        // A fill that arrived marked or poisoned may have freed its entry already.
+        // A fill that arrived marked may have freed its entry already.
         if (!hit && fill.arrived && !state.present && sharers == 0) begin
           fills.delete(line);
         end else if (!hit) begin
@@ -553,6 +568,8 @@ package l2c_ref_pkg;
         state.inval_banks.push_back(state.bank);
         state.inval_versions.push_back(state.version);
         state.inval_sharers.push_back(state.sharers);
+        state.inval_corrupt.push_back(state.corrupt);
+        state.inval_poison.push_back(stored_poison(state));
       end
       return "";
     endfunction
@@ -571,8 +588,11 @@ package l2c_ref_pkg;
       return "";
     endfunction
 
-    // The whole FILL is in the cluster, and its first flit came at first_at
-    function void fill_arrived(int line, int version, bit poisoned, int first_at);
+    // The whole FILL is in the cluster, and its first flit came at first_at.
+    // A marked fill is installed invalid. A poisoned one is installed valid
+    // with its poisoned flits stored uncorrectable, and its arrival is not
+    // counted. Neither takes an armed injection.
+    function void fill_arrived(int line, int version, logic [3:0] poison, int first_at);
       l2c_line state = get(line);
       l2c_fill fill = fills[line];
       fill.arrived = 1;
@@ -580,13 +600,13 @@ package l2c_ref_pkg;
       fill.data.version = version;
       fill.data.version_known = 1;
       if (fill.marked) fill.data.mark = first_at > fill.marked_at ? MARK_SET : MARK_EITHER;
-      if (fill.marked || poisoned) begin
+      if (fill.marked) begin
         state.present = 0;
-      end else begin
-        fill.installed_valid = 1;
-        installed(state, fill.bank);
+        return;
       end
-      if (poisoned) count(COUNT_UE, 0, 1);
+      fill.installed_valid = 1;
+      state.bad_flits = poison;
+      if (poison == 0) installed(state, fill.bank);
     endfunction
 
     // DATA of a fill has left, so the bank's report follows within the window
@@ -596,12 +616,25 @@ package l2c_ref_pkg;
       if (fills.exists(data.line) && fills[data.line].data == data) fills[data.line].data_left_at = now;
     endfunction
 
-    // WB leaving for the home
+    // Compare the data flits of a WB with the line, skipping the flits that must be poisoned
+    function string write_back_data(int line, int version, logic [3:0] expected, logic [3:0] poison, logic [511:0] data);
+      logic [511:0] stored = line_data(line, version);
+      if (poison != expected) begin
+        return $sformatf("write-back poison: WB of line %h has poison %b on data flits 4 to 1, expected %b", line, poison, expected);
+      end
+      for (int flit = 0; flit < 4; flit++) begin
+        if (!expected[flit] && data[128*flit +: 128] !== stored[128*flit +: 128]) return $sformatf("WB of line %h carries wrong data", line);
+      end
+      return "";
+    endfunction
+
+    // WB leaving for the home; poison holds data flits 4 to 1
     function string write_back_seen(int line, int bank, bit wanted, bit dirty, logic [31:0] sharers,
-                                    logic [511:0] data, int now);
+                                    logic [511:0] data, logic [3:0] poison, int now);
       l2c_line state = get(line);
       string problem;
       state.wb_seen_at = now;
+      state.wb_poison = poison;
       if (!home_known.exists(line)) home_known[line] = '0;
       home_known[line] |= sharers;
 
@@ -612,12 +645,16 @@ package l2c_ref_pkg;
             if (!dirty) return $sformatf("WB of invalidated dirty line %h has the dirty bit clear", line);
             if (sharers !== state.inval_sharers[index]) return $sformatf("WB of invalidated line %h carries sharers %h, expected %h",
                                                                          line, sharers, state.inval_sharers[index]);
-            if (data !== line_data(line, state.inval_versions[index])) return $sformatf("WB of line %h carries wrong data", line);
+            problem = write_back_data(line, state.inval_versions[index], state.inval_poison[index], poison, data);
+            if (state.inval_corrupt[index] == INJECT_ONE_BIT) count(COUNT_CE, 1, 1);
+            if (state.inval_poison[index] != 0) count(COUNT_UE, 1, 1);
             state.inval_banks.delete(index);
             state.inval_versions.delete(index);
             state.inval_sharers.delete(index);
+            state.inval_corrupt.delete(index);
+            state.inval_poison.delete(index);
             write_backs++;
-            return "";
+            return problem;
           end
         end
         return $sformatf("WB of line %h from bank %0d for an invalidation that did not hit it dirty there", line, bank);
@@ -627,18 +664,22 @@ package l2c_ref_pkg;
       if (!state.present || state.bank != bank || (fills.exists(line) && !fills[line].installed_valid)) begin
         return $sformatf("eviction of line %h from bank %0d, which does not hold it", line, bank);
       end
-      if (data !== line_data(line, state.version)) return $sformatf("WB of line %h carries wrong data", line);
       if (dirty != state.dirty) return $sformatf("WB of line %h has dirty bit %0d, expected %0d", line, dirty, state.dirty);
       if (sharers !== state.sharers) return $sformatf("WB of line %h carries sharers %h, expected %h", line, sharers, state.sharers);
       problem = displace(state, "was evicted");
       if (problem != "") return problem;
+
+      // Check the data last, so that a wrong poison bit does not leave the eviction unrecorded.
+      problem = write_back_data(line, state.version, stored_poison(state), poison, data);
       if (state.corrupt == INJECT_ONE_BIT) count(COUNT_CE, 1, 1);
+      if (stored_poison(state) != 0) count(COUNT_UE, 1, 1);
       state.corrupt = INJECT_NONE;
+      state.bad_flits = '0;
       state.evicting = 1;
       evictions++;
       if (!dirty) clean_victims++;
       write_backs++;
-      return "";
+      return problem;
     endfunction
 
     function void wback_arrived(int line, int now);

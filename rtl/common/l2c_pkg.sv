@@ -75,7 +75,7 @@ package l2c_pkg;
 
   // buffer depths
   localparam int LINK_RX_DEPTH = 5;
-  localparam int TILE_TX_CREDITS = 5;
+  localparam int TILE_TX_CREDITS = 8;
   localparam int TILE_RX_DEPTH = 4;
   localparam int QUEUE_DEPTH = 4;
 

@@ -3,6 +3,7 @@
 module l2c_ahb_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sync_rst_n,
 
   // pins
   input  logic        hsel,
@@ -47,8 +48,11 @@ module l2c_ahb_port (
   // hreadyout would otherwise end every transfer without a wait state.
   assign taken = hsel && htrans[1] && hready;
 
+  // Hold hreadyout high from the first edge of a reset until the
+  // synchronizer releases, whatever the master offers. The slave drops
+  // every transfer taken in that time.
   always_ff @(posedge clk) begin
-    hreadyout <= hreadyout_next && !taken;
+    hreadyout <= !sync_rst_n || (hreadyout_next && !taken);
     hresp <= hresp_next;
   end
 

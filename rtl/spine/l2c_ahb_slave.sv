@@ -3,6 +3,7 @@
 module l2c_ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sync_rst_n,
   input  logic        handshake_rst_n,
   input  logic        scan_en,
 
@@ -43,8 +44,6 @@ module l2c_ahb_slave (
   state_t state_next;
   logic   acknowledge_sync;
   logic   transfer_seen;
-  logic   seen_before;
-  logic   reset_before;
   logic   abort;
   logic   l2_in_reset;
   logic   legal;
@@ -74,16 +73,10 @@ module l2c_ahb_slave (
     end
   end
 
-  // Abort on every reset edge except the two after an address phase taken
-  // while already in reset. The reset tree releases three edges after
-  // rst_fab_n, so a master can start a transfer in that time. Such a
-  // transfer carries on and waits in ISSUE for the handshake to leave reset.
-  always_ff @(posedge clk) begin
-    reset_before <= !rst_n;
-    seen_before <= transfer_seen;
-  end
-
-  assign abort = !rst_n && !(reset_before && (transfer_seen || seen_before));
+  // Drop the transfer while either reset is low. The port ends it at the
+  // next edge, because it holds hreadyout high until the synchronizer
+  // releases.
+  assign abort = !rst_n || !sync_rst_n;
 
   // Tell a clk_l2 reset from the end of this side's own reset
   assign l2_in_reset = rst_n && !handshake_rst_n;

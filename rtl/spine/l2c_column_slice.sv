@@ -91,11 +91,15 @@ module l2c_column_slice
 
   localparam logic [1:0] OUTPUT_LOCAL = 2'd2;
 
+  localparam int COUNT_BITS = $clog2(TILE_TX_CREDITS + 1);
+  localparam int POINTER_BITS = $clog2(TILE_TX_CREDITS);
+
   logic [1:0]                    push;
   logic [1:0]                    pop;
   logic [1:0][FLIT_BITS:0]       head;
-  logic [1:0][2:0]               count;
-  logic [1:0][2:0]               tails;
+  logic [1:0][COUNT_BITS-1:0]    count;
+  logic [1:0][POINTER_BITS-1:0]  ahead;
+  logic [1:0][FLIT_BITS:0]       next;
   logic [1:0]                    candidate;
   logic                          last_tile;
   logic                          request_tile;
@@ -104,6 +108,7 @@ module l2c_column_slice
   logic                          sending;
   logic                          pick;
   logic                          pick_south;
+  logic [FLIT_BITS:0]            pick_entry;
   logic [FLIT_BITS-1:0]          pick_flit;
   logic [2:0]                    pick_kind;
   logic [FLIT_BITS:0]            send_entry;
@@ -155,28 +160,26 @@ module l2c_column_slice
       .push_data({flit_tx_vc[tile], flit_tx_flit[tile]}),
       .pop(pop[tile]),
       .head(head[tile]),
-      .count(count[tile])
+      .count(count[tile]),
+      .peek_offset(ahead[tile]),
+      .peek(next[tile])
     );
 
-    // Count whole packets held in the buffer
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        tails[tile] <= '0;
-      end else begin
-        tails[tile] <= tails[tile]
-          + 3'(push[tile] && flit_tx_flit[tile][FLIT_TAIL])
-          - 3'(pop[tile] && head[tile][FLIT_TAIL]);
-      end
-    end
-
-    assign candidate[tile] = count[tile] != '0 && head[tile][FLIT_HEAD] && tails[tile] != '0;
+    // Look past the flits of the packet being sent for the next head. The
+    // tile sends a packet in consecutive cycles and it is granted at least
+    // four cycles after its head arrived, so its flits never run dry.
+    assign ahead[tile] = (stream_tile == 1'(tile)) ? POINTER_BITS'(stream_remaining) : '0;
+    assign candidate[tile] = count[tile] > COUNT_BITS'(ahead[tile]);
   end
 
-  // Offer a whole packet, alternating over the pair
+  // Offer the next packet, alternating over the pair. Pick only once the
+  // last grant has passed, so that the new grant comes after a five-flit WB
+  // has left.
   assign sending = grant || stream_remaining != '0;
-  assign pick = !request_valid && !sending && candidate != '0;
+  assign pick = !request_valid && candidate != '0;
   assign pick_south = candidate[0] && (last_tile || !candidate[1]);
-  assign pick_flit = pick_south ? head[0][FLIT_BITS-1:0] : head[1][FLIT_BITS-1:0];
+  assign pick_entry = pick_south ? next[0] : next[1];
+  assign pick_flit = pick_entry[FLIT_BITS-1:0];
   assign pick_kind = pick_flit[FLIT_KIND_LSB+:3];
 
   always_ff @(posedge clk) begin
@@ -192,7 +195,7 @@ module l2c_column_slice
       request_valid <= 1'b1;
       request_tile <= !pick_south;
       last_tile <= !pick_south;
-      request_vc <= pick_south ? head[0][FLIT_BITS] : head[1][FLIT_BITS];
+      request_vc <= pick_entry[FLIT_BITS];
       request_bank <= pick_flit[FLIT_NODE_LSB+:3];
       if (pick_kind == KIND_MIGRATE) begin
         request_output <= OUTPUT_LOCAL;
@@ -248,10 +251,17 @@ module l2c_column_slice
     end
   end
 
+  // Hold the destination for the whole packet, because the next request
+  // may already be picked while it streams
   always_ff @(posedge clk) begin
-    bus_output <= request_output;
+    if (grant) begin
+      bus_output <= request_output;
+      bus_bank <= request_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     bus_vc <= send_entry[FLIT_BITS];
-    bus_bank <= request_bank;
     bus_flit <= send_flit;
   end
 

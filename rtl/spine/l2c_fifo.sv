@@ -6,19 +6,23 @@ module l2c_fifo #(
   localparam int COUNT_BITS = $clog2(DEPTH + 1),
   localparam int POINTER_BITS = $clog2(DEPTH)
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  scan_en,
-  input  logic                  push,
-  input  logic [WIDTH-1:0]      push_data,
-  input  logic                  pop,
-  output logic [WIDTH-1:0]      head,
-  output logic [COUNT_BITS-1:0] count
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    push,
+  input  logic [WIDTH-1:0]        push_data,
+  input  logic                    pop,
+  output logic [WIDTH-1:0]        head,
+  output logic [COUNT_BITS-1:0]   count,
+  input  logic [POINTER_BITS-1:0] peek_offset,
+  output logic [WIDTH-1:0]        peek
 );
 
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [WIDTH-1:0]        entry [DEPTH];
+  logic [POINTER_BITS:0]   peek_sum;
+  logic [POINTER_BITS-1:0] peek_pointer;
 
   // Advance the pointers and the count
   always_ff @(posedge clk) begin
@@ -58,5 +62,10 @@ module l2c_fifo #(
   end
 
   assign head = entry[read_pointer];
+
+  // Read an entry further back from the head
+  assign peek_sum = read_pointer + peek_offset;
+  assign peek_pointer = (peek_sum >= (POINTER_BITS + 1)'(DEPTH)) ? POINTER_BITS'(peek_sum - DEPTH) : POINTER_BITS'(peek_sum);
+  assign peek = entry[peek_pointer];
 
 endmodule

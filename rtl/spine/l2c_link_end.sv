@@ -11,6 +11,7 @@ module l2c_link_end
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  exchange_rst_n,
   input  logic                                  scan_en,
   input  logic                                  walk_done,
   output logic                                  synced,
@@ -85,6 +86,8 @@ module l2c_link_end
   logic                                   sync_sent;
   logic                                   sync_go;
   logic [2:0]                             sync_pipe;
+  logic                                   sync_left;
+  logic [3:0]                             exchange;
 
   // tile receive credits and locks
   logic [BANKS-1:0][2:0]                  bank_credit;
@@ -129,7 +132,7 @@ module l2c_link_end
     for (int link = 0; link < LINKS; link++) begin
       tx_valid_next[link] = (link == 1) && sync_pipe[2];
       tx_vc_next[link] = 1'b0;
-      tx_flit_next[link] = ((link == 1) && sync_pipe[2]) ? SYNC_FLIT : '0;
+      tx_flit_next[link] = ((link == 1) && sync_pipe[2]) ? (SYNC_FLIT | FLIT_BITS'(exchange)) : '0;
       for (int column = 0; column < COLUMNS; column++) begin
         if (cap_valid[column] && cap_output[column] == 2'(link)) begin
           tx_valid_next[link] = 1'b1;
@@ -268,15 +271,23 @@ module l2c_link_end
       assign started[link] = go[link];
     end
 
-    // Count the neighbour's buffers per channel
+    // Count the neighbour's buffers per channel. Drop a pulse that would
+    // carry a full count past 63 when no packet starts, so a router may
+    // advertise more buffers than the counter holds.
     for (genvar channel = 0; channel < 2; channel++) begin : g_credit
+      logic spend;
+      logic gain;
+
+      assign spend = started[link] && go_vc[link] == 1'(channel);
+      assign gain = tx_credit_q[link][channel] && (link_credit[link][channel] != '1 || spend);
+
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           link_credit[link][channel] <= '0;
         end else begin
           link_credit[link][channel] <= link_credit[link][channel]
-            + CREDIT_BITS'(tx_credit_q[link][channel])
-            - ((started[link] && go_vc[link] == 1'(channel)) ? CREDIT_BITS'(go_length[link]) : '0);
+            + CREDIT_BITS'(gain)
+            - (spend ? CREDIT_BITS'(go_length[link]) : '0);
         end
       end
     end
@@ -306,6 +317,18 @@ module l2c_link_end
       end
     end
   end
+
+  // Number each SYNC exchange. Clear the number only while both resets are
+  // low, so that answers to an exchange cut by a clk_l2 reset no longer match.
+  always_ff @(posedge clk) begin
+    if (!exchange_rst_n) begin
+      exchange <= '0;
+    end else if (rst_n && sync_go) begin
+      exchange <= exchange + 1'b1;
+    end
+  end
+
+  assign sync_left = sync_sent && sync_pipe == '0;
 
   // Hold each output for the length of the packet started on it
   for (genvar out = 0; out < OUTPUTS; out++) begin : g_busy
@@ -378,6 +401,8 @@ module l2c_link_end
       .rst_n(rst_n),
       .scan_en(scan_en),
       .synced(synced),
+      .sync_left(sync_left),
+      .exchange(exchange),
       .rx_valid_q(rx_valid_q[link]),
       .rx_vc_q(rx_vc_q[link]),
       .rx_flit_q(rx_flit_q[link]),

@@ -9,6 +9,8 @@ module l2c_link_receive
   input  logic                  rst_n,
   input  logic                  scan_en,
   input  logic                  synced,
+  input  logic                  sync_left,
+  input  logic [3:0]            exchange,
 
   // link port registers
   input  logic                  rx_valid_q,
@@ -75,7 +77,9 @@ module l2c_link_receive
       .push_data(rx_flit_q),
       .pop(popped[channel]),
       .head(head[channel]),
-      .count(count[channel])
+      .count(count[channel]),
+      .peek_offset('0),
+      .peek()
     );
   end
 
@@ -92,8 +96,9 @@ module l2c_link_receive
     kind = flit[FLIT_KIND_LSB+:3];
   end
 
-  // Classify a packet by its head flit
-  assign start_sync = flit[FLIT_HEAD] && kind == KIND_SYNC;
+  // Classify a packet by its head flit. Take a SYNC as the answer only
+  // after the cluster's own SYNC has left and with its exchange number.
+  assign start_sync = flit[FLIT_HEAD] && kind == KIND_SYNC && sync_left && flit[3:0] == exchange;
   assign start_deliver = flit[FLIT_HEAD] && synced
     && (kind == KIND_FILL || kind == KIND_WBACK)
     && int'(flit[FLIT_NODE_LSB+:3]) < BANKS;

@@ -8,6 +8,7 @@ module l2c_register_block #(
   input  logic                  register_rst_n,
   input  logic                  handshake_l2_rst_n,
   input  logic                  ahb_rst_n,
+  input  logic                  ahb_sync_rst_n,
   input  logic                  handshake_fab_rst_n,
   input  logic                  scan_en,
 
@@ -49,6 +50,7 @@ module l2c_register_block #(
   l2c_ahb_slave u_ahb_slave (
     .clk(clk_fab),
     .rst_n(ahb_rst_n),
+    .sync_rst_n(ahb_sync_rst_n),
     .handshake_rst_n(handshake_fab_rst_n),
     .scan_en(scan_en),
     .hsel_q(hsel_q),

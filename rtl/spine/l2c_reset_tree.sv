@@ -13,9 +13,11 @@ module l2c_reset_tree #(
   output logic [COLUMNS-1:0] column_rst_n,
   output logic [BANKS-1:0]   tile_rst_n,
   output logic               link_rst_n,
+  output logic               exchange_rst_n,
   output logic               register_rst_n,
   output logic               handshake_l2_rst_n,
   output logic               ahb_rst_n,
+  output logic               ahb_sync_rst_n,
   output logic               handshake_fab_rst_n
 );
 
@@ -62,6 +64,7 @@ module l2c_reset_tree #(
     link_rst_n <= l2_sync_n;
     register_rst_n <= l2_sync_n;
     handshake_l2_rst_n <= l2_sync_n && fab_in_l2_n;
+    exchange_rst_n <= l2_sync_n || fab_in_l2_n;
   end
 
   for (genvar column = 0; column < COLUMNS; column++) begin : g_column
@@ -77,6 +80,10 @@ module l2c_reset_tree #(
       tile_rst_n[unit] <= l2_sync_n;
     end
   end
+
+  // Pass the synchronizer output to the AHB port unregistered, because it
+  // falls with rst_fab_n and must raise ahb_hreadyout at the first edge
+  assign ahb_sync_rst_n = fab_sync_n;
 
   (* keep *)
   always_ff @(posedge clk_fab) begin

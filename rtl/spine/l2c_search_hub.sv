@@ -217,7 +217,9 @@ module l2c_search_hub
       .push_data(req_data_q[port]),
       .pop(pop[port]),
       .head(queue_head[port]),
-      .count(queue_count[port])
+      .count(queue_count[port]),
+      .peek_offset('0),
+      .peek()
     );
 
     // Hold ready low while three more requests could still land

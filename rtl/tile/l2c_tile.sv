@@ -1,6 +1,7 @@
 // Bank tile
 
 module l2c_tile
+  import l2c_pkg::*;
   import l2c_tile_pkg::*;
 (
   input  logic clk_l2,
@@ -356,6 +357,7 @@ module l2c_tile
     .scan_en(scan_en),
     .slice_write(slice_write),
     .payload(in_rx_flit[127:0]),
+    .poison(in_rx_flit[FLIT_POISON]),
     .lines(fill_lines),
     .checks(fill_checks)
   );

@@ -400,6 +400,7 @@ module l2c_tile_ctrl
   logic install_go;
   logic install_buffer;
   logic install_valid;
+  logic install_clean;
   logic inject_done;
   logic inject_now;
 
@@ -423,10 +424,11 @@ module l2c_tile_ctrl
     end
   end
 
-  // Install a poisoned or marked line invalid, and inject only into a valid one
-  assign install_valid = ~fill_marked[install_buffer] & ~(|fill_flit_poison[install_buffer]);
+  // Install a marked line invalid, and keep an armed injection for a clean one
+  assign install_valid = ~fill_marked[install_buffer];
+  assign install_clean = install_valid & ~(|fill_flit_poison[install_buffer]);
   assign write_go = install_go;
-  assign inject_now = write_go & install_valid & (inject != 2'd0) & ~inject_done;
+  assign inject_now = write_go & install_clean & (inject != 2'd0) & ~inject_done;
   assign write_way = fill_way[install_buffer];
   assign write_set = fill_set[install_buffer];
   assign write_buffer = install_buffer;

@@ -33,10 +33,12 @@ module l2c_tile_tx
   output logic forward_buffer
 );
 
+  localparam int CREDIT_BITS = $clog2(TILE_TX_CREDITS + 1);
+
   logic busy;
   logic second;
   logic [2:0] flit_count;
-  logic [2:0] credits;
+  logic [CREDIT_BITS-1:0] credits;
 
   // Size the next packet
   logic is_wb;
@@ -66,7 +68,7 @@ module l2c_tile_tx
   logic [2:0] position;
   logic last;
 
-  assign start = line_valid & ~busy & (credits >= packet_flits);
+  assign start = line_valid & ~busy & (credits >= CREDIT_BITS'(packet_flits));
   assign sending = busy | start;
   assign position = busy ? flit_count : 3'd0;
   assign last = position == packet_flits - 3'd1;
@@ -77,9 +79,9 @@ module l2c_tile_tx
       busy <= 1'b0;
       second <= 1'b0;
       flit_count <= '0;
-      credits <= 3'(TILE_TX_CREDITS);
+      credits <= CREDIT_BITS'(TILE_TX_CREDITS);
     end else begin
-      credits <= credits - (start ? packet_flits : 3'd0) + {2'b00, credit};
+      credits <= credits - CREDIT_BITS'(start ? packet_flits : 3'd0) + CREDIT_BITS'(credit);
       if (sending) begin
         busy <= ~last;
         flit_count <= position + 3'd1;
@@ -106,11 +108,8 @@ module l2c_tile_tx
   always_comb begin
     payload = is_forward ? fill_slice : line_slice;
     poison = is_forward ? fill_poison[4*line_entry.buffer + slice] : line_poison[slice];
-    // Mark only DATA and MIGRATE flits as poisoned
-    if (is_wb || is_freq) begin
-      poison = 1'b0;
-    end
     if (header) begin
+      poison = 1'b0;
       payload = '0;
       payload[30:0] = {line_entry.tag, line_entry.set};
       payload[HDR_INDEX_LSB +: 3] = line_entry.index;

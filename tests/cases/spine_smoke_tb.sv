@@ -131,6 +131,8 @@ module spine_smoke_tb;
   logic [143:0] sent_log [2][$];
   logic sent_vc_log [2][$];
   bit home_sync_seen = 1'b0;
+  logic [3:0] exchange_number = '0;
+  bit sync_payload_clean = 1'b1;
 
   always @(negedge clk_l2) begin
     for (int link = 0; link < 2; link++) begin
@@ -145,6 +147,8 @@ module spine_smoke_tb;
         sent_vc_log[link].push_back(tx_vc[link]);
         if (tx_flit[link][142:140] == KIND_SYNC && link == 1) begin
           home_sync_seen = 1'b1;
+          exchange_number = tx_flit[link][3:0];
+          sync_payload_clean = tx_flit[link][127:4] == '0;
         end
       end
     end
@@ -392,6 +396,39 @@ module spine_smoke_tb;
     check(quiet, what);
   endtask
 
+  // Count clk_fab edges since rst_fab_n rose, and note hreadyout low after
+  // the first edge of a clk_fab reset until the first access that follows
+  int  fab_release_edges = 0;
+  bit  fab_reset_watch = 1'b0;
+  int  fab_reset_low = 0;
+
+  always @(posedge clk_fab) begin
+    fab_release_edges = rst_fab_n ? fab_release_edges + 1 : 0;
+    if (!rst_fab_n) begin
+      fab_reset_watch = 1'b1;
+    end
+  end
+
+  always @(negedge clk_fab) begin
+    if (fab_reset_watch && ahb_hreadyout !== 1'b1) begin
+      fab_reset_low++;
+    end
+  end
+
+  // Keep the bus idle until the falling edge before the fourth clk_fab edge
+  // after rst_fab_n rises, the first address phase that the port takes
+  // whether or not the release met the synchronizer's setup
+  task automatic ahb_wait_fab_release();
+    while (!rst_fab_n || fab_release_edges < 3) begin
+      @(negedge clk_fab);
+    end
+    $display("[%0t] first access after rst_fab_n, address phase at clk_fab edge %0d", $time, fab_release_edges + 1);
+    check(fab_reset_low == 0, $sformatf("HREADYOUT high from the first clk_fab edge of the reset to the first access (%0d cycles low)",
+      fab_reset_low));
+    fab_reset_watch = 1'b0;
+    fab_reset_low = 0;
+  endtask
+
   task automatic ahb_read(input logic [11:0] address, output logic [31:0] data, output logic response);
     ahb_transfer(1'b0, address, 3'd2, '0, data, response);
   endtask
@@ -429,6 +466,8 @@ module spine_smoke_tb;
 
   // Advertise the neighbours' buffers and answer the cluster's SYNC
   task automatic link_bring_up(input bit verbose);
+    logic [3:0] previous_number;
+    previous_number = exchange_number;
     home_sync_seen = 1'b0;
     for (int link = 0; link < 2; link++) begin
       rx_credits[link][0] = 0;
@@ -445,18 +484,24 @@ module spine_smoke_tb;
       @(negedge clk_l2);
     end
     check(home_sync_seen, "SYNC sent to the home on link 1");
+    check(sync_payload_clean, "SYNC payload holds only the exchange number");
     if (verbose) begin
       check(sent_vc_log[1].size() == 1 && sent_vc_log[1][0] == VC_REQUEST, "SYNC on virtual channel 0");
+    end else begin
+      check(exchange_number == previous_number + 4'd1,
+        $sformatf("exchange number advanced from %0d to %0d", previous_number, exchange_number));
     end
     repeat (10) @(negedge clk_l2);
     check(rx_credits[0][0] == 5 && rx_credits[0][1] == 5 && rx_credits[1][0] == 5 && rx_credits[1][1] == 5,
       $sformatf("five receive credits advertised per link and channel (%0d %0d %0d %0d)",
       rx_credits[0][0], rx_credits[0][1], rx_credits[1][0], rx_credits[1][1]));
     check(core_req_ready == '0, "core ports not ready before the home's SYNC");
-    receive_flit(0, VC_RESPONSE, {1'b0, KIND_SYNC, 1'b1, 1'b1, 6'd0, 4'd0, 128'd0});
+
+    // Echo the exchange number in both answers
+    receive_flit(0, VC_RESPONSE, {1'b0, KIND_SYNC, 1'b1, 1'b1, 6'd0, 4'd0, 124'd0, exchange_number});
     repeat (5) @(negedge clk_l2);
     check(core_req_ready == '0, "core ports not ready after one SYNC");
-    receive_flit(1, VC_RESPONSE, {1'b0, KIND_SYNC, 1'b1, 1'b1, 6'd0, 4'd0, 128'd0});
+    receive_flit(1, VC_RESPONSE, {1'b0, KIND_SYNC, 1'b1, 1'b1, 6'd0, 4'd0, 124'd0, exchange_number});
     repeat (5) @(negedge clk_l2);
     check(core_req_ready == 4'hf && hdir_req_ready, "request ports ready after both SYNCs");
     check(rx_credits[0][1] == 6 && rx_credits[1][1] == 6, "SYNC buffers returned as credits");
@@ -474,10 +519,12 @@ module spine_smoke_tb;
     rst_l2_n = 1'b1;
     rst_fab_n = 1'b1;
 
-    // Register access during the walk
+    // Register access during the walk, at the first edge allowed after rst_fab_n
     $display("spine smoke: AHB during the walk");
-    ahb_read(12'h000, data, fault);
-    check(fault == 1'b1 && ahb_error_first, "ID read during the walk answers the two-cycle ERROR");
+    ahb_wait_fab_release();
+    ahb_transfer_now(1'b0, 12'h000, 3'd2, '0, data, fault);
+    check(fault == 1'b1 && ahb_error_first && ahb_waits >= 1,
+      $sformatf("ID read during the walk answers the two-cycle ERROR after %0d wait states", ahb_waits));
     check(core_req_ready == '0 && hdir_req_ready == 1'b0, "request ports not ready during the walk");
 
     link_bring_up(1'b1);
@@ -945,8 +992,10 @@ module spine_smoke_tb;
     repeat (3) @(negedge clk_fab);
     check(ahb_hreadyout == 1'b1 && ahb_hresp == 1'b0, "HREADYOUT high and HRESP low during the clk_fab reset");
     rst_fab_n = 1'b1;
+    ahb_wait_fab_release();
     ahb_transfer_now(1'b0, 12'h030, 3'd2, '0, data, fault);
-    check(!fault && data == 32'h135, $sformatf("access in the first cycle after the clk_fab reset sees INJECT kept, 0x%03x", data));
+    check(!fault && ahb_okay_waits && ahb_waits >= 1 && data == 32'h135,
+      $sformatf("first allowed access after the clk_fab reset sees INJECT kept after %0d wait states, 0x%03x", ahb_waits, data));
     ahb_read(12'h004, data, fault);
     check(!fault && data == 32'h1, "CTRL write made on clk_l2 before the clk_fab reset stays");
     ahb_read(12'h01C, data, fault);
@@ -958,7 +1007,8 @@ module spine_smoke_tb;
     rst_fab_n = 1'b0;
     repeat (4) @(negedge clk_fab);
     rst_fab_n = 1'b1;
-    ahb_read(12'h004, data, fault);
+    ahb_wait_fab_release();
+    ahb_transfer_now(1'b0, 12'h004, 3'd2, '0, data, fault);
     check(!fault && (data == 32'h0 || data == 32'h1), $sformatf("CTRL reads 0x%08x after a write cut in its crossing", data));
     ahb_write(12'h004, 32'h1, fault);
     ahb_read(12'h004, data, fault);

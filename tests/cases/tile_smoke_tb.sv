@@ -3,6 +3,7 @@
 `timescale 1ns / 1ps
 
 module tile_smoke_tb;
+  import l2c_pkg::*;
 
   logic clk_l2 = 1'b0;
   logic rst_l2_n = 1'b0;
@@ -88,19 +89,27 @@ module tile_smoke_tb;
   int withheld = 0;
 
   always @(posedge clk_l2) begin
-    if (flit_tx_valid) begin
-      sent.push_back(flit_tx_flit);
-      sent_vc.push_back(flit_tx_vc);
-    end
-    credit_delay <= {credit_delay[0], flit_tx_valid};
-    flit_tx_credit <= 1'b0;
-    if (stalled) begin
-      withheld += int'(credit_delay[1]);
-    end else if (credit_delay[1]) begin
-      flit_tx_credit <= 1'b1;
-    end else if (withheld > 0) begin
-      flit_tx_credit <= 1'b1;
-      withheld--;
+    // Drop the credits of flits sent before a reset, because the tile
+    // comes out of reset with all of its credits and would count them twice
+    if (!rst_l2_n) begin
+      credit_delay <= '0;
+      flit_tx_credit <= 1'b0;
+      withheld = 0;
+    end else begin
+      if (flit_tx_valid) begin
+        sent.push_back(flit_tx_flit);
+        sent_vc.push_back(flit_tx_vc);
+      end
+      credit_delay <= {credit_delay[0], flit_tx_valid};
+      flit_tx_credit <= 1'b0;
+      if (stalled) begin
+        withheld += int'(credit_delay[1]);
+      end else if (credit_delay[1]) begin
+        flit_tx_credit <= 1'b1;
+      end else if (withheld > 0) begin
+        flit_tx_credit <= 1'b1;
+        withheld--;
+      end
     end
   end
 
@@ -397,17 +406,31 @@ module tile_smoke_tb;
   task automatic run_queued_migration();
     logic [30:0] line_g;
     logic [30:0] line_h;
+    int streams_ahead;
 
     $display("tile smoke: queued migration keeps its way out of victim choice");
     line_g = {25'h3B0, 6'd41};
     line_h = {25'h3E0, 6'd51};
+    streams_ahead = TILE_TX_CREDITS / 4 + 2;
     slot(1'b1, 2'd0, line_h, 5'd5, 10'h0F0, NONE);
     slot(1'b1, 2'd0, line_d, 5'd1, 10'h0F1, FILL, 3'd2, 1'b1);
     expect_packet(3'd4, 1, 1'b0, 6'd63, 4'b1010, "FREQ beside the migration");
+
+    // Queue enough streams ahead of the MIGRATE to use up the stalled
+    // credits and fill the line and raw stages of the data path. Otherwise
+    // the MIGRATE leaves the queue before the fill picks its victim.
     stalled = 1'b1;
-    slot(1'b1, 2'd0, {25'h311, 6'd42}, 5'd1, 10'h0F2, STREAM);
-    slot(1'b1, 2'd0, line_d, 5'd1, 10'h0F3, STREAM);
-    slot(1'b1, 2'd0, line_g, 5'd1, 10'h0F4, STREAM);
+    for (int stream = 1; stream <= streams_ahead; stream++) begin
+      logic [30:0] line;
+      if (stream == streams_ahead) begin
+        line = line_g;
+      end else if (stream % 2 == 1) begin
+        line = {25'h311, 6'd42};
+      end else begin
+        line = line_d;
+      end
+      slot(1'b1, 2'd0, line, 5'd1, 10'(32'h0F1 + stream), STREAM);
+    end
     check(ack_hit_seen, "migrating line hits");
     slot(1'b0, 2'd0, 31'd0, 5'd0, 10'd0, MIGRATE, 3'd7, 1'b0, 3'd0, 1'b0, 3'd6);
     idle(1);
@@ -416,12 +439,12 @@ module tile_smoke_tb;
     wait (overlap_done);
     check(!ack_hit_seen && ack_victim_dirty_seen && ack_victim_tag_seen != line_g[30:6], "victim is not the migrating way");
     stalled = 1'b0;
-    expect_packet(3'd0, 4, 1'b1, 6'd1, 4'd0, "queued stream 1");
-    expect_line(line_d, 0, "queued stream 1");
-    expect_packet(3'd0, 4, 1'b1, 6'd1, 4'd0, "queued stream 2");
-    expect_line({25'h311, 6'd42}, 0, "queued stream 2");
-    expect_packet(3'd0, 4, 1'b1, 6'd1, 4'd0, "queued stream 3");
-    expect_line(line_d, 0, "queued stream 3");
+    for (int stream = 1; stream <= streams_ahead; stream++) begin
+      string what;
+      what = $sformatf("queued stream %0d", stream);
+      expect_packet(3'd0, 4, 1'b1, 6'd1, 4'd0, what);
+      expect_line(stream % 2 == 1 ? line_d : {25'h311, 6'd42}, 0, what);
+    end
     expect_packet(3'd0, 4, 1'b1, 6'd1, 4'd0, "queued migration DATA");
     expect_line(line_g, 0, "queued migration DATA");
     expect_packet(3'd2, 4, 1'b1, 6'd6, 4'b0111, "queued MIGRATE");
@@ -591,6 +614,7 @@ module tile_smoke_tb;
     $display("tile smoke: hold while the link is stalled");
     begin
       int granted;
+      int wanted;
       int held;
       bit hold;
       logic [2:0] pending;
@@ -598,8 +622,12 @@ module tile_smoke_tb;
       held = 0;
       hold = 1'b0;
       pending = NONE;
+
+      // Grant more streams than the stalled credits, the data path and the
+      // queue can take together, so that hold is asserted at every credit count
+      wanted = TILE_TX_CREDITS / 4 + 9;
       stalled = 1'b1;
-      for (int i = 0; i < 30 && granted < 10; i++) begin
+      for (int i = 0; i < 30 && granted < wanted; i++) begin
         if (!hold) begin
           slot(1'b1, 2'd0, line_d, 5'(granted), 10'(granted), pending);
           pending = STREAM;
@@ -631,8 +659,6 @@ module tile_smoke_tb;
     repeat (3) @(negedge clk_l2);
     sent.delete();
     sent_vc.delete();
-    credit_delay = '0;
-    withheld = 0;
     rx_credits = 4;
     done_seen = '0;
     rst_l2_n = 1'b1;
