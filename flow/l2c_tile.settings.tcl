@@ -66,6 +66,9 @@ set routing_adjustment 0.25
 # Routed ECO
 # Setup is repaired 5 ps past zero, because sign-off extracts the layout again.
 set eco_setup_margin 5
+# The leaf ECO's route met a scan input with no access point after each of four strips (run 028), each a new pin of the
+# fill buffer or the stream queue, so it may strip and route again up to ten times.
+set eco_route_rounds 10
 # Clock leaf buffers further than this from the centre of their sinks move to it, before detailed routing and
 # again on the routed tile (um)
 set leaf_move_distance 10
