@@ -35,19 +35,7 @@ set target_pins(l2c_cluster,base) {
 }
 
 # The late change moves link 1 to the west third of the north edge and leaves every other pin where it was.
-set target_pins(l2c_cluster,eco) {
-  clk_l2     south  {0.49 0.51}
-  rst_l2_n   south  {0.49 0.51}
-  core_*     south  {0.25 0.75}
-  hdir_*     west   spine
-  ahb_*      west   spine
-  scan_*     west   spine
-  test_mode  west   spine
-  clk_fab    west   spine
-  rst_fab_n  west   spine
-  mesh0_*    east   spine
-  mesh1_*    north  {0 0.3333}
-}
+set target_pins(l2c_cluster,eco) [string map {"mesh1_*    east   spine" "mesh1_*    north  {0 0.3333}"} $target_pins(l2c_cluster,base)]
 
 # Tile rows of the cluster
 # The north row is mirrored about x, so that both rows face the spine with their ports.
