@@ -63,3 +63,9 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 027,2026-12-24,l2c_cluster,cts,-0.3,-0.5,9.6,-,-,-,60832,scratch rebuild with place_density 0.45 and trunk_tree and -no_insertion_delay and pad_mixed and link 0 registers at the link end: 2481 hold buffers (run 023: 7131)
 027,2026-12-24,l2c_cluster,grt,0.0,0.0,6.7,0,-,-,62014,scratch rebuild: 886 hold buffers at global route; ECO trial on it touched 4.79% of the spine with setup +0.1 ps and hold +9.2 ps
 027,2026-12-24,l2c_cluster,route,-,-,-,0,14096,-,-,scratch rebuild's detailed route on 12 threads: passes 0 to 2 left 51954 then 17392 then 14096 violations (run 026: 58771 then 22633 then 18789); 3309 in the search hub's patch (3095); not finished
+028,2026-12-25,l2c_tile,synth,-,-,-,-,-,-,21612,mended RTL (WB poison and poisoned installs and eight transmit credits) synthesized from an empty build folder
+028,2026-12-25,l2c_tile,place,48.1,0.0,9.4,-,-,19287,22193,853 SLVT (3.8%)
+028,2026-12-25,l2c_tile,cts,19.7,0.0,10.0,-,-,19498,-,
+028,2026-12-25,l2c_tile,grt,5.9,0.0,3.9,0,-,19512,-,
+028,2026-12-25,l2c_tile,route,-,-,-,0,0,-,-,detailed route clean in 93 min on 8 threads (302954 um); the leaf ECO then stopped after four DRT-1231 rounds and was started again with ten allowed
+028,2026-12-25,l2c_cluster,place,-342.4,-21851.7,15.5,-,-,-,-,scratch trial of per-instance padding on the search hub (earlier RTL and placed-tile views): global placement ignored it and the detailed placer crashed in its padding check; not kept

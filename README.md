@@ -41,6 +41,7 @@ committed settings, which has not yet been routed in detail.
 | clock `clk_l2` | 1176 ps (850 MHz), worst slack no worse than -59 ps when placed | tile WNS +159.7 ps, cluster WNS -0.4 ps | 012 |
 | tile sign-off timing | setup and hold met at SS and FF, func and shift | setup +24.0 ps, hold +8.7 ps (runs 018 and 020: +20.6 ps, +8.8 ps) | 023 |
 | tile clock pin slew | 60 ps at TT | 48.4 ps | 018 |
+| tile on the mended RTL, global route | | setup +5.9 ps, hold +3.9 ps, no overflow, detailed route clean; routed ECOs and sign-off not yet run | 028 |
 | cluster after its tree | | setup -0.3 ps (TNS -0.5 ps), hold +9.6 ps, 2,481 hold buffers (run 023: 7,131) | 027 |
 | cluster on its global routes, repaired on them | | setup 0.0 ps, hold +6.7 ps, no overflow, 62,014 cells (run 023: -0.9 ps, +6.5 ps, 64,179 cells) | 027 |
 | cluster detailed route | | no violation after 28 passes, no antenna violation | 021 |
@@ -52,10 +53,11 @@ committed settings, which has not yet been routed in detail.
 | cluster static IR drop | 2.0% | VDD 1.48%, VSS 1.67% | 027 |
 | cluster port skew | 58.8 ps | 70.8 ps at SS, 8 of 1,088 port registers over (missed) | 027 |
 | cluster clock pin slew | 60 ps at TT | 69.6 ps on 17 of 14,759 pins (missed) | 027 |
-| search slot | at most 6 cycles | `FIGURE slot_cycles` 6.047 (missed, see Open items) | bench `+test=workload` |
+| search slot | at most 6 cycles | `FIGURE slot_cycles` 6.0175 (missed, finding P1 of the design review) | bench `+test=workload` |
+| search slot, every slot a hit in one bank | at most 6 cycles | `FIGURE bank_slot_cycles` 6.000, `FIGURE column_slot_cycles` 6.000 (lines in the two banks of one column) | bench `+test=workload` |
 | line stream | 4 cycles | `FIGURE line_cycles` 4 | bench `+test=workload` |
 | mesh link | 1 flit a cycle | `FIGURE flit_cycles` 1.000 | bench `+test=workload` |
-| mesh link, outbound | 1 flit a cycle on one virtual channel | 0.400 (missed, finding P2 of the design review: at most 0.8 under the interface's whole-packet credit rule with five router buffers) | bench `+test=outbound` |
+| mesh link, outbound | 1 flit a cycle on one virtual channel | 0.400 on the RTL before the mends (missed, finding P2 of the design review: at most 0.8 under the interface's whole-packet credit rule with five router buffers; not run again on the mended RTL) | bench `+test=outbound` |
 | late change (ECO), on the base's global routes | core 590 ps, mesh 645 ps, link 1 on the north edge, at most 10% of the spine's instances changed | setup +0.1 ps (link 1 +102.6 ps), hold +9.2 ps, 2,968 of 62,014 spine instances (4.79%) | 027 (scratch rebuild) |
 | placed cells | about 224,000 | 226,171 (8 x 22,143 + 49,027) with `BANKS` = 8 | 012 |
 | tile utilization | 56% at the start | 56.1% (540 rows) | 012 |
@@ -85,7 +87,9 @@ that check on nine bad inputs, each of which it must reject
 settings file (`make check-floorplan-bad`); the tile's views from its placed
 database; and `signoff run --early` on the placed tile and on the
 synthesized cluster, and on that netlist again with the late change's
-configuration and constraints (`signoff/l2c_cluster_eco.toml`). `.ci/run` calls it, and its last line counts the steps
+configuration and constraints (`signoff/l2c_cluster_eco.toml`); and the
+cluster's floorplan and pin placement on two faulty settings files, which
+the floorplan check must reject (`make check-floorplan-bad-cluster`). `.ci/run` calls it, and its last line counts the steps
 passed and failed.
 
 Other targets: `make bench` runs the eleven bench runs and the extra bench's
@@ -115,7 +119,12 @@ builds the cluster on those views (`make cluster-final`), runs
 `signoff run signoff/l2c_cluster.toml`, builds the ECO revision on the
 cluster's final layout with its views (`make eco-final eco-views`), runs
 `signoff run signoff/l2c_cluster_eco.toml`, and then runs the project's own
-checks on the final layouts. Every sign-off run there writes its figures to
+checks on the final layouts of both revisions: the scan flush, the
+four-state reset check and flat timing on the ECO's netlist, parasitics and
+patched constraints as well as the base's, and the floorplan check on the
+tile, the cluster and the ECO. `tests/run_signoff.sh --list` prints the steps,
+and `--only STEP,...` runs some of them; the run passes only when every step
+ran and passed. Every sign-off run there writes its figures to
 `runs/signoff.csv` (`--record`). The ECO revision's steps have not yet run
 through `make signoff`. From a clean checkout the tile took 120 to 128
 minutes to GDS and views on twelve threads (runs 018 and 020) and 101 in run
@@ -164,6 +173,7 @@ The project's own checks, each of which rejects faulty inputs of its own in
 | `clk_l2` skew across both levels | `make check-skew` | 100 ps |
 | tile utilization and channels | `make check-utilization` | 56% at the start, channels of 10 um at most |
 | SLVT share | `make check-slvt` | 25% of the cells at each level |
+| floorplan and pins | `make check-floorplan LEVEL=...`, `make check-floorplan-eco` | pin edges, tile and SRAM orientations, utilization, channels, keep-outs, chains and layers against `flow/floorplan_targets.tcl`, a table taken from the requirements and the plan |
 | late change's share of the spine | `eco/link1_north.tcl` (stops itself) | 10% of the base's spine instances added, resized, moved or removed |
 
 ## Late change
@@ -199,11 +209,14 @@ went from 5% to 4%.
 
 Coverage is judged by `signoff run --only coverage` at both levels, which CI
 runs with the function group. Its bar is 90% of the RTL's lines and of its
-branches over all bench runs together. The bench reaches 99.3% of the lines
-and 99.2% of the branches.
+branches over all bench runs together. On the mended RTL the design's own
+bench reaches 99.3% of the lines and 99.1% of the branches at the cluster,
+and 99.2% and 99.5% at the tile (run 028).
 
-`signoff run --only mutants` catches 29 of 30 drawn mutants and 20 of 20 in
-control logic at the tile, and 28 of 30 and 19 of 20 at the cluster. Tile
+`signoff run --only mutants` caught 29 of 30 drawn mutants and 20 of 20 in
+control logic at the tile on the RTL before the mends. At the cluster the
+design's own bench catches 27 of 30 and 17 of 20 on the mended RTL (run 028),
+whose draw differs from the earlier one. Tile
 mutants 4 and 20 and cluster mutant 6 (a decoder lane that does not correct,
 and lane 0's single-error flag for syndromes above 71) are caught only by the
 extra bench of both configurations. A release counts the design's own bench
@@ -224,9 +237,11 @@ These survivors are left:
 | level | survivor | reason |
 |---|---|---|
 | tile 1 | `ack_victim_tag` bit 16 between lookups | the tile port defines the tag only in a search's acknowledge, and the hub reads it only then |
-| cluster 17 | bit 29 of `ERR_COUNT` | shows only after 2^29 error responses, and no port can preset the counter |
+| cluster 16 | bit 29 of `ERR_COUNT` | shows only after 2^29 error responses, and no port can preset the counter |
 | cluster 23 | one data SRAM's chip enable held high | adds only reads whose data the raw stage never samples |
 | cluster 101 | `ahb_hrdata` during the ERROR response of a refused transfer | the interface specification and AHB-Lite leave read data undefined there |
+| cluster 95 | a queued `DATA` entry left out of the stream queue's row reads | new on the mended RTL; no test catches it yet |
+| cluster 102 | a fill buffer's busy flag left out of the install's ready | new on the mended RTL; no test catches it yet |
 
 ## Tools
 
@@ -237,84 +252,42 @@ The protocol models need Debian's `rumur` package and a C compiler.
 
 ## Status
 
-Closed: the interface specification and the plan; the protocol models, whose
-nine findings are in the specification; the RTL at full size, which passes
-every listed bench run and the seed survey; scan stitching and the clock
-trees at both levels. The tile has been built from a clean checkout through
-routing, two routed ECOs, GDS and views, and `signoff run
-signoff/l2c_tile.toml` gave SIGNOFF PASS on it (runs 018, 020 and 023, 27
-checks passed, none pending). Run 023's tile uses the routed ECOs' strip
-rules that take only the wires blocking a changed cell or pin.
+The design is not signed off.
 
-Open: the cluster. Run 019 signed off run 018's detailed route without its
-routed ECO, in a scratch configuration: it failed on IR drop (VDD 2.65%,
-VSS 2.82%), slew on link 1's legs, setup and hold, port skew (79.5 ps) and
-clock pin slew, and passed DRC, LVS, routing, `rtl` and `macros`. Run 020
-built the cluster again from an empty build folder with the search hub's fill
-fallback, the tile-centred bumps and 0.616 um M7 pairs (grid trials: VDD
-1.45%, VSS 1.62%), the tree balance on the trunk's fork, and the global route
-that repairs on its own routes: setup -51.1 ps and hold +5.4 ps there, with
-81 pins over the slew limit. Run 021 routed that layout in detail without a
-violation. Run 022 took that route to GDS without its routed ECO and signed
-it off: IR drop passes (VDD 1.48%, VSS 1.67%), and so do DRC, LVS, routing
-and the function group; setup (-137.4 ps), hold (-28.1 ps), slew on link
-1's legs and scan enables (1,653 pins), port skew (67.0 ps), clock pin slew
-(96.0 ps at TT) and the slot goal stay open, and the record check fails
-until a cluster sign-off runs with `--record`. The shift constraints time
-both resets as tester inputs; the shift setup miss of run 019 is gone, and a
-removal miss of 27.4 ps on `rst_fab_n` is new. The flow's hold repair now
-times the resets' release as shift mode does, which read +58.1 ps there on
-run 023's global routes with estimated wires. Run 023 built the cluster again
-on the new tile up to its global route. Routing the whole cluster again after
-the repair there had put link 1's legs on M2; the stage now routes only the
-changed nets and keeps the slew repair's repeaters, and reads setup -0.9 ps,
-hold +6.5 ps and 23 slew pins (run 020: -51.1 ps and 81). Its detailed route
-had 147 violations left after 16 passes and 5 h 40 min on fourteen threads
-and did not finish (run 025). It now runs in two stages. The first (passes
-0 to 11) routed run 023's layout again in 3 h 45 min on fourteen threads and
-left 265 violations for the second, which has not yet run (run 026).
-Run 027 took that layout to GDS without its routed ECO and signed it off
-with `--record`: SIGNOFF FAIL, with routing (232 violations, 41 shorts),
-DRC (30 markers) and LVS (28 shorts) failing where the router left its
-violations, and slack (setup -164.0 ps, hold -54.7 ps), clocks, slew and
-the slot goal open; scan flush, reset X, utilization and SLVT pass on it,
-and flat timing and skew (149.1 ps) miss. 165 of the router's 265
-violations lay in one 30 by 20 um patch of the search hub's comparators,
-where the spine's placement at a density of 0.60 had packed 3.4 cells to
-the square micron. A
-continuation starts the router's pass schedule again: on the tile, a layout
-written with 430 violations read 1,269 after the continuation's first pass
-and 623 after its fifth. The
-spine's hold misses after the tree come mostly from its clock gates' tree
-and its registers' tree parting at the clock port, so that the 5% derates
-act on their whole latency (run 025). A tree built without insertion delay,
-with the tiles' trunk forked over their columns and mixed leaf nets split
-for padding, needed 1,576 hold buffers after the tree in place of 7,131 on
-the same placement, with setup +0.1 ps and hold +9.5 ps (run 026). Run 027
-committed them, with the spine placed at a density of 0.45 and link 0's
-port registers held at the link end, and built the cluster again in a
-scratch folder up to its global route: 2,481 hold buffers after the tree
-(7,131), 62,014 cells (64,179), setup 0.0 ps and hold +6.7 ps with no
-overflow. Its detailed route had 14,096 violations after three passes
-(run 026: 18,789), but 3,309 of them still in the hub's patch (3,095),
-where the hub's cells fell only from 1,775 to 1,516; it has not run to its
-end, and the build folder's cluster is still run 023's. The routed ECO now moves the
-far clock sinks and repairs timing in one stage with one detailed route, and
-strips only the wires that block a changed cell or pin (on a scratch copy of
-the tile, 580 nets in place of 5,643 and 30 minutes of routing in place of
-48). On the cluster it has not yet run to its end: in run 022 its
-incremental global route of the repaired nets ran about two hours without
-ending, and that route is now held to ten overflow passes. The bench run
-`+test=outbound` fails at 0.400 flits a cycle on one virtual channel
-(finding P2). A trace of its credit loop shows that no change inside the
-cluster can reach one flit a cycle under the interface's rule that a packet
-starts only with credits for all its flits, so the goal needs a change of
-the interface or of the routers' integration rule. Every cluster row in `signoff/pending` names the run of
-its figure. `make signoff` has not yet run through from a clean checkout at
-the cluster, and RTL freeze is not declared. The ECO revision has been tried
-only on global routes: on run 023's (run 024) link 1's legs met the late
-change's budget with 101.1 ps to spare and the ECO changed 6.2% of the
-spine's instances; on run 027's rebuild, 102.6 ps and 4.79%. It has not yet run on a routed base or been signed off.
+Closed: the interface specification and the plan; the protocol models,
+whose findings are in the specification; the RTL at full size, with the
+mends of the six interface cases of the design review (I1 to I6), which
+passes all fifteen sign-off bench runs, coverage and the mutant bars at the
+cluster (run 028); the project's own checks, which `make signoff` now runs on
+both revisions.
+
+The tile was signed off on the RTL before the mends (run 023, SIGNOFF PASS,
+27 checks). On the mended RTL it has been built again through its detailed
+route, clean after 93 minutes on eight threads, with setup +5.9 ps and hold
++3.9 ps on the global routes (run 028); its routed ECOs, final stage, views
+and sign-off have not yet run on it.
+
+The cluster has not been built on the mended RTL. Its last sign-off (run 027,
+on run 023's layout of the earlier RTL after twelve detailed route passes and
+without its routed ECO) failed on routing, DRC and LVS where the router left
+265 violations, and left setup (-164.0 ps), hold (-54.7 ps), port skew,
+clock pin slew, slew and the slot goal open; flat timing and skew (149.1 ps)
+missed. Every such figure stands in `signoff/pending` with its run. The
+cluster's detailed route has not converged within one session: 165 of those
+265 violations lay in one 30 by 20 um patch of the search hub's cells, and
+neither a lower spine density (run 027) nor per-instance padding (run 028,
+which global placement ignores and on which the detailed placer crashes)
+spread that patch.
+
+The ECO revision has been tried only on global routes (runs 024 and 027:
+6.20% and 4.79% of the spine's instances, link 1 +101.1 and +102.6 ps). It
+has not run on a routed base, its own checks have not run, and it is not
+signed off.
+
+Also open: the slot goal (`FIGURE slot_cycles` 6.0175, finding P1), the
+outbound rate of one virtual channel (0.400 flits a cycle on the RTL before
+the mends, finding P2; not run again since), `make signoff` from a clean
+checkout at the cluster, and RTL freeze.
 
 ## Documents
 
