@@ -32,7 +32,11 @@ stale SYNC answer after the walk       ready after 77 cycles   ready after
 passed all four: 15 of 15 bench runs, 99.3% of the lines and 99.1% of the
 branches by the design's own bench, 27 of 30 mutants and 17 of 20 in control
 logic. Survivors 95 (a queued DATA entry's row read in the stream queue) and
-102 (a fill buffer's busy flag in the install's ready) are new. At the tile
+102 (a fill buffer's busy flag in the install's ready) were new: the eight
+flits that the mesh stop now holds let the stalled packets of the older
+cases leave the tile's queue before the install that they were meant to
+meet. A case in ``+test=migrate`` that stalls six reads catches both (victim
+choice and row rewrite), and the check then gave 27 of 30 and 19 of 20. At the tile
 the bench and coverage passed (99.2% of the lines, 99.5% of the branches);
 its mutant check did not build once, on a half-made bench edit, and was not
 run again here.

@@ -2067,7 +2067,7 @@ module l2c_cluster_tb;
   // Invalidate a line of bank 6 while its DATA waits in the tile's queue,
   // then migrate a line of the same set into bank 6. Bank 2 is kept waiting
   // for a FILL, so that the misses and the migration of port 2 go to bank 6.
-  task automatic queued_data(int pad);
+  task automatic queued_data(int pad, int depth = 4);
     int held = make_line(32'h0171_0000, 30);
     int arriving = make_line(32'h0171_0001, 30);
     int blockers[2] = '{make_line(32'h0171_0002, 31), make_line(32'h0171_0003, 31)};
@@ -2079,7 +2079,7 @@ module l2c_cluster_tb;
     wait_response(item);
     item = sb.add(2, OP_READ, 19, held);
     wait_done(item);
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < depth; index++) begin
       ahead.push_back(make_line(32'h0171_0010 + index, 32 + index));
       item = sb.add(2, OP_READ, 19, ahead[index]);
       wait_done(item);
@@ -2123,6 +2123,59 @@ module l2c_cluster_tb;
       queued_data(pad);
     end
     sb.note("migrate: installs beside packets waiting in every queue entry of banks 0 and 6 done");
+  endtask
+
+  // Stall six reads of a bank on link 0. That is one more packet than the
+  // router's credits, the mesh stop's eight flits and the tile's read stages
+  // take, so the bank's next packet waits in the tile's queue before its read.
+  task automatic rows_behind_deep_stall();
+    int set = 44;
+    int base = 32'h0174_0000;
+    int mover = make_line(base + 40, set);
+    int ahead[$];
+    int failures_before;
+    l2c_request item;
+
+    // migrate into bank 6 beside an invalidated line whose DATA waits, in each queue entry
+    for (int pad = 0; pad < 8; pad++) begin
+      drain(3000);
+      start_cluster();
+      sb.home.latency = 4;
+      failures_before = sb.failures;
+      queued_data(pad, 6);
+      if (sb.failures != failures_before) begin
+        sb.fail($sformatf("victim choice: a migration into bank 6 took the way of a line whose DATA waited in the queue (pad %0d)", pad));
+      end
+    end
+
+    // fill a set of bank 2 whose lines all have a sharer
+    drain(3000);
+    start_cluster();
+    sb.home.latency = 4;
+    fill_set(2, OP_READ, base, set);
+    idle_miss(0, OP_READ, mover);
+    for (int index = 0; index < 6; index++) begin
+      ahead.push_back(make_line(base + 16 + index, 1 + index));
+      idle_miss(2, OP_READ, ahead[index]);
+    end
+    drain(3000);
+    cycles(30);
+
+    // migrate into that set while the victim's WB waits behind the stalled reads
+    stall_bank(2, ahead);
+    failures_before = sb.failures;
+    item = sb.add(2, OP_READ, 17, mover);
+    wait_response(item);
+    cycles(100);
+    sb.hold_credit[0][1] = 0;
+    drain(3000);
+    if (sb.model.lines[mover].bank != 2) sb.fail($sformatf("line %h did not migrate into bank 2", mover));
+    single(2, OP_READ, mover);
+    cycles(100);
+    if (sb.failures != failures_before) begin
+      sb.fail($sformatf("row rewrite: the install of line %h into bank 2 ran before the victim's queued WB read its row", mover));
+    end
+    sb.note("migrate: installs behind six stalled reads of banks 2 and 6 done");
   endtask
 
   // Return one packet's worth of credits on a link's DATA channel, then
@@ -2391,6 +2444,7 @@ module l2c_cluster_tb;
     if (flits == 0 || loaded > flits) sb.fail($sformatf("fill flits did not move one a cycle (%0d in %0d cycles)", flits, loaded));
     if (sb.model.migrations < 24) sb.fail("too few migrations");
     queued_reads();
+    rows_behind_deep_stall();
     drain(3000);
     start_cluster();
     sb.home.latency = 4;
