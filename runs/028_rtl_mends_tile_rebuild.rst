@@ -37,9 +37,13 @@ flits that the mesh stop now holds let the stalled packets of the older
 cases leave the tile's queue before the install that they were meant to
 meet. A case in ``+test=migrate`` that stalls six reads catches both (victim
 choice and row rewrite), and the check then gave 27 of 30 and 19 of 20. At the tile
-the bench and coverage passed (99.2% of the lines, 99.5% of the branches);
-its mutant check did not build once, on a half-made bench edit, and was not
-run again here.
+the bench and coverage passed (99.2% of the lines, 99.5% of the branches),
+and mutants 27 of 30 and 18 of 20, with survivors 1 (known), 92 (a fill
+buffer never retired after its report) and 96 (a fill buffer's poison flags
+reset to ones). A MARK case with four reads ahead of the waiting fill in
+``+test=inval_race`` catches 92 (the older case's two reads no longer keep
+the DATA in the tile). 96 changes nothing that a port can see: the flags are
+cleared again when the buffer is reserved, before any reader can use them.
 
 The reset timings of the specification's Reset table were measured by a
 directed probe on both RTLs and are the same: the walk ends at edge 67, AHB

@@ -1825,6 +1825,68 @@ module l2c_cluster_tb;
     single(0, OP_READ, second);
   endtask
 
+  // Repeat the reuse case behind four stalled reads, so that the waiting
+  // DATA of the second buffer still sits in the tile when the MARK comes.
+  // Two reads fill the mesh stop's eight buffers now that the tile holds
+  // eight credits, and the case above lets that DATA out too early.
+  task automatic mark_behind_full_stop();
+    int ahead[$];
+    int first = make_line(32'h01D1_0100, 48);
+    int second = make_line(32'h01D1_0101, 49);
+    int elsewhere = make_line(32'h01D1_0102, 50);
+    int third = make_line(32'h01D1_0103, 51);
+    int marked_before;
+    l2c_request other;
+    l2c_request inval;
+    for (int index = 0; index < 4; index++) begin
+      ahead.push_back(make_line(32'h01D1_0000 + index, 52 + index));
+      idle_miss(0, OP_READ, ahead[index]);
+    end
+    second_buffer(first, second, OP_READ, 4'b0000, ahead);
+
+    // release the first DATA and the second FREQ, then stall link 0 again
+    sb.hold_credit[0][1] = 0;
+    while (!sb.model.fills[second].requested) cycles(1);
+    settle_link0(1);
+    stall_bank(0, ahead);
+    sb.home.hold_line = -1;
+    while (!sb.model.fills[second].arrived) cycles(1);
+    cycles(40);
+
+    // reuse the entry through bank 2, then mark a held miss into bank 0
+    other = sb.add(2, OP_READ, 17, elsewhere);
+    wait_done(other);
+    cycles(40);
+    sb.home.hold_line = third;
+    other = sb.add(0, OP_READ, 2, third);
+    wait_response(other);
+    inval = sb.add(HOME_PORT, OP_INVAL, 0, third);
+    wait_response(inval);
+    cycles(20);
+
+    // let everything go, then check that only the held miss was marked
+    if (sb.model.fills[second].data_left_at >= 0) sb.fail("retired fill: the waiting DATA reached its core before the MARK");
+    marked_before = sb.model.marked_data;
+    sb.hold_credit[0][1] = 0;
+    sb.home.hold_line = -1;
+    drain(3000);
+    if (sb.model.marked_data - marked_before != 1) begin
+      sb.fail($sformatf("retired fill: %0d DATA marked after a MARK of index %0d epoch %0d, expected only the held miss's",
+                        sb.model.marked_data - marked_before, sb.model.fills[third].index, sb.model.fills[third].epoch));
+    end
+
+    // the FREQ of the held miss leaves behind the stall, so its index is known only now
+    if (sb.model.fills[third].index != sb.model.fills[second].index || sb.model.fills[third].epoch != sb.model.fills[second].epoch) begin
+      sb.fail($sformatf("retired fill: MARK named index %0d epoch %0d, not the waiting fill's index %0d epoch %0d",
+                        sb.model.fills[third].index, sb.model.fills[third].epoch, sb.model.fills[second].index,
+                        sb.model.fills[second].epoch));
+    end
+    sb.note($sformatf("inval_race: MARK of index %0d epoch %0d while the second buffer's DATA of the same index waited",
+                      sb.model.fills[third].index, sb.model.fills[third].epoch));
+    single(1, OP_READ, third);
+    single(0, OP_READ, second);
+  endtask
+
   task automatic test_inval_race();
     int line;
     int bank;
@@ -1874,6 +1936,7 @@ module l2c_cluster_tb;
     if (sb.model.inval_late_fills == 0) sb.fail("no INVAL was answered from a fill entry after its FILL had arrived");
     if (sb.model.marked_data == 0) sb.fail("no DATA of a marked fill carried aux[0]");
     mark_after_reuse();
+    mark_behind_full_stop();
 
     // INVAL against a migration
     for (int round = 0; round < 6; round++) begin

@@ -213,8 +213,9 @@ branches over all bench runs together. On the mended RTL the design's own
 bench reaches 99.3% of the lines and 99.1% of the branches at the cluster,
 and 99.2% and 99.5% at the tile (run 028).
 
-`signoff run --only mutants` caught 29 of 30 drawn mutants and 20 of 20 in
-control logic at the tile on the RTL before the mends. At the cluster the
+`signoff run --only mutants` catches 27 of 30 drawn mutants and 19 of 20 in
+control logic at the tile on the mended RTL (run 028), with tile 1 and tile 96
+left. At the cluster the
 design's own bench catches 27 of 30 and 19 of 20 on the mended RTL (run 028),
 whose draw differs from the earlier one. Tile
 mutants 4 and 20 and cluster mutant 6 (a decoder lane that does not correct,
@@ -237,6 +238,7 @@ These survivors are left:
 | level | survivor | reason |
 |---|---|---|
 | tile 1 | `ack_victim_tag` bit 16 between lookups | the tile port defines the tag only in a search's acknowledge, and the hub reads it only then |
+| tile 96 | a fill buffer's poison flags reset to ones | every buffer's flags are cleared again when it is reserved, before anything reads them |
 | cluster 16 | bit 29 of `ERR_COUNT` | shows only after 2^29 error responses, and no port can preset the counter |
 | cluster 23 | one data SRAM's chip enable held high | adds only reads whose data the raw stage never samples |
 | cluster 101 | `ahb_hrdata` during the ERROR response of a refused transfer | the interface specification and AHB-Lite leave read data undefined there |
