@@ -78,9 +78,18 @@ on the reloaded layout, stopped after its fourth round::
 
 Each round met a new scan input without an access point, so the tile's
 settings now allow ten rounds (``eco_route_rounds``), and the stage was run
-again from the detailed route. Its fifth round was still routing when this
-record was written; the routed ECOs, the final stage, the views and the tile's
-sign-off have not yet run on the mended RTL.
+again from the detailed route (``make`` with the earlier stages held by
+``-o``, on ten threads). Its fifth round routed, with the 24 leaf buffers
+moved. The timing ECO on the extracted layout found setup -13.8 ps and hold
+-4.0 ps, added or resized 81 cells and routed 645 nets again, and the final
+stage read setup +10.0 ps and hold +31.3 ps at SS. The views were written one
+corner a session. The whole build took 4 h 48 min, 2 h of it in the leaf
+ECO's rounds.
+
+.. image:: 028_tile_routed.png
+   :width: 600
+
+The routed tile on the mended RTL (``build/l2c_tile/6_final.png``, scaled).
 
 Padding for the search hub
 --------------------------
