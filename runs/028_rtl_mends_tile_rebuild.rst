@@ -3,7 +3,8 @@ Run 028: the interface mends, the tile built again, and a padding trial for the 
 
 Run 028 takes the RTL with the mends of the six interface cases (design
 review I1 to I6) through the bench and the function group of the sign-off
-command, builds the tile again from that RTL in an empty build folder, and
+command, builds the tile again from that RTL in an empty build folder and signs it
+off, and
 tries per-instance padding to spread the search hub's cells, whose patch held
 most of the cluster's route violations in run 027. The cluster itself was
 not built again on the mended RTL.
@@ -90,6 +91,11 @@ ECO's rounds.
    :width: 600
 
 The routed tile on the mended RTL (``build/l2c_tile/6_final.png``, scaled).
+
+``signoff run signoff/l2c_tile.toml -j 7 --record`` then took 13 minutes and
+gave SIGNOFF PASS with 27 checks passed: setup +10.0 ps and hold +10.1 ps
+over 20,706 endpoints, 302,680 um of wire, 85.6 mW, and its figures are in
+``runs/signoff.csv``.
 
 Padding for the search hub
 --------------------------

@@ -70,3 +70,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 028,2026-12-25,l2c_tile,route,-,-,-,0,0,-,-,detailed route clean in 93 min on 8 threads (302954 um); the leaf ECO then stopped after four DRT-1231 rounds and was started again with ten allowed
 028,2026-12-25,l2c_cluster,place,-342.4,-21851.7,15.5,-,-,-,-,scratch trial of per-instance padding on the search hub (earlier RTL and placed-tile views): global placement ignored it and the detailed placer crashed in its padding check; not kept
 028,2026-12-25,l2c_tile,final,10.0,0.0,31.3,-,-,-,-,leaf ECO routed in its fifth round (ten allowed); timing ECO from -13.8 ps setup and -4.0 ps hold with 81 cells and 645 nets; the final stage's own report at SS
+028,2026-12-25,l2c_tile,signoff,10.0,0.0,10.1,0,0,-,21600,mended RTL built from an empty build folder in 4 h 48 min (2 h in the leaf ECO's rounds); SIGNOFF PASS (27 checks) with --record in 13 min on seven jobs

@@ -15,18 +15,20 @@ l2c_cluster,setup_slack_ns,-0.163965
 l2c_cluster,synth_cells,40986
 l2c_cluster,timed_endpoints,64458
 l2c_cluster,wire_length_um,1.82771e+06
+l2c_tile,bench_bank_slot_cycles,6
+l2c_tile,bench_column_slot_cycles,6
 l2c_tile,bench_flit_cycles,1
 l2c_tile,bench_line_cycles,4
-l2c_tile,bench_slot_cycles,6.0466
-l2c_tile,cell_area_um2,3581.65
+l2c_tile,bench_slot_cycles,6.0175
+l2c_tile,cell_area_um2,3580.22
 l2c_tile,core_area_um2,33886.3
 l2c_tile,die_area_um2,34643.9
 l2c_tile,excepted_endpoints,0
 l2c_tile,exceptions,4
-l2c_tile,hold_slack_ns,0.008725
+l2c_tile,hold_slack_ns,0.010063
 l2c_tile,period_ns,1.176
-l2c_tile,power_mw,85.6327
-l2c_tile,setup_slack_ns,0.024028
-l2c_tile,synth_cells,21621
-l2c_tile,timed_endpoints,20702
-l2c_tile,wire_length_um,307865
+l2c_tile,power_mw,85.6268
+l2c_tile,setup_slack_ns,0.009973
+l2c_tile,synth_cells,21600
+l2c_tile,timed_endpoints,20706
+l2c_tile,wire_length_um,302677

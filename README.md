@@ -41,7 +41,7 @@ committed settings, which has not yet been routed in detail.
 | clock `clk_l2` | 1176 ps (850 MHz), worst slack no worse than -59 ps when placed | tile WNS +159.7 ps, cluster WNS -0.4 ps | 012 |
 | tile sign-off timing | setup and hold met at SS and FF, func and shift | setup +24.0 ps, hold +8.7 ps (runs 018 and 020: +20.6 ps, +8.8 ps) | 023 |
 | tile clock pin slew | 60 ps at TT | 48.4 ps | 018 |
-| tile on the mended RTL, global route | | setup +5.9 ps, hold +3.9 ps, no overflow, detailed route clean; routed ECOs and sign-off not yet run | 028 |
+| tile sign-off timing, mended RTL | setup and hold met at SS and FF, func and shift | setup +10.0 ps, hold +10.1 ps, SIGNOFF PASS (27 checks) | 028 |
 | cluster after its tree | | setup -0.3 ps (TNS -0.5 ps), hold +9.6 ps, 2,481 hold buffers (run 023: 7,131) | 027 |
 | cluster on its global routes, repaired on them | | setup 0.0 ps, hold +6.7 ps, no overflow, 62,014 cells (run 023: -0.9 ps, +6.5 ps, 64,179 cells) | 027 |
 | cluster detailed route | | no violation after 28 passes, no antenna violation | 021 |
@@ -261,11 +261,10 @@ passes all fifteen sign-off bench runs, coverage and the mutant bars at the
 cluster (run 028); the project's own checks, which `make signoff` now runs on
 both revisions.
 
-The tile was signed off on the RTL before the mends (run 023, SIGNOFF PASS,
-27 checks). On the mended RTL it has been built again through its detailed
-route, clean after 93 minutes on eight threads, with setup +5.9 ps and hold
-+3.9 ps on the global routes (run 028); its routed ECOs, final stage, views
-and sign-off have not yet run on it.
+The tile has been built from an empty build folder on the mended RTL
+through routing, two routed ECOs, GDS and views, and `signoff run
+signoff/l2c_tile.toml --record` gave SIGNOFF PASS on it (run 028, 27 checks
+passed, none pending): setup +10.0 ps, hold +10.1 ps.
 
 The cluster has not been built on the mended RTL. Its last sign-off (run 027,
 on run 023's layout of the earlier RTL after twelve detailed route passes and
