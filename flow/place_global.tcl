@@ -22,6 +22,8 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4*}]
 
 # Place for timing, at the density that the starting utilization leaves room for
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+# A level may add options of its own (place_options)
+set options [expr {[info exists place_options] ? $place_options : {}}]
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1 {*}$options
 
 write_db $out/3_1_global.odb

@@ -57,7 +57,7 @@ committed settings, which has not yet been routed in detail.
 | search slot, every slot a hit in one bank | at most 6 cycles | `FIGURE bank_slot_cycles` 6.000, `FIGURE column_slot_cycles` 6.000 (lines in the two banks of one column) | bench `+test=workload` |
 | line stream | 4 cycles | `FIGURE line_cycles` 4 | bench `+test=workload` |
 | mesh link | 1 flit a cycle | `FIGURE flit_cycles` 1.000 | bench `+test=workload` |
-| mesh link, outbound | 1 flit a cycle on one virtual channel | 0.400 on the RTL before the mends (missed, finding P2 of the design review: at most 0.8 under the interface's whole-packet credit rule with five router buffers; not run again on the mended RTL) | bench `+test=outbound` |
+| mesh link, outbound | 1 flit a cycle on one virtual channel | 0.400 on the mended RTL (commit bb3daae, `make outbound-rate`) as on the RTL before the mends (missed, finding P2 of the design review: at most 0.8 under the interface's whole-packet credit rule with five router buffers) | bench `+test=outbound` |
 | late change (ECO), on the base's global routes | core 590 ps, mesh 645 ps, link 1 on the north edge, at most 10% of the spine's instances changed | setup +0.1 ps (link 1 +102.6 ps), hold +9.2 ps, 2,968 of 62,014 spine instances (4.79%) | 027 (scratch rebuild) |
 | placed cells | about 224,000 | 226,171 (8 x 22,143 + 49,027) with `BANKS` = 8 | 012 |
 | tile utilization | 56% at the start | 56.1% (540 rows) | 012 |
