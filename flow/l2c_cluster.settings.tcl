@@ -41,8 +41,12 @@ set scan_exempt {u_reset_tree/u_*sync.first_stage* u_reset_tree/u_*sync.second_s
 # At a density of 0.60 the spine's logic gathered between the tile rows at x 310 to 460 um, with up to 56% of each
 # 10 um square in cells, and the search hub's comparators stood 3.4 cells to the square micron at x 410 to 440 um,
 # y 175 to 195 um. 165 of the 265 violations that the detailed route had left after twelve passes lay in that patch
-# (run 027). The spine has room to spread along its 977 um.
-set place_density 0.45
+# (run 027). At 0.45 on the mended RTL's larger spine (60,225 cells), the router's markers after its third pass
+# followed the signal pins per square micron of each 10 um square at global route: 29 a square between 6 and 8
+# pins, 74 between 8 and 10, 328 between 10 and 12, and 1,296 in the one square at 16.7 (run 029). At 0.30 no square
+# exceeds 11.5 pins per square micron, and setup and hold at global route were +0.1 and +8.3 ps (-3.0 and +7.5 at
+# 0.45). The spine has room to spread along its 977 um.
+set place_density 0.30
 set signal_layers {M4 M5}
 
 # Scan chains

@@ -72,7 +72,11 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 028,2026-12-25,l2c_tile,final,10.0,0.0,31.3,-,-,-,-,leaf ECO routed in its fifth round (ten allowed); timing ECO from -13.8 ps setup and -4.0 ps hold with 81 cells and 645 nets; the final stage's own report at SS
 028,2026-12-25,l2c_tile,signoff,10.0,0.0,10.1,0,0,-,21600,mended RTL built from an empty build folder in 4 h 48 min (2 h in the leaf ECO's rounds); SIGNOFF PASS (27 checks) with --record in 13 min on seven jobs
 029,2026-12-25,l2c_cluster,synth,-,-,-,-,-,-,51162,mended RTL (column slice with eight flits a tile and cut-through; link end count stopping at 63; SYNC exchange number); 18238 flops; spine alone with l2c_tile as a blackbox
-029,2026-12-25,l2c_cluster,place,-0.6,-0.6,12.1,-,-,288505,60225,committed settings of run 027 on run 028's tile views; 1468 SLVT (2.4%); densest 10 um square 16.3 signal pins per um2 (search hub decoders and buffers at x 470 um y 190 um)
-029,2026-12-25,l2c_cluster,cts,-0.5,-0.6,9.9,-,-,290013,71554,registers 546 to 753 ps at SS before padding and 717 to 753 ps after three passes (1618 padding buffers); 2590 hold buffers
-029,2026-12-25,l2c_cluster,grt,-3.0,-3.0,7.5,0,-,290118,72482,no overflow (M2 31% and M4 35% used); 657 hold buffers; 34 min on 8 threads
-029,2026-12-25,l2c_cluster,place,-,-,-,-,-,-,-,scratch trial of global_placement -routability_driven on the same floorplan: six routability passes and a reverted divergence; densest square 11.0 signal pins per um2 against 16.3, the search hub's densest 10.3 against 11.6 (flow/report_crowding.tcl, both after global placement); not kept
+029,2026-12-25,l2c_cluster,place,-0.6,-0.6,12.1,-,-,288505,60225,at place_density 0.45 (run 027 settings) on run 028's tile views; 1468 SLVT (2.4%); densest 10 um square 16.3 signal pins per um2 (search hub decoders and buffers at x 470 um y 190 um)
+029,2026-12-25,l2c_cluster,cts,-0.5,-0.6,9.9,-,-,290013,71554,at place_density 0.45: registers 546 to 753 ps at SS before padding and 717 to 753 ps after three passes (1618 padding buffers); 2590 hold buffers
+029,2026-12-25,l2c_cluster,grt,-3.0,-3.0,7.5,0,-,290118,72482,at place_density 0.45: no overflow (M2 31% and M4 35% used); 657 hold buffers; 34 min on 8 threads
+029,2026-12-25,l2c_cluster,place,-,-,-,-,-,-,-,scratch trial of global_placement -routability_driven on the same floorplan: six routability passes and a reverted divergence; densest square 11.0 signal pins per um2 against 16.3 and the search hub's densest 10.3 against 11.6 (flow/report_crowding.tcl after global placement for both); not kept
+029,2026-12-25,l2c_cluster,route,-,-,-,0,23724,-,-,at place_density 0.45 on 14 threads: passes 0 to 2 left 74069 then 28104 then 23724 violations (36 and 47 and 48 min); 13818 of them at x 380 to 500 um around the search hub; markers a 10 um square rose with its signal pins per um2 at global route (29 at 6 to 8; 328 at 10 to 12; 1296 at 16.7); stopped in pass 3; not kept
+029,2026-12-25,l2c_cluster,place,-1.0,-1.1,12.2,-,-,288646,60886,place_density 0.30 on one thread from the same floorplan; densest square 8.8 signal pins per um2 after global placement (0.45: 16.3); 1609 SLVT (2.6%)
+029,2026-12-25,l2c_cluster,cts,-2.0,-3.2,9.9,-,-,290242,72777,place_density 0.30 on one thread: registers 553 to 765 ps at SS before padding and 725 to 766 ps after (2210 padding buffers); 2282 hold buffers
+029,2026-12-25,l2c_cluster,grt,0.1,0.0,8.3,0,-,290364,73654,place_density 0.30 on one thread: no overflow (M2 30% and M4 39% used); 583 hold buffers; densest square 11.5 signal pins per um2 (0.45: 16.7) and 7 squares above 8 (0.45: 164); 39 min

@@ -284,8 +284,8 @@ has not run on a routed base, its own checks have not run, and it is not
 signed off.
 
 Also open: the slot goal (`FIGURE slot_cycles` 6.0175, finding P1), the
-outbound rate of one virtual channel (0.400 flits a cycle on the RTL before
-the mends, finding P2; not run again since), `make signoff` from a clean
+outbound rate of one virtual channel (0.400 flits a cycle on the mended
+RTL as before, finding P2), `make signoff` from a clean
 checkout at the cluster, and RTL freeze.
 
 ## Documents
