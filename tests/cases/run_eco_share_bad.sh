@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # The late change's share limit on a faulty input: the ECO script run on the base's global routes
-# (as make eco-trial runs it) with a limit of 4% must stop with its share error and write no database.
+# (as make eco-trial runs it) with a limit of 3% must stop with its share error and write no database.
 # Needs build/l2c_cluster/5_1_grt.odb and the tile's views. About ten minutes on one thread.
 set -u
 cd "$(dirname "$0")/../.."
@@ -31,7 +31,7 @@ cat "$out/logs/eco.log" "$out/logs/eco.out" > "$out/logs/all.log"
 count=$(grep -E "^eco: .*added.*resized" "$out/logs/all.log" | tail -1)
 if [ "$rc" -ne 0 ] && grep -q "eco: the ECO touched more than its share of the spine" "$out/logs/all.log" \
    && [ ! -f "$out/eco_grt.odb" ]; then
-  echo "eco-share-bad: PASS: the script stopped at a share of 4% ($count)"
+  echo "eco-share-bad: PASS: the script stopped at a share of 3% ($count)"
   exit 0
 fi
 echo "eco-share-bad: FAIL: exit $rc, no share error or a database written (see $out/logs/eco.log)"

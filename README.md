@@ -32,9 +32,11 @@ Run 027's come from a `signoff run --record` of run 023's layout after the
 detailed route's first twelve passes (265 router violations left), taken to
 GDS without its routed ECO (`CLUSTER_ROUTED=5_2_1_drt`), which gave SIGNOFF
 FAIL with 23 checks passing, IR drop among them, and failing routing, DRC and
-LVS; and from the project's own checks on that layout. Run 027's tree and
-global route figures come from a rebuild in a scratch build folder with the
-committed settings, which has not yet been routed in detail.
+LVS; and from the project's own checks on that layout. Run 029's tree and
+global route figures come from the cluster on the mended RTL with the
+committed settings (those stages built on one thread), which has not yet been
+routed in detail; run 027's late change figures come from a scratch rebuild
+of the earlier RTL's cluster.
 
 | target | specification | result | run |
 |---|---|---|---|
@@ -42,8 +44,8 @@ committed settings, which has not yet been routed in detail.
 | tile sign-off timing | setup and hold met at SS and FF, func and shift | setup +24.0 ps, hold +8.7 ps (runs 018 and 020: +20.6 ps, +8.8 ps) | 023 |
 | tile clock pin slew | 60 ps at TT | 48.4 ps | 018 |
 | tile sign-off timing, mended RTL | setup and hold met at SS and FF, func and shift | setup +10.0 ps, hold +10.1 ps, SIGNOFF PASS (27 checks) | 028 |
-| cluster after its tree | | setup -0.3 ps (TNS -0.5 ps), hold +9.6 ps, 2,481 hold buffers (run 023: 7,131) | 027 |
-| cluster on its global routes, repaired on them | | setup 0.0 ps, hold +6.7 ps, no overflow, 62,014 cells (run 023: -0.9 ps, +6.5 ps, 64,179 cells) | 027 |
+| cluster after its tree, mended RTL | | setup -2.0 ps (TNS -3.2 ps), hold +9.9 ps, 2,282 hold buffers (run 027, RTL before the mends: -0.3 ps, +9.6 ps, 2,481) | 029 |
+| cluster on its global routes, repaired on them, mended RTL | | setup +0.1 ps, hold +8.3 ps, no overflow, 73,654 cells; densest 10 um square 11.5 signal pins per um2 (run 027, RTL before the mends: 0.0 ps, +6.7 ps, 62,014 cells) | 029 |
 | cluster detailed route | | no violation after 28 passes, no antenna violation | 021 |
 | cluster sign-off timing, without its routed ECO | setup and hold met at SS and FF, func and shift | setup -164.0 ps (SS), output setup -74.3 ps, hold -54.7 ps (SS) and -36.5 ps (FF), in both modes (missed) | 027 |
 | flat timing of both levels | setup and hold met at SS and FF, func and shift | func: setup -237.3 ps, hold -60.1 ps; shift: hold -32.5 ps (missed) | 027 |
@@ -58,8 +60,8 @@ committed settings, which has not yet been routed in detail.
 | line stream | 4 cycles | `FIGURE line_cycles` 4 | bench `+test=workload` |
 | mesh link | 1 flit a cycle | `FIGURE flit_cycles` 1.000 | bench `+test=workload` |
 | mesh link, outbound | 1 flit a cycle on one virtual channel | 0.400 on the mended RTL (commit bb3daae, `make outbound-rate`) as on the RTL before the mends (missed, finding P2 of the design review: at most 0.8 under the interface's whole-packet credit rule with five router buffers) | bench `+test=outbound` |
-| late change (ECO), on the base's global routes | core 590 ps, mesh 645 ps, link 1 on the north edge, at most 10% of the spine's instances changed | setup +0.1 ps (link 1 +102.6 ps), hold +9.2 ps, 2,968 of 62,014 spine instances (4.79%) | 027 (scratch rebuild) |
-| placed cells | about 224,000 | 226,171 (8 x 22,143 + 49,027) with `BANKS` = 8 | 012 |
+| late change (ECO), on the base's global routes | core 590 ps, mesh 645 ps, link 1 on the north edge, at most 10% of the spine's instances changed | setup +3.3 ps (link 1 +102.7 ps), hold +10.0 ps, 2,820 of 73,654 spine instances (3.83%), mended RTL (run 027, earlier RTL: +0.1 ps, 4.79%) | 029 |
+| placed cells | about 224,000 | 237,769 (8 x 22,193 + 60,225) with `BANKS` = 8, the spine grown by the column slices' eight-flit buffers of the mended RTL (run 012: 226,171) | 029 (tile 028) |
 | tile utilization | 56% at the start | 56.1% (540 rows) | 012 |
 | SRAM macros | 96 | 96 | 012 |
 | SLVT share | at most 25% | tile 4.5% (run 012), cluster 2.84% | 027 |
@@ -131,7 +133,8 @@ minutes to GDS and views on twelve threads (runs 018 and 020) and 101 in run
 023, and its sign-off 25 minutes on three jobs. The cluster took 55 minutes
 from synthesis to its global route on twelve threads in run 018, and about 65
 in runs 020 and 023, whose global route stage repairs on the global routes
-(37 minutes on fourteen threads in run 023); its detailed
+(37 minutes on fourteen threads in run 023), and 61 minutes on seven and
+eight threads in run 029 (at a placement density of 0.45); its detailed
 route took 2 h 43 min on fourteen threads (run 018) and 4 h 37 min on fifteen
 (run 021, 28 passes), and run 023's layout had 147 violations left after 16
 passes and 5 h 40 min (run 025). The cluster's detailed route therefore runs
@@ -197,13 +200,16 @@ and judges it there (run 024, about 10 minutes on one thread). The script
 prints the count of instances that it added, resized, moved and removed, and
 stops if they exceed 10% of the base's spine instances.
 `tests/cases/run_eco_share_bad.sh` runs it as `make eco-trial` does with a
-limit of 4% (`tests/cases/l2c_cluster_eco.share_low.settings.tcl`) and
+limit of 3% (`tests/cases/l2c_cluster_eco.share_low.settings.tcl`) and
 passes only if the script stops there and writes no database, about ten
 minutes on one thread. `make signoff` runs it as its last step. On run 023's
 global routes the ECO touched 6.20% (3,976 of 64,179). On run 027's rebuilt
 base, where link 0's port registers stand at the link end and only link 1's
 legs are rebuilt, it touched 4.79% (2,968 of 62,014), so the case's limit
-went from 5% to 4%.
+went from 5% to 4%. On the mended RTL's base (run 029, at a placement
+density of 0.30) it touched 3.83% (2,820 of 73,654: 1,196 cells added, 18
+resized, 1,606 leg repeaters removed) with setup +3.3 ps (link 1 +102.7 ps)
+and hold +10.0 ps on its global routes, so the limit is now 3%.
 
 ## Code coverage and mutants
 
@@ -266,20 +272,28 @@ through routing, two routed ECOs, GDS and views, and `signoff run
 signoff/l2c_tile.toml --record` gave SIGNOFF PASS on it (run 028, 27 checks
 passed, none pending): setup +10.0 ps, hold +10.1 ps.
 
-The cluster has not been built on the mended RTL. Its last sign-off (run 027,
+The cluster on the mended RTL has been built to its global route (run 029:
+setup +0.1 ps, hold +8.3 ps, no overflow), and its detailed route has not
+ended. At the earlier placement density of 0.45 the route's markers after
+three passes (23,724) gathered where the spine's cells held the most signal
+pins per square micron, around the search hub; the spine is now placed at
+0.30, where no 10 um square holds more than 11.5 pins per square micron at
+global route (0.45: 16.7), and its route was started again. The cluster's
+last sign-off (run 027,
 on run 023's layout of the earlier RTL after twelve detailed route passes and
 without its routed ECO) failed on routing, DRC and LVS where the router left
 265 violations, and left setup (-164.0 ps), hold (-54.7 ps), port skew,
 clock pin slew, slew and the slot goal open; flat timing and skew (149.1 ps)
 missed. Every such figure stands in `signoff/pending` with its run. The
 cluster's detailed route has not converged within one session: 165 of those
-265 violations lay in one 30 by 20 um patch of the search hub's cells, and
-neither a lower spine density (run 027) nor per-instance padding (run 028,
-which global placement ignores and on which the detailed placer crashes)
-spread that patch.
+265 violations lay in one 30 by 20 um patch of the search hub's cells;
+per-instance padding (run 028) is ignored by global placement and crashes the
+detailed placer, and a routability-driven global placement (run 029) lowered
+the hub's densest square only from 11.6 to 10.3 pins per square micron.
 
-The ECO revision has been tried only on global routes (runs 024 and 027:
-6.20% and 4.79% of the spine's instances, link 1 +101.1 and +102.6 ps). It
+The ECO revision has been tried only on global routes (runs 024, 027 and
+029: 6.20%, 4.79% and 3.83% of the spine's instances, link 1 +101.1, +102.6
+and +102.7 ps; run 029 on the mended RTL's base). It
 has not run on a routed base, its own checks have not run, and it is not
 signed off.
 
