@@ -81,3 +81,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 029,2026-12-25,l2c_cluster,cts,-2.0,-3.2,9.9,-,-,290242,72777,place_density 0.30 on one thread: registers 553 to 765 ps at SS before padding and 725 to 766 ps after (2210 padding buffers); 2282 hold buffers
 029,2026-12-25,l2c_cluster,grt,0.1,0.0,8.3,0,-,290364,73654,place_density 0.30 on one thread: no overflow (M2 30% and M4 39% used); 583 hold buffers; densest square 11.5 signal pins per um2 (0.45: 16.7) and 7 squares above 8 (0.45: 164); 39 min
 029,2026-12-25,l2c_cluster_eco,grt,3.3,-,10.0,-,-,-,-,late change by make eco-trial on run 029's global routes (place_density 0.30) on one thread in 6 min: the base read setup -113.8 ps on link 1 at the late change's budgets; 1196 added and 18 resized and 1606 leg repeaters removed: 2820 of 73654 spine instances (3.83%); link 1 +102.7 ps
+029,2026-12-25,l2c_cluster,route,-,-,-,0,11184,-,-,at place_density 0.30 on 14 threads: passes 0 to 2 left 56899 then 15500 then 11184 violations (39 and 49 and 32 min; 0.45: 74069 and 28104 and 23724); 5624 around the search hub (13818); densest square 388 (1296); in pass 3 when recorded; no database written

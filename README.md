@@ -278,7 +278,9 @@ ended. At the earlier placement density of 0.45 the route's markers after
 three passes (23,724) gathered where the spine's cells held the most signal
 pins per square micron, around the search hub; the spine is now placed at
 0.30, where no 10 um square holds more than 11.5 pins per square micron at
-global route (0.45: 16.7), and its route was started again. The cluster's
+global route (0.45: 16.7), and its route was started again: 56,899 and
+15,500 and 11,184 violations after passes 0 to 2, against 74,069, 28,104
+and 23,724 at 0.45 (run 029); that route has not ended. The cluster's
 last sign-off (run 027,
 on run 023's layout of the earlier RTL after twelve detailed route passes and
 without its routed ECO) failed on routing, DRC and LVS where the router left
