@@ -216,7 +216,8 @@ $(CLUSTER)/5_1_grt.odb: $(CLUSTER)/4_cts.odb flow/route_global.tcl flow/eco_comm
 
 # The cluster's detailed route runs in two parts, each of which fits a working day: its first passes, written to
 # 5_2_1_drt.odb, and the rest on that layout. The first part took 3 h 45 min on 14 threads and left 265 violations
-# (run 026).
+# (run 026); on the mended RTL at a placement density of 0.30 it took 2 h 57 min and left none (run 030), and the
+# second part then only copies the layout (flow/route_detail.tcl).
 CLUSTER_ROUTE_END_ITER ?= 11
 
 $(CLUSTER)/5_2_1_drt.odb: $(CLUSTER)/5_1_grt.odb flow/route_detail.tcl flow/eco_common.tcl

@@ -40,8 +40,19 @@ if {$from eq "5_1_grt"} {
   detailed_route -output_drc $reports/${to}_drc.rpt -drc_report_iter_step 2 -output_maze $reports/${to}_maze.log \
     -save_guide_updates -verbose 1 {*}$options
 } else {
-  set ::eco_route_rounds 20
-  eco_route $block $reports/${to}_drc.rpt -drc_report_iter_step 2 {*}$options
+  # A first part that ended clean is not routed again: the router's pass 0 on a routed layout rips up and routes
+  # every net afresh (run 030: 811 violations and 18 minutes into that pass, against none at the end of the first
+  # part). The first part's final report is written only at its end, and is empty when it left no violation.
+  set first_report $reports/${from}_drc.rpt
+  if {![file exists $first_report]} {
+    error "route: no final report $first_report of the first part"
+  }
+  if {[file size $first_report] == 0} {
+    puts "route: $from left no violation (empty $first_report); no further detailed route"
+  } else {
+    set ::eco_route_rounds 20
+    eco_route $block $reports/${to}_drc.rpt -drc_report_iter_step 2 {*}$options
+  }
 }
 check_antennas
 

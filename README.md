@@ -9,9 +9,9 @@ one to every bank in a six-cycle search slot; the bank that holds the line
 streams it to the core over the chip mesh, and lines migrate towards the cores
 that use them. The cluster holds 256 KB in 96 SRAM macros.
 
-![Routed tile, run 017](runs/017_tile_routed.png)
+![Routed tile, mended RTL, run 028](runs/028_tile_routed.png)
 
-![Routed cluster, run 021](runs/021_cluster_routed.png)
+![Routed cluster, mended RTL, before its routed ECO, run 030](runs/030_cluster_routed.png)
 
 ## Targets and results
 
@@ -34,8 +34,8 @@ GDS without its routed ECO (`CLUSTER_ROUTED=5_2_1_drt`), which gave SIGNOFF
 FAIL with 23 checks passing, IR drop among them, and failing routing, DRC and
 LVS; and from the project's own checks on that layout. Run 029's tree and
 global route figures come from the cluster on the mended RTL with the
-committed settings (those stages built on one thread), which has not yet been
-routed in detail; run 027's late change figures come from a scratch rebuild
+committed settings (those stages built on one thread); run 030 routed that
+layout in detail with no violation, and its routed ECO has not ended; run 027's late change figures come from a scratch rebuild
 of the earlier RTL's cluster.
 
 | target | specification | result | run |
@@ -46,7 +46,7 @@ of the earlier RTL's cluster.
 | tile sign-off timing, mended RTL | setup and hold met at SS and FF, func and shift | setup +10.0 ps, hold +10.1 ps, SIGNOFF PASS (27 checks) | 028 |
 | cluster after its tree, mended RTL | | setup -2.0 ps (TNS -3.2 ps), hold +9.9 ps, 2,282 hold buffers (run 027, RTL before the mends: -0.3 ps, +9.6 ps, 2,481) | 029 |
 | cluster on its global routes, repaired on them, mended RTL | | setup +0.1 ps, hold +8.3 ps, no overflow, 73,654 cells; densest 10 um square 11.5 signal pins per um2 (run 027, RTL before the mends: 0.0 ps, +6.7 ps, 62,014 cells) | 029 |
-| cluster detailed route | | no violation after 28 passes, no antenna violation | 021 |
+| cluster detailed route, mended RTL | | no violation after 12 passes (2 h 57 min on 14 threads), no antenna violation; extracted before the routed ECO: setup -142.2 ps, hold -8.1 ps (run 021, earlier RTL: none after 28 passes) | 030 |
 | cluster sign-off timing, without its routed ECO | setup and hold met at SS and FF, func and shift | setup -164.0 ps (SS), output setup -74.3 ps, hold -54.7 ps (SS) and -36.5 ps (FF), in both modes (missed) | 027 |
 | flat timing of both levels | setup and hold met at SS and FF, func and shift | func: setup -237.3 ps, hold -60.1 ps; shift: hold -32.5 ps (missed) | 027 |
 | `clk_l2` skew, both levels | 100 ps | 149.1 ps at SS, 121.8 ps at FF (missed) | 027 |
@@ -137,7 +137,9 @@ in runs 020 and 023, whose global route stage repairs on the global routes
 eight threads in run 029 (at a placement density of 0.45); its detailed
 route took 2 h 43 min on fourteen threads (run 018) and 4 h 37 min on fifteen
 (run 021, 28 passes), and run 023's layout had 147 violations left after 16
-passes and 5 h 40 min (run 025). The cluster's detailed route therefore runs
+passes and 5 h 40 min (run 025); on the mended RTL at a placement density of
+0.30, passes 0 to 11 took 2 h 57 min on fourteen threads and left none (run
+030). The cluster's detailed route therefore runs
 in two stages that each fit a working day, and that `make` continues where it
 stopped: passes 0 to 11 (`5_2_1_drt.odb`, `CLUSTER_ROUTE_END_ITER`) and the
 rest on that layout (`5_2_route.odb`). Its
@@ -272,23 +274,31 @@ through routing, two routed ECOs, GDS and views, and `signoff run
 signoff/l2c_tile.toml --record` gave SIGNOFF PASS on it (run 028, 27 checks
 passed, none pending): setup +10.0 ps, hold +10.1 ps.
 
-The cluster on the mended RTL has been built to its global route (run 029:
-setup +0.1 ps, hold +8.3 ps, no overflow), and its detailed route has not
-ended. At the earlier placement density of 0.45 the route's markers after
+The cluster on the mended RTL has been built through its detailed route
+(run 029 to global route: setup +0.1 ps, hold +8.3 ps, no overflow). At the earlier placement density of 0.45 the route's markers after
 three passes (23,724) gathered where the spine's cells held the most signal
 pins per square micron, around the search hub; the spine is now placed at
 0.30, where no 10 um square holds more than 11.5 pins per square micron at
 global route (0.45: 16.7), and its route was started again: 56,899 and
 15,500 and 11,184 violations after passes 0 to 2, against 74,069, 28,104
-and 23,724 at 0.45 (run 029); that route has not ended. The cluster's
+and 23,724 at 0.45 (run 029). That route ended with no violation after
+passes 0 to 11, in 2 h 57 min on fourteen threads (run 030). Extracted, it
+read setup -142.2 ps and hold -8.1 ps before the routed ECO (global route:
++0.1 ps), the worst paths from the column slices into the tiles and on link
+1's output legs; the routed ECO's repairs read -5.1 ps and +10.0 ps on their
+own estimate (2,234 cells changed), and its incremental global route had
+not ended when run 030 was recorded. The final stage, GDS, views and
+sign-off of the mended RTL's cluster have not run. The cluster's
 last sign-off (run 027,
 on run 023's layout of the earlier RTL after twelve detailed route passes and
 without its routed ECO) failed on routing, DRC and LVS where the router left
 265 violations, and left setup (-164.0 ps), hold (-54.7 ps), port skew,
 clock pin slew, slew and the slot goal open; flat timing and skew (149.1 ps)
-missed. Every such figure stands in `signoff/pending` with its run. The
-cluster's detailed route has not converged within one session: 165 of those
-265 violations lay in one 30 by 20 um patch of the search hub's cells;
+missed. Every such figure stands in `signoff/pending` with its run. On the
+earlier RTL at 0.45 the cluster's detailed route did not converge within one
+session: 165 of those 265 violations lay in one 30 by 20 um patch of the
+search hub's cells, where the mended RTL's route at 0.30 also kept its last
+markers longest;
 per-instance padding (run 028) is ignored by global placement and crashes the
 detailed placer, and a routability-driven global placement (run 029) lowered
 the hub's densest square only from 11.6 to 10.3 pins per square micron.
