@@ -102,8 +102,14 @@ changed                    2,234 cells added or resized, 14,199 nets
 These are the repairs' own figures on the extracted wires of the unchanged
 nets and without parasitics on the new ones (EST-0027), not a timing of the
 result. The incremental global route then rerouted 3,309 nets, and was still
-in its maze routing (seen in a stack trace of the process) more than 45
-minutes later, when this run was recorded. Neither the ECO's detailed route
+in its maze routing (``FastRouteCore::mazeRouteMSMD`` under
+``updateDirtyRoutes``, in stack traces of the process) more than an hour
+later, when this run was recorded. An own session on ``5_2_route.odb`` that
+moved two of the search hub's cells by one site and ended an incremental
+global route the same way (``-congestion_iterations 1 -allow_congestion``)
+rerouted their 4 nets in under a second with no congestion reported, so the
+time goes into the ECO's own set of nets, not into loading the routed
+layout's guides; where in that set was not found. Neither the ECO's detailed route
 nor the final stage, the GDS, the views or a sign-off has run on the mended
 RTL's cluster.
 

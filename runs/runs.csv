@@ -84,4 +84,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 029,2026-12-25,l2c_cluster,route,-,-,-,0,11184,-,-,at place_density 0.30 on 14 threads: passes 0 to 2 left 56899 then 15500 then 11184 violations (39 and 49 and 32 min; 0.45: 74069 and 28104 and 23724); 5624 around the search hub (13818); densest square 388 (1296); in pass 3 when recorded; no database written
 030,2026-12-25,l2c_cluster,route,-,-,-,0,0,-,-,passes 0 to 11 on 14 threads from run 029's global routes (place_density 0.30) in 2 h 57 min: 56899 then 15500 then 11184 then 467 then 79 then 38 then 15 then 15 then 1 then 1 then 1 then 0 violations; 177 clock leaf buffers moved; no antenna violation; peak 24.7 GB
 030,2026-12-25,l2c_cluster,route,-142.2,-11725.7,-8.1,-,-,-,-,5_2_route extracted before the routed ECO (both corners loaded; TNS at SS from an own report_checks session): worst column 0 in_flit[79] into tile 0's flit_rx_flit[79] through an OA222x2 driving 28.4 fF at 192 ps of slew; global route read +0.1 ps
-030,2026-12-25,l2c_cluster,eco,-5.1,-5.1,10.0,-,-,-,-,routed ECO repairs on 14 threads as the repairs read them (new nets without parasitics): 1055 slew buffers and 773 resized and 680 hold buffers and 28 sinks moved; 2234 cells changed and 14199 nets stripped; its incremental global route (3309 nets) had not ended after 45 min when recorded; no detailed route or final
+030,2026-12-25,l2c_cluster,eco,-5.1,-5.1,10.0,-,-,-,-,routed ECO repairs on 14 threads as the repairs read them (new nets without parasitics): 1055 slew buffers and 773 resized and 680 hold buffers and 28 sinks moved; 2234 cells changed and 14199 nets stripped; its incremental global route (3309 nets) had not ended after more than an hour when recorded; no detailed route or final
