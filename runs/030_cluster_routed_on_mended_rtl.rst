@@ -109,7 +109,11 @@ moved two of the search hub's cells by one site and ended an incremental
 global route the same way (``-congestion_iterations 1 -allow_congestion``)
 rerouted their 4 nets in under a second with no congestion reported, so the
 time goes into the ECO's own set of nets, not into loading the routed
-layout's guides; where in that set was not found. Neither the ECO's detailed route
+layout's guides; where in that set was not found. A scratch copy of the
+ECO with the global route stage's layer adjustments (0.25, and 0.1 on M4 to
+M7) set before its incremental start repeated the same repairs (in three
+minutes on eight threads) and sat in the same maze routing 22 minutes later;
+it was stopped, and the ECO script is unchanged. Neither the ECO's detailed route
 nor the final stage, the GDS, the views or a sign-off has run on the mended
 RTL's cluster.
 
