@@ -177,9 +177,14 @@ if {[llength $names] == 0 || [llength [get_cells $names]] != [llength $names]} {
   error "eco: the leg repeaters' names do not match their cells"
 }
 set buffers [count_buffers $block]
-grt_master_class CORE
-global_route -start_incremental
-grt_master_class BLOCK
+# On a routed base with eco_global_route full, the router is not told of the changes as they are made; after them it
+# routes every net that has no wires, with the other nets' wires as obstructions (see flow/eco_hold.tcl)
+set full_route [expr {$routed && [info exists eco_global_route] && $eco_global_route eq "full"}]
+if {!$full_route} {
+  grt_master_class CORE
+  global_route -start_incremental
+  grt_master_class BLOCK
+}
 remove_buffers {*}$names
 set removed_buffers [expr {$buffers - [count_buffers $block]}]
 if {$removed_buffers > [llength $names]} {
@@ -322,7 +327,11 @@ if {$share > $eco_instance_share} {
 lassign [eco_strip $block $cells $before] n_cells n_nets
 puts "eco: $n_cells cells added, resized or moved, $n_nets nets routed again"
 grt_master_class CORE
-global_route -end_incremental {*}$grt_options -allow_congestion -verbose
+if {$full_route} {
+  global_route {*}$grt_options -allow_congestion -congestion_report_file $reports/eco_congestion.rpt -verbose
+} else {
+  global_route -end_incremental {*}$grt_options -allow_congestion -verbose
+}
 grt_master_class BLOCK
 if {!$routed} {
   estimate_parasitics -global_routing

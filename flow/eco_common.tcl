@@ -235,6 +235,28 @@ proc eco_move_leaves {block distance} {
   return $moved
 }
 
+# Set the global router's layer adjustments from the settings (routing_adjustment, routing_layer_adjustments), and
+# return its options for critical nets (grt_critical_percent), which it ranks on wires estimated from placement
+proc grt_settings {} {
+  set_global_routing_layer_adjustment M2-$::top_layer $::routing_adjustment
+  # Layers named in routing_layer_adjustments take their own adjustment
+  if {[info exists ::routing_layer_adjustments]} {
+    dict for {layer adjustment} $::routing_layer_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+  if {![info exists ::grt_critical_percent]} {
+    return {}
+  }
+  # Estimate wires for the router's critical nets, which take the layers of least resistance
+  set_wire_rc -clock -layer M5
+  if {[info exists ::signal_layers]} {
+    set_wire_rc -signal -layers $::signal_layers
+  }
+  estimate_parasitics -placement
+  return [list -critical_nets_percentage $::grt_critical_percent -resistance_aware]
+}
+
 # Read the masters named in grt_core_masters as CORE, or as BLOCK again. The global router takes every layer away
 # over an instance of a BLOCK class, whatever its abstract holds, which closed M7 over the tiles (run 015); read as
 # CORE, only the abstract's obstructions block it. Placement and detailed routing see the masters as BLOCK.

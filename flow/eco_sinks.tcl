@@ -99,9 +99,12 @@ foreach entry $buffered {
   }
 }
 
-# Move the sinks
+# Move the sinks, and note the nets that they leave and join
+set eco_sink_nets {}
 foreach move $moves {
   lassign $move iterm new_net
+  dict set eco_sink_nets [[$iterm getNet] getName] 1
+  dict set eco_sink_nets [$new_net getName] 1
   $iterm disconnect
   $iterm connect $new_net
 }

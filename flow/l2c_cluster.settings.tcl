@@ -136,6 +136,15 @@ set bump_feed_step 2.0
 # Routed ECO
 # Setup is repaired 5 ps past zero, because sign-off extracts the layout again.
 set eco_setup_margin 5
+# After the repairs, the global router routes every net that has no wires (the stripped and the new ones) in one
+# global route of its own, with the other nets' wires as obstructions: 14,197 nets in 10 minutes with no overflow
+# (run 031). The incremental route of the same repairs' 3,309 changed nets sat in the router's maze routing for two
+# hours (run 030), and for eight minutes, when it was stopped, with its overflow passes set to none (run 031), while
+# an incremental route of two moved cells on that layout ended at once. That route reads the routes that the
+# detailed route saved into the layout (-save_guide_updates); whether they are the cause was not tested.
+set eco_global_route full
+# The repairs read the nets that they change on wires estimated from placement (see flow/eco_hold.tcl)
+set eco_changed_wires placement
 
 # Clock leaf buffers further than this from the centre of their sinks move to it before detailed routing (um)
 set leaf_move_distance 10

@@ -15,24 +15,8 @@ set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx
 
 # Route on M2 up to the level's top layer, clocks from M4
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer $routing_adjustment
-# Layers named in routing_layer_adjustments take their own adjustment
-if {[info exists routing_layer_adjustments]} {
-  dict for {layer adjustment} $routing_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-}
 source flow/eco_common.tcl
-# Estimate wires for the router's critical nets, which take the layers of least resistance
-set grt_options {}
-if {[info exists grt_critical_percent]} {
-  set_wire_rc -clock -layer M5
-  if {[info exists signal_layers]} {
-    set_wire_rc -signal -layers $signal_layers
-  }
-  estimate_parasitics -placement
-  set grt_options [list -critical_nets_percentage $grt_critical_percent -resistance_aware]
-}
+set grt_options [grt_settings]
 grt_master_class CORE
 global_route {*}$grt_options -congestion_report_file $reports/5_1_congestion.rpt -verbose
 grt_master_class BLOCK
