@@ -77,12 +77,30 @@ grt_master_class CORE
 if {$full_route} {
   # With the settings and options of the global route stage. Its estimate of the wires for the critical nets replaces
   # the extracted ones, and nothing is timed after this.
+  # With eco_route_afresh, every other net's wires come off too, and the layout is routed afresh
+  if {[info exists eco_route_afresh] && $eco_route_afresh} {
+    set n 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr n
+    }
+    puts "eco: the wires of $n more nets taken off"
+  }
   global_route {*}[grt_settings] -congestion_report_file $reports/5_3_eco_congestion.rpt -verbose
 } else {
   # Bound the incremental route's overflow passes and let it end with overflow, which detailed routing then clears
   global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
 }
 grt_master_class BLOCK
-eco_route $block $reports/5_3_eco_drc.rpt
 
-write_db $out/5_3_eco.odb
+# With ECO_END_ITER, the detailed route stops after that pass and writes ECO_TO, which a second part routes on
+# (flow/route_detail.tcl), as the route stage's two parts do
+set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_3_eco"}]
+set options {}
+if {[info exists ::env(ECO_END_ITER)]} {
+  lappend options -droute_end_iter $::env(ECO_END_ITER) -save_guide_updates
+}
+eco_route $block $reports/${to}_drc.rpt {*}$options
+
+write_db $out/$to.odb

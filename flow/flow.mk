@@ -227,13 +227,22 @@ $(CLUSTER)/5_2_1_drt.odb: $(CLUSTER)/5_1_grt.odb flow/route_detail.tcl flow/eco_
 $(CLUSTER)/5_2_route.odb: $(CLUSTER)/5_2_1_drt.odb flow/route_detail.tcl flow/eco_common.tcl
 	$(CLUSTER_ENV) ROUTE_FROM=5_2_1_drt $(OPENROAD_RUN) -log $(CLUSTER)/logs/5_2_route.log flow/route_detail.tcl
 
-# Extract the routed layout, then hang far clock sinks on a nearer leaf and repair timing on it, as one ECO that
-# routes only the touched nets
+# Extract the routed layout, then hang far clock sinks on a nearer leaf and repair timing on it, as one ECO
 $(CLUSTER)/5_2_route.spef: $(CLUSTER)/5_2_route.odb flow/extract.tcl
 	$(CLUSTER_ENV) $(OPENROAD_RUN) -log $(CLUSTER)/logs/5_3_extract.log flow/extract.tcl
 
-$(CLUSTER)/5_3_eco.odb: $(CLUSTER)/5_2_route.spef flow/eco_hold.tcl flow/eco_sinks.tcl flow/eco_common.tcl $(CLUSTER_LATE_DEPS)
-	$(CLUSTER_LATE_ENV) ECO_FROM=5_2_route ECO_SINKS=1 $(OPENROAD_RUN) -log $(CLUSTER)/logs/5_3_eco.log flow/eco_hold.tcl
+# The ECO routes the whole layout again, in two parts as the route stage does: its first passes, written to
+# 5_3_1_eco.odb, and the rest on that layout
+CLUSTER_ECO_END_ITER ?= 4
+
+$(CLUSTER)/5_3_1_eco.odb: $(CLUSTER)/5_2_route.spef flow/eco_hold.tcl flow/eco_sinks.tcl flow/eco_common.tcl \
+		$(CLUSTER_LATE_DEPS)
+	$(CLUSTER_LATE_ENV) ECO_FROM=5_2_route ECO_SINKS=1 ECO_TO=5_3_1_eco ECO_END_ITER=$(CLUSTER_ECO_END_ITER) \
+		$(OPENROAD_RUN) -log $(CLUSTER)/logs/5_3_1_eco.log flow/eco_hold.tcl
+
+$(CLUSTER)/5_3_eco.odb: $(CLUSTER)/5_3_1_eco.odb flow/route_detail.tcl flow/eco_common.tcl
+	$(CLUSTER_ENV) ROUTE_FROM=5_3_1_eco ROUTE_TO=5_3_eco $(OPENROAD_RUN) -log $(CLUSTER)/logs/5_3_eco.log \
+		flow/route_detail.tcl
 
 $(CLUSTER)/6_final.odb: $(CLUSTER)/$(CLUSTER_ROUTED).odb flow/final.tcl flow/scan_trace.tcl
 	$(CLUSTER_ENV) ROUTED=$(CLUSTER_ROUTED) $(OPENROAD_RUN) -log $(CLUSTER)/logs/6_final.log flow/final.tcl

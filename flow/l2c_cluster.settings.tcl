@@ -143,6 +143,11 @@ set eco_setup_margin 5
 # an incremental route of two moved cells on that layout ended at once. That route reads the routes that the
 # detailed route saved into the layout (-save_guide_updates); whether they are the cause was not tested.
 set eco_global_route full
+# The ECO takes every wire off and routes the whole layout afresh, globally and then in detail. With the unchanged
+# nets' wires left in, the detailed route's first pass stood at 68,603 violations after 36 minutes at 60%; with the
+# wires off and the guides that the route stage saved kept, at 19,171 after 8.5 minutes at 30%; the route stage's
+# first pass on the global routes stood at 19,014 after 4.8 minutes at 30% (runs 030 and 031)
+set eco_route_afresh 1
 # The repairs read the nets that they change on wires estimated from placement (see flow/eco_hold.tcl)
 set eco_changed_wires placement
 
