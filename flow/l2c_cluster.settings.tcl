@@ -146,7 +146,8 @@ set eco_global_route full
 # The ECO takes every wire off and routes the whole layout afresh, globally and then in detail. With the unchanged
 # nets' wires left in, the detailed route's first pass stood at 68,603 violations after 36 minutes at 60%; with the
 # wires off and the guides that the route stage saved kept, at 19,171 after 8.5 minutes at 30%; the route stage's
-# first pass on the global routes stood at 19,014 after 4.8 minutes at 30% (runs 030 and 031)
+# first pass on the global routes stood at 19,014 after 4.8 minutes at 30% (runs 030 and 031). The fresh global routes
+# then ran at about the same pace as the saved guides on that machine (run 031): the two starts were not told apart.
 set eco_route_afresh 1
 # The repairs read the nets that they change on wires estimated from placement (see flow/eco_hold.tcl)
 set eco_changed_wires placement

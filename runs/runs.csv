@@ -85,3 +85,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 030,2026-12-25,l2c_cluster,route,-,-,-,0,0,-,-,passes 0 to 11 on 14 threads from run 029's global routes (place_density 0.30) in 2 h 57 min: 56899 then 15500 then 11184 then 467 then 79 then 38 then 15 then 15 then 1 then 1 then 1 then 0 violations; 177 clock leaf buffers moved; no antenna violation; peak 24.7 GB
 030,2026-12-25,l2c_cluster,route,-142.2,-11725.7,-8.1,-,-,-,-,5_2_route extracted before the routed ECO (both corners loaded; TNS at SS from an own report_checks session): worst column 0 in_flit[79] into tile 0's flit_rx_flit[79] through an OA222x2 driving 28.4 fF at 192 ps of slew; global route read +0.1 ps
 030,2026-12-25,l2c_cluster,eco,-5.1,-5.1,10.0,-,-,-,-,routed ECO repairs on 14 threads as the repairs read them (new nets without parasitics): 1055 slew buffers and 773 resized and 680 hold buffers and 28 sinks moved; 2234 cells changed and 14199 nets stripped; its incremental global route (3309 nets) had not ended after more than an hour when recorded; no detailed route or final
+031,2026-12-26,l2c_cluster,eco,-7.7,-7.7,10.0,-,-,-,-,routed ECO repairs on 14 threads with the changed nets estimated from placement and every other net on run 030's extraction: 1098 slew buffers and 381 resized and 28 buffers added and 29 removed by the setup repair and 78 hold buffers and 28 sinks moved; 1943 cells changed and 14406 nets stripped (repairs' own figures; one endpoint left at -7.7 ps)
+031,2026-12-26,l2c_cluster,grt,-,-,-,0,-,-,-,ECO global route: of the stripped nets alone with the other nets' wires as obstructions 14414 nets in 11 min 44 s; with every wire off 76357 nets in 13 min 38 s (3 extra iterations); the incremental route with no overflow passes sat in maze routing for 8 min when stopped
+031,2026-12-26,l2c_cluster,route,-,-,-,0,12374,-,-,routed ECO's detailed route with every wire off on the ECO's global routes on 14 threads: passes 0 to 2 left 57528 then 16885 then 12374 violations (41.7 and 59.1 and 40.5 min; run 030: 56899 and 15500 and 11184 in 26.6 and 35.2 and 25.1 min); stopped early in pass 3 of the first part (passes 0 to 4); no database written; with the unchanged nets' wires kept pass 0 stood at 68603 at 60% after about 36 min

@@ -35,7 +35,8 @@ FAIL with 23 checks passing, IR drop among them, and failing routing, DRC and
 LVS; and from the project's own checks on that layout. Run 029's tree and
 global route figures come from the cluster on the mended RTL with the
 committed settings (those stages built on one thread); run 030 routed that
-layout in detail with no violation, and its routed ECO has not ended; run 027's late change figures come from a scratch rebuild
+layout in detail with no violation, and its routed ECO has not ended (run
+031 routes it again in two parts); run 027's late change figures come from a scratch rebuild
 of the earlier RTL's cluster.
 
 | target | specification | result | run |
@@ -47,6 +48,7 @@ of the earlier RTL's cluster.
 | cluster after its tree, mended RTL | | setup -2.0 ps (TNS -3.2 ps), hold +9.9 ps, 2,282 hold buffers (run 027, RTL before the mends: -0.3 ps, +9.6 ps, 2,481) | 029 |
 | cluster on its global routes, repaired on them, mended RTL | | setup +0.1 ps, hold +8.3 ps, no overflow, 73,654 cells; densest 10 um square 11.5 signal pins per um2 (run 027, RTL before the mends: 0.0 ps, +6.7 ps, 62,014 cells) | 029 |
 | cluster detailed route, mended RTL | | no violation after 12 passes (2 h 57 min on 14 threads), no antenna violation; extracted before the routed ECO: setup -142.2 ps, hold -8.1 ps (run 021, earlier RTL: none after 28 passes) | 030 |
+| cluster routed ECO repairs, mended RTL | | setup -7.7 ps (one endpoint), hold +10.0 ps on the repairs' own estimate, 1,943 cells changed; global route of every net afresh 13 min 38 s, no overflow; detailed route not ended | 031 |
 | cluster sign-off timing, without its routed ECO | setup and hold met at SS and FF, func and shift | setup -164.0 ps (SS), output setup -74.3 ps, hold -54.7 ps (SS) and -36.5 ps (FF), in both modes (missed) | 027 |
 | flat timing of both levels | setup and hold met at SS and FF, func and shift | func: setup -237.3 ps, hold -60.1 ps; shift: hold -32.5 ps (missed) | 027 |
 | `clk_l2` skew, both levels | 100 ps | 149.1 ps at SS, 121.8 ps at FF (missed) | 027 |
@@ -142,7 +144,10 @@ passes and 5 h 40 min (run 025); on the mended RTL at a placement density of
 030). The cluster's detailed route therefore runs
 in two stages that each fit a working day, and that `make` continues where it
 stopped: passes 0 to 11 (`5_2_1_drt.odb`, `CLUSTER_ROUTE_END_ITER`) and the
-rest on that layout (`5_2_route.odb`). Its
+rest on that layout (`5_2_route.odb`). Its routed ECO takes every wire off
+after its repairs and routes the whole layout again, globally (13 min 38 s
+in run 031) and in detail, in two parts in the same way: passes 0 to 4
+(`5_3_1_eco.odb`, `CLUSTER_ECO_END_ITER`) and the rest (`5_3_eco.odb`). Its
 sign-off takes about three hours, most of it in DRC. Run the project's own checks
 after the cluster's sign-off, not beside it: together they need more than the
 machine's 47 GB. The stages are, at each level:
@@ -285,10 +290,18 @@ and 23,724 at 0.45 (run 029). That route ended with no violation after
 passes 0 to 11, in 2 h 57 min on fourteen threads (run 030). Extracted, it
 read setup -142.2 ps and hold -8.1 ps before the routed ECO (global route:
 +0.1 ps), the worst paths from the column slices into the tiles and on link
-1's output legs; the routed ECO's repairs read -5.1 ps and +10.0 ps on their
-own estimate (2,234 cells changed), and its incremental global route had
-not ended when run 030 was recorded. The final stage, GDS, views and
-sign-off of the mended RTL's cluster have not run. The cluster's
+1's output legs. The routed ECO's incremental global route did not end
+(runs 019, 022 and 030: it sat in the router's maze routing for hours); the
+ECO now routes the whole layout again after its repairs (run 031). Its
+repairs, with the changed nets estimated from placement, read setup -7.7 ps
+(one endpoint) and hold +10.0 ps on their own estimate (1,943 cells
+changed, 78 hold buffers); its global route of all 76,357 nets took 13 min
+38 s with no overflow, and its detailed route's first part was stopped
+early in pass 3, since passes 0 to 4 could not end in the working day left
+(57,528, 16,885 and 12,374 violations after passes 0 to 2, at about 1.55
+times run 030's pace on this machine). The
+final stage, GDS, views and sign-off of the mended RTL's cluster have not
+run. The cluster's
 last sign-off (run 027,
 on run 023's layout of the earlier RTL after twelve detailed route passes and
 without its routed ECO) failed on routing, DRC and LVS where the router left
