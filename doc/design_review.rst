@@ -442,3 +442,13 @@ design before the mend and passes after it.
        output, which falls with the pin. The port takes its first transfer
        at the third edge after release.
      - ``+test=reset_fab``
+   * - I7
+     - Both resets fall together while the exchange that followed an
+       earlier reset of both is open. The new ``SYNC`` carries that
+       exchange's number again, its answers, still in the mesh, match it,
+       and the request ports become ready before the home has answered the
+       new ``SYNC``.
+     - serious
+     - No reset clears the exchange number, which starts from its power-on
+       value and advances at each ``SYNC`` sent.
+     - ``+test=reset_l2``

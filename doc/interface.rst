@@ -505,12 +505,12 @@ cluster drops every ``FILL`` and ``WBACK``, returns their credits and counts
 them, and every request port stays not ready.
 
 The exchange number advances by one, modulo 16, at each ``SYNC`` that the
-cluster sends. It is cleared only while both resets are low together and
-keeps its value through a reset of either clock domain alone. An answer of an
-exchange that a ``clk_l2`` reset cut may still be in the mesh after the
-reset, and it then carries another number than the new exchange, so it is
-dropped. Only an answer delayed across 16 such resets could be taken for a
-new one.
+cluster sends. No reset clears it: it starts from its power-on value, which
+may be any, and keeps its value through a reset of either clock domain or of
+both together. An answer of an exchange that a ``clk_l2`` reset cut may still
+be in the mesh after the reset, and it then carries another number than the
+new exchange, so it is dropped. Only an answer delayed across 16 such resets
+could be taken for a new one.
 
 Errors
 ------
@@ -616,7 +616,7 @@ event               behaviour
                     rising edge after ``rst_fab_n`` rises, or the fourth
                     when the release misses the synchronizer's setup.
                     Earlier ones end at once with OKAY and are not made.
-both                as each alone
+both                as each alone; the ``SYNC`` exchange number keeps its value
 =================== ===========================================================
 
 Hold each reset low across at least two rising edges of its clock, with the
@@ -674,9 +674,10 @@ Integration rules
 * After ``rst_fab_n`` rises the AHB master must start no transfer before the
   fourth rising edge of ``clk_fab`` (see Reset), and it must keep
   ``ahb_htrans`` IDLE while ``rst_fab_n`` is low, as AHB-Lite requires.
-* At power-on both resets must be held low together for at least two rising
-  edges of each clock, with both clocks running, so that the ``SYNC``
-  exchange number is cleared.
+* At power-on both resets must be held low for at least two rising edges of
+  each clock, with both clocks running. The ``SYNC`` exchange number then
+  holds its power-on value, which may be any, because no answer of an
+  earlier exchange is in the mesh at power-on.
 * Response ports have no back-pressure.
 * The port timing of the cluster counts from the mean clock arrival at its
   port registers, which the timing model states as the clock's latency. The

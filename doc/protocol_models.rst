@@ -149,9 +149,10 @@ line when queued, which stands for the rule that a queued packet's way is
 never a victim (the tag-pipeline model checks that rule). A core takes
 ``DATA`` in the step that sends it.
 
-The model starts after the power-on exchange, with the exchange number at 0.
-It leaves out the reset of both domains together, which clears the number,
-and a reset of ``clk_fab`` alone, which must keep it. The home answers a
+The model starts after the power-on exchange, with the exchange number at 0,
+which stands for any power-on value. It leaves out a reset of ``clk_fab``,
+alone or together with ``clk_l2``, because no reset changes the number, so a
+reset of both domains acts on the exchange as a ``clk_l2`` reset alone. The home answers a
 ``SYNC`` once, on the one link, instead of once on each link, and
 ``DROP_COUNT`` is not kept. The number runs modulo 2 instead of 16. That is
 enough at this size, because every answer of the power-on exchange has
@@ -375,9 +376,8 @@ the second ``SYNC`` and ends that ``INVAL`` as a miss, and the cluster's
 answer to it is one that the home did not expect. A cluster that takes any
 ``SYNC`` after the reset shows the same trace. Change: the cluster's ``SYNC``
 carries a 4-bit exchange number in payload bits [3:0], and the home returns
-it in both answers. The number is kept through a reset of either domain
-alone, cleared only while both resets are low together, and advanced by one
-(modulo 16) at each ``SYNC`` sent. The cluster takes a ``SYNC`` as an answer
+it in both answers. No reset clears the number, which starts from its
+power-on value and advances by one (modulo 16) at each ``SYNC`` sent. The cluster takes a ``SYNC`` as an answer
 only after its own ``SYNC`` of the exchange has left and only when the
 number matches, and drops and counts every other one in ``DROP_COUNT``. The
 check of its own ``SYNC`` is needed as well, because the number advances only

@@ -82,7 +82,6 @@ module l2c_cluster
   logic [COLUMNS-1:0]                   column_rst_n;
   logic [BANKS-1:0]                     tile_rst_n;
   logic                                 link_rst_n;
-  logic                                 exchange_rst_n;
   logic                                 register_rst_n;
   logic                                 handshake_l2_rst_n;
   logic                                 ahb_rst_n;
@@ -210,7 +209,6 @@ module l2c_cluster
     .column_rst_n(column_rst_n),
     .tile_rst_n(tile_rst_n),
     .link_rst_n(link_rst_n),
-    .exchange_rst_n(exchange_rst_n),
     .register_rst_n(register_rst_n),
     .handshake_l2_rst_n(handshake_l2_rst_n),
     .ahb_rst_n(ahb_rst_n),
@@ -399,7 +397,6 @@ module l2c_cluster
     .clk(clk_l2),
     .column_rst_n(column_rst_n),
     .link_rst_n(link_rst_n),
-    .exchange_rst_n(exchange_rst_n),
     .scan_en(scan_en),
     .walk_done(walk_done),
     .synced(synced),

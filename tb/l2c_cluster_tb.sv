@@ -787,7 +787,6 @@ module l2c_cluster_tb;
     int open_lines[$];
     reset_transfers = 0;
     start_cluster();
-    power_on_number = u_link1.exchange_number;
     reg_write(REG_INJECT, 32'h5);
     working_set(8, 6, 40, 60);
     hot_percent = 20;
@@ -2910,7 +2909,6 @@ module l2c_cluster_tb;
 
   // SYNC answers of an exchange that a clk_l2 reset cut
 
-  logic [3:0] power_on_number;
   bit open_reported;
 
   // Queue a home SYNC answer that is still in the mesh, ahead of every packet
@@ -2926,8 +2924,15 @@ module l2c_cluster_tb;
     return packet;
   endfunction
 
-  // Reset clk_l2 alone for five cycles, then queue a READ on every core port
-  // and an INVAL at the front of the home port
+  // Queue a READ on every core port and an INVAL at the front of the home port
+  function automatic void first_requests(output l2c_request inval);
+    open_reported = 0;
+    for (int port = 0; port < 4; port++) void'(request(port, OP_READ, lines_all[$urandom_range(lines_all.size() - 1)]));
+    inval = request(HOME_PORT, OP_INVAL, lines_all[$urandom_range(lines_all.size() - 1)]);
+    repeat (sb.queue[HOME_PORT].size() - 1) sb.queue[HOME_PORT].rotate();
+  endfunction
+
+  // Reset clk_l2 alone for five cycles, then queue the first requests
   task automatic short_reset(output l2c_request inval);
     traffic(0, 0);
     @(negedge clk_l2);
@@ -2940,10 +2945,35 @@ module l2c_cluster_tb;
     rst_l2_n = 1'b1;
     released_at = sb.cycle;
     sb.reset_l2();
-    open_reported = 0;
-    for (int port = 0; port < 4; port++) void'(request(port, OP_READ, lines_all[$urandom_range(lines_all.size() - 1)]));
-    inval = request(HOME_PORT, OP_INVAL, lines_all[$urandom_range(lines_all.size() - 1)]);
-    repeat (sb.queue[HOME_PORT].size() - 1) sb.queue[HOME_PORT].rotate();
+    first_requests(inval);
+  endtask
+
+  // Reset both domains together: rst_fab_n falls, rst_l2_n falls one to five
+  // clk_l2 cycles later and stays low for 12 to 20 cycles, and rst_l2_n rises
+  // before rst_fab_n. Then queue the first requests.
+  task automatic both_reset(output l2c_request inval);
+    int lead = $urandom_range(5, 1);
+    int low = $urandom_range(20, 12);
+    traffic(0, 0);
+    @(negedge clk_l2);
+    #0.1;
+    rst_fab_n = 1'b0;
+    cycles(lead);
+    #0.1;
+    rst_l2_n = 1'b0;
+    sb.reset_l2();
+    cycles(low);
+    #0.3;
+    foreach (first_ready_cycle[port]) first_ready_cycle[port] = -1;
+    rst_l2_n = 1'b1;
+    released_at = sb.cycle;
+    sb.reset_l2();
+    repeat (2) @(posedge clk_fab);
+    #0.3;
+    rst_fab_n = 1'b1;
+    sb.note($sformatf("SYNC exchange: rst_fab_n low, rst_l2_n low %0d cycles later for %0d cycles, rst_fab_n released after rst_l2_n",
+                      lead, low));
+    first_requests(inval);
   endtask
 
   // Report a port that is ready before both answers to the cluster's SYNC have arrived
@@ -3004,7 +3034,6 @@ module l2c_cluster_tb;
     logic [3:0] cut_number;
     l2c_request inval;
     l2c_packet stale[2];
-    int start;
     sb.home.latency = 8;
 
     // Answers of the cut exchange arrive once the walk has ended, while
@@ -3021,43 +3050,49 @@ module l2c_cluster_tb;
     drain(5000);
     check_counters();
 
-    // a stale answer just after the new SYNC has left, with the home's own answers held
-    traffic(1, 1);
-    cycles(800);
-    cut_number = u_link1.exchange_number;
-    sb.home.hold_sync = 1;
-    short_reset(inval);
-    start = sb.cycle;
+    // A stale answer just after the new SYNC has left, with the home's own
+    // answers held; then the same after both resets together cut the
+    // exchange that follows a reset of both, as the first one after power-on
+    for (int both = 0; both < 2; both++) begin
+      string phase = both ? "stale answer after a reset of both domains" : "stale answer after the new SYNC";
+      if (both) start_cluster();
+      traffic(1, 1);
+      cycles(800);
+      cut_number = u_link1.exchange_number;
+      sb.home.hold_sync = 1;
+      if (both) both_reset(inval);
+      else short_reset(inval);
+      stale_after_sync(phase, inval, cut_number);
+    end
+  endtask
+
+  // Wait for the cluster's new SYNC, queue an answer of the cut exchange on
+  // each link, then let the home answer the new SYNC
+  task automatic stale_after_sync(string phase, l2c_request inval, logic [3:0] cut_number);
+    l2c_packet stale[2];
+    int start = sb.cycle;
     while (!sb.sync_sent) begin
       cycles(1);
-      check_closed("stale answer after the new SYNC");
+      check_closed(phase);
       if (sb.cycle - start > 3000) begin
-        sb.fail("SYNC exchange: the cluster sent no SYNC after the reset");
+        sb.fail($sformatf("SYNC exchange (%s): the cluster sent no SYNC after the reset", phase));
         stop();
       end
     end
     foreach (stale[link]) stale[link] = stale_sync(link, cut_number);
     repeat (60) begin
       cycles(1);
-      check_closed("stale answer after the new SYNC");
+      check_closed(phase);
     end
     u_link1.answer_held_sync();
-    await_answers("stale answer after the new SYNC");
-    check_exchange("stale answer after the new SYNC", inval, cut_number, stale, sb.sync_sent_at + 20);
+    await_answers(phase);
+    check_exchange(phase, inval, cut_number, stale, sb.sync_sent_at + 20);
     drain(5000);
     check_counters();
-
-    // Both resets together clear the number.
-    start_cluster();
-    if (u_link1.exchange_number != power_on_number) begin
-      sb.fail($sformatf("SYNC exchange: after both resets together the cluster's SYNC carries number %0d, after power-on %0d",
-                        u_link1.exchange_number, power_on_number));
-    end
   endtask
 
   task automatic test_stale_sync();
     start_cluster();
-    power_on_number = u_link1.exchange_number;
     working_set(8, 6, 40, 60);
     hot_percent = 20;
     own_percent = 40;

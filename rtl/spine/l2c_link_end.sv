@@ -11,7 +11,6 @@ module l2c_link_end
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
-  input  logic                                  exchange_rst_n,
   input  logic                                  scan_en,
   input  logic                                  walk_done,
   output logic                                  synced,
@@ -318,12 +317,11 @@ module l2c_link_end
     end
   end
 
-  // Number each SYNC exchange. Clear the number only while both resets are
-  // low, so that answers to an exchange cut by a clk_l2 reset no longer match.
+  // Number each SYNC exchange. No reset clears the number: it starts from
+  // its power-on value and keeps its value through every reset, so that an
+  // answer of an exchange that a reset cut never carries the next one's number.
   always_ff @(posedge clk) begin
-    if (!exchange_rst_n) begin
-      exchange <= '0;
-    end else if (rst_n && sync_go) begin
+    if (rst_n && sync_go) begin
       exchange <= exchange + 1'b1;
     end
   end

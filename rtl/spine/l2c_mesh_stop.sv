@@ -11,7 +11,6 @@ module l2c_mesh_stop
   input  logic                                  clk,
   input  logic [COLUMNS-1:0]                    column_rst_n,
   input  logic                                  link_rst_n,
-  input  logic                                  exchange_rst_n,
   input  logic                                  scan_en,
   input  logic                                  walk_done,
   output logic                                  synced,
@@ -255,7 +254,6 @@ module l2c_mesh_stop
   ) u_link_end (
     .clk(clk),
     .rst_n(link_rst_n),
-    .exchange_rst_n(exchange_rst_n),
     .scan_en(scan_en),
     .walk_done(walk_done),
     .synced(synced),

@@ -13,7 +13,6 @@ module l2c_reset_tree #(
   output logic [COLUMNS-1:0] column_rst_n,
   output logic [BANKS-1:0]   tile_rst_n,
   output logic               link_rst_n,
-  output logic               exchange_rst_n,
   output logic               register_rst_n,
   output logic               handshake_l2_rst_n,
   output logic               ahb_rst_n,
@@ -64,7 +63,6 @@ module l2c_reset_tree #(
     link_rst_n <= l2_sync_n;
     register_rst_n <= l2_sync_n;
     handshake_l2_rst_n <= l2_sync_n && fab_in_l2_n;
-    exchange_rst_n <= l2_sync_n || fab_in_l2_n;
   end
 
   for (genvar column = 0; column < COLUMNS; column++) begin : g_column
