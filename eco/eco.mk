@@ -11,10 +11,15 @@ $(ECO)/l2c_cluster.func.sdc: constraints/l2c_cluster.func.sdc eco/l2c_cluster.fu
 	@mkdir -p $(ECO)/logs
 	patch -s -o - constraints/l2c_cluster.func.sdc eco/l2c_cluster.func.sdc.patch > $@
 
-# Move the pins, take out the base's leg repeaters, repair, and route what changed
-$(ECO)/5_3_eco.odb: $(CLUSTER)/6_final.odb $(ECO)/l2c_cluster.func.sdc eco/link1_north.tcl $(ECO_SETTINGS) flow/eco_common.tcl
+# Move the pins, take out the base's leg repeaters, repair, and route the layout again in two parts, as the base's
+# routed ECO does: the first detailed route passes, written to 5_3_1_eco.odb, and the rest on that layout
+$(ECO)/5_3_1_eco.odb: $(CLUSTER)/6_final.odb $(ECO)/l2c_cluster.func.sdc eco/link1_north.tcl $(ECO_SETTINGS) flow/eco_common.tcl
 	$(ECO_ENV) CORNERS="SS FF" BASE_DIR=$(CLUSTER) ECO_FROM=6_final ECO_SDC=$(ECO)/l2c_cluster.func.sdc \
-		$(OPENROAD_RUN) -log $(ECO)/logs/5_3_eco.log eco/link1_north.tcl
+		ECO_TO=5_3_1_eco ECO_END_ITER=$(CLUSTER_ECO_END_ITER) \
+		$(OPENROAD_RUN) -log $(ECO)/logs/5_3_1_eco.log eco/link1_north.tcl
+
+$(ECO)/5_3_eco.odb: $(ECO)/5_3_1_eco.odb flow/route_detail.tcl flow/eco_common.tcl
+	$(ECO_ENV) ROUTE_FROM=5_3_1_eco ROUTE_TO=5_3_eco $(OPENROAD_RUN) -log $(ECO)/logs/5_3_eco.log flow/route_detail.tcl
 
 $(ECO)/6_final.odb: $(ECO)/5_3_eco.odb flow/final.tcl flow/scan_trace.tcl
 	$(ECO_ENV) ROUTED=5_3_eco $(OPENROAD_RUN) -log $(ECO)/logs/6_final.log flow/final.tcl
