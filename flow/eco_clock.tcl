@@ -25,7 +25,15 @@ eco_place $block $cells
 lassign [eco_strip $block $cells $before] n_cells n_nets
 puts "eco_clock: $moved leaf buffers moved, $n_cells cells placed again, $n_nets nets routed again"
 global_route -end_incremental
-eco_route $block $reports/5_2_leaf_drc.rpt
+# Legalization can put a moved buffer back where it stood: so went all 24 of the tile's, 19 of whose sinks' centres
+# lie over an SRAM (run 032). With no cell changed and no net stripped the routed layout stands as it is, since the
+# router's first pass on a reloaded routed layout rips up and routes every net again (about two hours with its
+# DRT-1231 rounds, run 028).
+if {$n_cells > 0 || $n_nets > 0} {
+  eco_route $block $reports/5_2_leaf_drc.rpt
+} else {
+  puts "eco_clock: no cell changed and no net stripped; the routed layout is not routed again"
+}
 check_antennas
 write_db $out/5_2_leaf.odb
 
