@@ -331,13 +331,7 @@ if {$full_route} {
   # With eco_route_afresh, every other net's wires come off too, and the layout is routed afresh, as in the base's
   # routed ECO (see flow/eco_hold.tcl and the reasons in flow/l2c_cluster.settings.tcl)
   if {[info exists eco_route_afresh] && $eco_route_afresh} {
-    set n 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr n
-    }
-    puts "eco: the wires of $n more nets taken off"
+    puts "eco: the wires of [eco_wires_off $block] more nets taken off"
   }
   global_route {*}$grt_options -allow_congestion -congestion_report_file $reports/eco_congestion.rpt -verbose
 } else {
@@ -355,13 +349,6 @@ if {!$routed} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_grt.drv.rpt
   write_db $out/eco_grt.odb
 } else {
-  # With ECO_END_ITER, the detailed route stops after that pass and writes ECO_TO, which a second part routes on
-  # (flow/route_detail.tcl), as the base's routed ECO does
-  set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_3_eco"}]
-  set options {}
-  if {[info exists ::env(ECO_END_ITER)]} {
-    lappend options -droute_end_iter $::env(ECO_END_ITER) -save_guide_updates
-  }
-  eco_route $block $reports/${to}_drc.rpt {*}$options
-  write_db $out/$to.odb
+  # In two parts where ECO_END_ITER says so, as the base's routed ECO (see eco_route_write in flow/eco_common.tcl)
+  eco_route_write $block $reports $out
 }

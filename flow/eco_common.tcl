@@ -173,6 +173,29 @@ proc eco_route {block drc_report args} {
   }
 }
 
+# Route an ECO's layout in detail and write it as ECO_TO (5_3_eco unless named). With ECO_END_ITER the route stops
+# after that pass, and a second part routes on from ECO_TO (flow/route_detail.tcl), as the route stage's two parts do.
+proc eco_route_write {block reports out} {
+  set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_3_eco"}]
+  set options {}
+  if {[info exists ::env(ECO_END_ITER)]} {
+    lappend options -droute_end_iter $::env(ECO_END_ITER) -save_guide_updates
+  }
+  eco_route $block $reports/${to}_drc.rpt {*}$options
+  write_db $out/$to.odb
+}
+
+# Take the wires off every signal and clock net, so that the layout is routed afresh; returns the number of nets
+proc eco_wires_off {block} {
+  set n 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr n
+  }
+  return $n
+}
+
 # The centre of the box around a clock net's sinks, without the tree's dummy loads; empty unless every sink is a
 # register or clock gate. The box's centre, not the sinks' mean, shortens the wire to the farthest sink, whose slew is
 # what the limit judges: with the mean, a leaf of seven flops kept its buffer 24 um from one of them and that

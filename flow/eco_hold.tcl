@@ -79,13 +79,7 @@ if {$full_route} {
   # the extracted ones, and nothing is timed after this.
   # With eco_route_afresh, every other net's wires come off too, and the layout is routed afresh
   if {[info exists eco_route_afresh] && $eco_route_afresh} {
-    set n 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr n
-    }
-    puts "eco: the wires of $n more nets taken off"
+    puts "eco: the wires of [eco_wires_off $block] more nets taken off"
   }
   global_route {*}[grt_settings] -congestion_report_file $reports/5_3_eco_congestion.rpt -verbose
 } else {
@@ -94,13 +88,5 @@ if {$full_route} {
 }
 grt_master_class BLOCK
 
-# With ECO_END_ITER, the detailed route stops after that pass and writes ECO_TO, which a second part routes on
-# (flow/route_detail.tcl), as the route stage's two parts do
-set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_3_eco"}]
-set options {}
-if {[info exists ::env(ECO_END_ITER)]} {
-  lappend options -droute_end_iter $::env(ECO_END_ITER) -save_guide_updates
-}
-eco_route $block $reports/${to}_drc.rpt {*}$options
-
-write_db $out/$to.odb
+# Route in detail, in two parts where ECO_END_ITER says so (see eco_route_write in flow/eco_common.tcl)
+eco_route_write $block $reports $out
