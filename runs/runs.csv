@@ -88,3 +88,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 031,2026-12-26,l2c_cluster,eco,-7.7,-7.7,10.0,-,-,-,-,routed ECO repairs on 14 threads with the changed nets estimated from placement and every other net on run 030's extraction: 1098 slew buffers and 381 resized and 28 buffers added and 29 removed by the setup repair and 78 hold buffers and 28 sinks moved; 1943 cells changed and 14406 nets stripped (repairs' own figures; one endpoint left at -7.7 ps)
 031,2026-12-26,l2c_cluster,grt,-,-,-,0,-,-,-,ECO global route: of the stripped nets alone with the other nets' wires as obstructions 14414 nets in 11 min 44 s; with every wire off 76357 nets in 13 min 38 s (3 extra iterations); the incremental route with no overflow passes sat in maze routing for 8 min when stopped
 031,2026-12-26,l2c_cluster,route,-,-,-,0,12374,-,-,routed ECO's detailed route with every wire off on the ECO's global routes on 14 threads: passes 0 to 2 left 57528 then 16885 then 12374 violations (41.7 and 59.1 and 40.5 min; run 030: 56899 and 15500 and 11184 in 26.6 and 35.2 and 25.1 min); stopped early in pass 3 of the first part (passes 0 to 4); no database written; with the unchanged nets' wires kept pass 0 stood at 68603 at 60% after about 36 min
+032,2026-12-26,l2c_tile,route,-,-,-,0,0,-,-,detailed route clean in 91 min on 8 threads (302954 um) from an empty build folder; synthesis to global route repeated run 028 figure for figure
+032,2026-12-26,l2c_tile,eco,14.3,0.0,10.0,-,-,-,-,"leaf ECO: legalization put all 24 moved leaf buffers back (19 sink centres over an SRAM), so no route (2 min); timing ECO on the route extraction from -12.9 ps setup and -3.8 ps hold, 81 cells and 650 nets, routed in its fifth round after four DRT-1231 rounds (1 h 54 min)"
+032,2026-12-26,l2c_tile,final,8.8,0.0,25.1,-,-,-,-,final stage own report at SS; whole build 3 h 37 min on 8 threads (run 028: 4 h 48 min)
+032,2026-12-26,l2c_tile,signoff,8.8,0.0,5.1,0,0,-,21600,"SIGNOFF PASS (27 checks) with --record in about 19 min on six jobs beside other runs; IR 0.46%, clock pin slew 47.6 ps, 302708 um"

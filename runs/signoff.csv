@@ -25,10 +25,10 @@ l2c_tile,core_area_um2,33886.3
 l2c_tile,die_area_um2,34643.9
 l2c_tile,excepted_endpoints,0
 l2c_tile,exceptions,4
-l2c_tile,hold_slack_ns,0.010063
+l2c_tile,hold_slack_ns,0.005136
 l2c_tile,period_ns,1.176
-l2c_tile,power_mw,85.6268
-l2c_tile,setup_slack_ns,0.009973
+l2c_tile,power_mw,85.626
+l2c_tile,setup_slack_ns,0.00878
 l2c_tile,synth_cells,21600
 l2c_tile,timed_endpoints,20706
-l2c_tile,wire_length_um,302677
+l2c_tile,wire_length_um,302708
