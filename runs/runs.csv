@@ -92,3 +92,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 032,2026-12-26,l2c_tile,eco,14.3,0.0,10.0,-,-,-,-,"leaf ECO: legalization put all 24 moved leaf buffers back (19 sink centres over an SRAM), so no route (2 min); timing ECO on the route extraction from -12.9 ps setup and -3.8 ps hold, 81 cells and 650 nets, routed in its fifth round after four DRT-1231 rounds (1 h 54 min)"
 032,2026-12-26,l2c_tile,final,8.8,0.0,25.1,-,-,-,-,final stage own report at SS; whole build 3 h 37 min on 8 threads (run 028: 4 h 48 min)
 032,2026-12-26,l2c_tile,signoff,8.8,0.0,5.1,0,0,-,21600,"SIGNOFF PASS (27 checks) with --record in about 19 min on six jobs beside other runs; IR 0.46%, clock pin slew 47.6 ps, 302708 um"
+032,2026-12-26,l2c_cluster,place,-1.2,-1.7,12.2,-,-,-,60999,current RTL (commit d2ae19b) on run 032 tile views from an empty build folder; 14 threads; 1526 SLVT (2.5%)
+032,2026-12-26,l2c_cluster,cts,-0.5,-0.8,10.0,-,-,-,-,registers 559 to 785 ps at SS before padding and 748 to 812 ps after three passes (2211 padding buffers); 2426 hold buffers
+032,2026-12-26,l2c_cluster,grt,0.3,0.0,7.0,0,-,290323,73488,no overflow (M2 29.5% and M4 39.6% used); 594 hold buffers; synthesis to global route 59 min on 14 threads
+032,2026-12-26,l2c_cluster_eco,grt,3.1,-,10.0,-,-,-,-,late change by make eco-trial on run 032 global routes on one thread in about 7 min: base link 1 -113.6 ps at the late change budgets; 2838 of 73488 spine instances (3.86%)
+032,2026-12-26,l2c_cluster,place,-,-,-,-,-,-,61076,"scratch on the placed tile views (VIEW_STAGE=3_place): placed at -1.0/+12.2 ps, then the repair after the tree stopped with RSZ-0060 after 30934 hold buffers (tile flops at 2279 ps in those views)"
